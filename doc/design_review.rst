@@ -1,0 +1,209 @@
+=============================
+mu_sched design review record
+=============================
+
+The plan of ``mu_sched`` was reviewed against its requirements before design
+work began. Each finding is a concrete case that fails under the plan as it
+then stood. Findings DR1 to DR12 come from the first review and DR13 to DR18
+from a second review of the same plan. Every fix is part of the mu_sched
+specification and the mu_sched interface. The last column names the testbench
+run or the flow check that fails without the fix. D is ``LIST_DEPTH``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - At D = 32, an OFDMA round accepts 32 candidates with
+       ``tfb_desc_ready`` high. Through one single-port output macro the 33
+       writes and 33 reads need 66 port cycles, so the status leaves at cycle
+       68 against a limit of 37. Any round with more than D/2 users misses.
+     - high
+     - A four-entry register stage feeds the output register directly while
+       nothing waits in the macros. The two macros form one overflow queue
+       in request order, even positions in one and odd in the other, so a
+       write and a read fit in one cycle. The status is on the port at D+3.
+     - ``ofdma_full`` (all 32 accepted with ready high), ``workload`` (limit
+       checked in every round)
+   * - DR2
+     - ``rst_ahb_n`` rises and the master starts a write in the next cycle.
+       Two release stages hold the front end in reset for that address
+       phase, and the write ends with OKAY but is lost.
+     - high
+     - The fabric releases ``rst_ahb_n`` on a ``clk_ahb`` edge, so it is used
+       directly as the synchronous reset of the front end and timed as an
+       input.
+     - ``reset_ahb`` (a write and a read in the first cycle after the
+       release)
+   * - DR3
+     - After an odd number of transfers both toggles are 1. A core reset
+       clears the response toggle while a new request is on its way, and
+       the front end ends a read with OKAY that the core never ran. An AHB
+       reset alone makes the core repeat an access, and a short core reset
+       can be missed.
+     - high
+     - The crossing is reset as one unit. Each side takes the other's reset
+       through a reset synchronizer, every crossing register is cleared
+       while either reset is active, and the crossing restarts only when
+       both sides are out of reset. The front end answers ERROR meanwhile.
+     - ``reset_core``, ``reset_ahb`` (each after an odd and an even number of
+       transfers, and a short core reset pulse)
+   * - DR4
+     - Forty backlogged stations gaining 16 a scan bring a 24-bit debt to
+       the positive rail within 0.3 s. All keys then tie, the 32 lowest
+       station numbers fill every list, and the others are never served.
+     - high
+     - Debt accrues only while a station has bytes queued and saturates at
+       both rails. The share of DR14 keeps the sum of the debts constant,
+       so no debt drifts to a rail.
+     - ``fairness`` (more backlogged stations than D, each listed within the
+       bound of the specification)
+   * - DR5
+     - Scan n offers its last stations just before its lists are copied, and
+       scan n+1 inserts stations 0 to 31 during the copy. The copied list
+       skips or repeats entries, and one station can get two descriptors.
+     - high
+     - The next scan starts only after the copy and the share division have
+       ended, about 549 cycles a scan at D = 32.
+     - ``scan_lists`` (back-to-back scans, every list compared with the
+       model)
+   * - DR6
+     - The host lowers the threshold from 40 to 20 while the packer is idle,
+       and a MU-MIMO request follows at once. Entry 1's row was compared with
+       40, so a candidate scoring 30 is accepted, and the rest of the round
+       uses 20. A set swap or a duration or rate write does the same.
+     - medium
+     - Any such write or swap marks the prefetched entries, rows and budgets
+       invalid, and the packer fetches them again with ``tfb_req_ready`` low.
+       DR16 fixes when this may happen.
+     - ``config_race`` (a threshold write and a set swap, each followed at
+       once by a request)
+   * - DR7
+     - A station with MCS 9, one stream and RU106 gets a rate index for
+       RU106 when it is scanned. In a MU-MIMO round it uses the whole 320 MHz
+       channel, so its budget is 38 times too small, and the other choice
+       makes OFDMA budgets 38 times too large.
+     - medium
+     - The rate-table address is formed when the round starts, from the
+       entry's MCS, the direction and the round's bandwidth class.
+     - ``budget`` (one station accepted in each mode, budget checked)
+   * - DR8
+     - Sounding k gives index 5 to station 100 and sounding k+1 gives it to
+       station 300, while the front list predates the host's writes. A
+       MU-MIMO round accepts station 100 at mask bit 5 and checks later
+       candidates against station 300's scores.
+     - medium
+     - Station words and list entries carry the score set that the index
+       refers to, and a candidate whose set is not the active one is not
+       sounded. DR13 completes this.
+     - ``scores`` (an index reassigned across a swap)
+   * - DR9
+     - With the span field resetting to 15 for off, base software writes
+       ``PACK_CFG`` with 0 in bits 15:12 and turns the rule on with a span of
+       0, so a group led by MCS 9 rejects MCS 10 to 13.
+     - medium
+     - Field value 0 is off and is the reset value, and 1 to 15 give a span
+       of 0 to 14.
+     - ``registers`` on the MCS-spread revision (a write with 0 in bits
+       15:12 leaves the rule off)
+   * - DR10
+     - The crossing bound used ``set_max_delay -datapath_only``, which
+       OpenSTA does not have, so the constraints fail to read in the flow
+       and in the early sign-off.
+     - medium
+     - ``set_max_delay -ignore_clock_latency`` of one destination period,
+       with ``set_false_path -hold`` on the same paths.
+     - early sign-off of the placed database (constraint checks)
+   * - DR11
+     - The locked ceiling of 100,000 cells, with a size check passing up to
+       150,000 synthesized cells, admits a design that fills 90% of the
+       planned core.
+     - low
+     - None. The ceiling is twice the estimate because synthesis settings
+       alone move the count by half. The size is held by setting
+       ``LIST_DEPTH`` from the first cell count and by reporting the placed
+       count against 50,000.
+     - run records (trial synthesis count and placed count)
+   * - DR12
+     - The row of score macros is 163 um wide and does not fit the
+       centre-to-east half of a 212 um core.
+     - low
+     - The row is centred on the north edge (x 24.1 to 187.1 in the first
+       outline), and the packer sits below its middle two macros.
+     - floorplan check, floorplan picture in the run records
+   * - DR13
+     - Set A is active and station 7 still carries set B, index 5, from an
+       earlier sounding. The next sounding gives index 5 in B to station 9,
+       and the sets swap. Station 7's set now matches, so it is checked
+       against station 9's scores and can be accepted. A station never
+       sounded whose set bit reads A passes whenever A is active.
+     - high
+     - The list entry carries ``sound_valid``, and the packer tests it. Each
+       scan clears it for stations tagged with the shadow set, the host tags
+       only after a swap, and a swap waits for ``tags_clean``, which needs
+       lists from a scan that started after the previous swap.
+     - ``scores`` (a stale tag across two swaps, a station never sounded)
+   * - DR14
+     - Forty stations of weight 4 and one of weight 1 share a fixed quantum
+       and a common offset. Reports charge each station about the same per
+       scan, so the weight-1 station loses more than it gains, sinks to the
+       negative rail and never enters a list, though 1/161 of the airtime is
+       its share. An idle station also drifts to the rail.
+     - high
+     - The fixed quantum and offset are replaced by a share q, the airtime
+       charged since the previous scan divided by the backlogged weight,
+       with the remainder carried to the next scan.
+     - ``fairness`` (the weighted bound of the specification, an idle
+       station's debt unchanged)
+   * - DR15
+     - After an odd number of AHB transfers, ``rst_ahb_n`` falls. The core's
+       reset synchronizer output falls at any point of the ``clk_core``
+       cycle, so the received toggle and its previous value can clear on
+       different edges. The core then performs an access nobody made with
+       held data that is being cleared. A core reset can hang the AHB state
+       machine in the same way.
+     - high
+     - Each foreign reset passes its synchronizer and two more plain flops,
+       so live logic sees it on its own clock edge. Received toggles pass
+       four stages, so the reset always arrives first. The held address and
+       data are not cleared.
+     - ``reset_core``, ``reset_ahb`` (resets at many phases, registers
+       unchanged afterwards), clock-domain crossing check of the sign-off
+   * - DR16
+     - The packer is idle with ``tfb_req_ready`` high and new lists are
+       waiting. A request is transferred and the halves swap on the same
+       edge, so decisions 0 and 1 use the old list and the rest the new one.
+       A station can get two RUs in one round. Honouring the cleared flags
+       instead costs three cycles, which gives D+6. Set swaps and
+       configuration writes have the same race.
+     - high
+     - The packer first lowers ``tfb_req_ready``. It applies a pending swap
+       or configuration access only in an idle cycle in which ready is
+       already low, then fetches again and raises ready.
+     - ``config_race`` (swap and write pending in the handshake cycle),
+       ``workload`` (limit checked in every round)
+   * - DR17
+     - Nothing sets a station's debt or queue counts. After power-up a
+       station's debt is random, and an access category that never carried
+       traffic holds a random count, so the station is listed with nothing
+       to send. A new client on a reused station number inherits both.
+     - high
+     - A host command writes the whole station word. Software must use it
+       for all 512 stations before the first scan, after every core reset,
+       and whenever a station number is reassigned.
+     - ``registers`` (whole-word write and read back), every run starts from
+       random SRAM contents
+   * - DR18
+     - The station word holds one uplink count. The queue manager reports
+       station 12 uplink BE with 5,000 bytes, then uplink VO with 0 bytes.
+       The second report clears the only count, and the station drops out of
+       the uplink list while 5,000 bytes wait.
+     - medium
+     - The word holds four uplink counts as well as four downlink counts, 9
+       bits each, in units of 256 bytes rounded up.
+     - ``scan_lists`` (updates per access category in both directions)

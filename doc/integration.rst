@@ -1,0 +1,202 @@
+============================
+mu_sched integration notes
+============================
+
+``mu_sched`` is a hard block, placed once per radio. It is delivered flat as
+one level with its routed database, GDS and the views listed under
+`Hand-off views`_. The die is 220.8 x 172.14 um in the first outline, with
+the core inset by 4.8 um on every side. The outline is recomputed from the
+first placed cell area, and the delivered LEF is the reference.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Shift
+     - Use
+   * - ``clk_core``
+     - 900 MHz (1,111 ps)
+     - 100 MHz
+     - every unit except the AHB front end
+   * - ``clk_ahb``
+     - 400 MHz (2,500 ps)
+     - 100 MHz
+     - the fabric clock, asynchronous to ``clk_core``
+
+The block is timed with 33 ps of setup uncertainty on ``clk_core``, 75 ps on
+``clk_ahb`` and 8 ps of hold uncertainty on both. Apart from the crossing,
+which is bounded by a maximum delay of one destination period, no path between
+the two clocks is timed. The crossing is also covered by the sign-off's
+clock-domain crossing check. No port is on a divided clock.
+
+Port timing
+-----------
+
+Every input lands on a register and every output leaves one. The block keeps
+the remainder of the cycle after the budgets below, which are measured from
+the mean clock arrival at its port registers. The chip's clock tree must
+deliver each clock to the block's clock pin with the latency that the chip
+timing assumes for the other end of each interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - Budget outside the block
+   * - queue manager (``qm_``)
+     - west
+     - ``clk_core``
+     - 500 ps in and out
+   * - MAC (``mac_``)
+     - west
+     - ``clk_core``
+     - 500 ps in and out
+   * - sounding engine (``snd_``)
+     - north
+     - ``clk_core``
+     - 610 ps in and out
+   * - trigger-frame builder (``tfb_``)
+     - east
+     - ``clk_core``
+     - 445 ps in and out
+   * - AHB-Lite (``ahb_``, ``rst_ahb_n``)
+     - south
+     - ``clk_ahb``
+     - 1,250 ps in and out
+   * - clocks, ``rst_core_n``, ``scan_``
+     - south
+     -
+     - ``scan_in`` and ``scan_out`` 5 ns in shift
+
+The block assumes that its inputs are driven by a BUFx2_ASAP7_75t_L or
+stronger and that each output sees at most 4 fF.
+
+Resets
+======
+
+``rst_core_n`` may be asserted at any time, and the block releases it
+through its own synchronizer. ``rst_ahb_n`` must be asserted and released on
+rising ``clk_ahb`` edges, as the AHB-Lite fabric does, because the front end
+uses it directly as a synchronous reset. It is timed as an AHB input.
+
+A reset of either domain alone leaves the other working. During a core reset
+the AHB slave answers with ERROR, and it carries out transfers again from the
+sixth ``clk_ahb`` edge after the release. After power-up and after every core
+reset, software writes all 512 station words and the rate table before it
+enables the scan, because the SRAMs are not cleared. The mu_sched interface
+gives the port behaviour in full.
+
+Pins
+====
+
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges. No pin uses M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Placement
+   * - west
+     - ``qm_``, ``mac_``
+     - 116
+     - above the station banks, y 86 to 160 um of the core
+   * - north
+     - ``snd_``
+     - 76
+     - above the two score channels, near x 65 and x 146 um of the core
+   * - east
+     - ``tfb_``
+     - 76
+     - in the gap between the two output-queue macros
+   * - south
+     - ``ahb_``, clocks, resets, ``scan_``
+     - 117
+     - centre of the edge
+
+Sample-bus bands on M7
+======================
+
+The radio's sample bus may cross the block on M7 from north to south. One
+third of the M7 tracks are kept free for it in bands that repeat every
+9.6 um, counted from the west edge of the die. In each period the tracks 50
+to 99 of the 150 (x = 3.2 to 6.4 um within the period) form a band, and the
+block places no M7 shape there, over macros included. The die is 23 periods
+wide, so it offers 23 bands of 3.2 um, 1,150 tracks in all. Every band runs
+the full height of the die. The chip's bus wiring must stay inside the
+bands. The block uses no layer above M7 for signals.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. Its
+power pins are its M9 straps, which run the full height of the die and repeat
+every 9.6 um. The chip connects its supply to these straps on M9. The block
+uses M8 for its own horizontal straps, so the chip places no M8 shape over
+the block.
+
+The static IR drop inside the block is limited to 3% of 0.7 V (21 mV) on
+each rail, from the M9 pins to every cell and macro. The chip's own drop down
+to those pins adds to it and is the chip's budget. The block's figure assumes
+3 mW for each active SRAM, with all 11 active at once, and the standard-cell
+power of the sustained workload.
+
+Scan
+====
+
+The block has full scan with nine chains. Chains 0 to 7 are on ``clk_core``
+and balanced, and chain 8 is on ``clk_ahb``. In shift, both ``scan_mode`` and
+``scan_en`` are 1, both clocks run at 100 MHz, and the resets are held
+inactive by the tester. ``scan_mode`` bypasses the reset synchronizers, so the
+reset pins drive the block's resets directly in test. Clock gates pass the
+clock while ``scan_en`` is 1. Each chain has one clock, so no lock-up latch is
+needed inside the block. The chain lengths are given with the delivered
+netlist.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - layout of the routed block
+   * - LEF
+     - abstract with pins, the M7 bands left open and obstructions on the
+       other layers
+   * - Liberty
+     - timing model for the slow, typical and fast corners, one file each
+   * - netlist
+     - Verilog of the routed block, with scan chains and power connections
+   * - SPEF
+     - parasitics of the routed block
+   * - SDC
+     - constraints for ``func`` and ``shift``
+
+The Makefile builds every view from the repository. Two revisions are
+delivered, the base and the MCS-spread change, each with its own views. The
+change keeps the clock tree, the pins and the outline of the base revision.
+
+Estimates
+=========
+
+The following figures are planned values or rest on estimates, and the run
+records replace them with measured figures as they become available.
+
+* The standard-cell area of 6,600 um2, and with it the outline.
+* Every timing figure through an SRAM, because the macros have only typical
+  views and are derated by 10% for the slow corner.
+* The SRAM power of 3 mW each and the static IR drop that rests on it.
+* The standard-cell power, which comes from the power run with the
+  workload's activity.
+* The cell count of about 50,000, which sets ``LIST_DEPTH``.

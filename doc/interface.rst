@@ -1,0 +1,977 @@
+===================
+mu_sched interface
+===================
+
+``mu_sched`` receives queue updates from the queue manager, airtime reports
+from the MAC and correlation scores from the sounding engine, and it answers
+round requests of the trigger-frame builder with user and status
+descriptors. These four interfaces are valid/ready and run on ``clk_core``.
+A 32-bit AHB-Lite slave on ``clk_ahb`` gives the host the configuration, the
+station words and the rate table. This document specifies what is seen at
+the ports and registers. The design behind it is given in the mu_sched
+specification.
+
+``D`` stands for the parameter ``LIST_DEPTH``, which is planned at 32 and
+set between 24 and 40.
+
+Ports
+=====
+
+Budgets are the delay outside the block, measured from the mean clock
+arrival at the port registers. Every input lands on a register and every
+output leaves one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 10 40
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     -
+     - core clock, 1,111 ps
+   * - ``clk_ahb``
+     - in
+     - 1
+     -
+     -
+     - fabric clock, 2,500 ps, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - none
+     - none
+     - core reset, active low, asynchronous assertion
+   * - ``rst_ahb_n``
+     - in
+     - 1
+     - ``clk_ahb``
+     - 1,250 ps
+     - AHB reset, active low, asserted and released on ``clk_ahb`` edges
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - none
+     - 1 in scan test, bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - none
+     - shift enable and clock-gate test enable
+   * - ``scan_in``
+     - in
+     - 9
+     - chain clock
+     - 5 ns (shift)
+     - chains 0 to 7 on ``clk_core``, chain 8 on ``clk_ahb``
+   * - ``scan_out``
+     - out
+     - 9
+     - chain clock
+     - 5 ns (shift)
+     - chain outputs
+   * - ``qm_upd_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - 500 ps
+     - queue update valid
+   * - ``qm_upd_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - 500 ps
+     - queue update ready
+   * - ``qm_upd_data``
+     - in
+     - 64
+     - ``clk_core``
+     - 500 ps
+     - queue update (`Queue update`_)
+   * - ``mac_air_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - 500 ps
+     - airtime report valid
+   * - ``mac_air_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - 500 ps
+     - airtime report ready
+   * - ``mac_air_data``
+     - in
+     - 48
+     - ``clk_core``
+     - 500 ps
+     - airtime report (`Airtime report`_)
+   * - ``snd_wr_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - 610 ps
+     - score write valid
+   * - ``snd_wr_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - 610 ps
+     - score write ready
+   * - ``snd_wr_addr``
+     - in
+     - 9
+     - ``clk_core``
+     - 610 ps
+     - score row and word (`Score write`_)
+   * - ``snd_wr_data``
+     - in
+     - 64
+     - ``clk_core``
+     - 610 ps
+     - eight scores
+   * - ``snd_wr_last``
+     - in
+     - 1
+     - ``clk_core``
+     - 610 ps
+     - last write of a sounding
+   * - ``tfb_req_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - 445 ps
+     - round request valid
+   * - ``tfb_req_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - 445 ps
+     - round request ready
+   * - ``tfb_req_data``
+     - in
+     - 8
+     - ``clk_core``
+     - 445 ps
+     - round request (`Request`_)
+   * - ``tfb_desc_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - 445 ps
+     - descriptor valid
+   * - ``tfb_desc_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - 445 ps
+     - descriptor ready
+   * - ``tfb_desc_data``
+     - out
+     - 64
+     - ``clk_core``
+     - 445 ps
+     - user or status descriptor
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``clk_ahb``
+     - 1,250 ps
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - ``clk_ahb``
+     - 1,250 ps
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``clk_ahb``
+     - 1,250 ps
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``clk_ahb``
+     - 1,250 ps
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``clk_ahb``
+     - 1,250 ps
+     - transfer size, only word (2) is accepted
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - ``clk_ahb``
+     - 1,250 ps
+     - ignored
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - ``clk_ahb``
+     - 1,250 ps
+     - ignored
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``clk_ahb``
+     - 1,250 ps
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``clk_ahb``
+     - 1,250 ps
+     - bus ready
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``clk_ahb``
+     - 1,250 ps
+     - slave ready
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``clk_ahb``
+     - 1,250 ps
+     - 0 OKAY, 1 ERROR
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``clk_ahb``
+     - 1,250 ps
+     - read data
+
+Inputs are taken as driven by BUFx2_ASAP7_75t_L and outputs as loaded with
+4 fF. ``scan_mode`` and ``scan_en`` are 0 in the ``func`` mode and 1 in the
+``shift`` mode.
+
+Transfer rules
+==============
+
+A valid/ready transfer happens on a rising ``clk_core`` edge at which valid
+and ready are both 1. Once a sender asserts valid, it keeps valid and its data
+unchanged until the transfer. The block obeys this on ``tfb_desc`` and
+requires it on its inputs. A ready may be 1 before valid is. Every ready
+output of the block is a register, so it never depends on the valid of the
+same cycle. Input bits not named in a format are ignored.
+
+The AHB-Lite slave takes a transfer when ``ahb_hsel`` and ``ahb_hready`` are 1
+and ``ahb_htrans`` is NONSEQ or SEQ. IDLE and BUSY get a zero-wait OKAY
+response. Only word transfers are accepted, and any other ``ahb_hsize`` gets
+an ERROR response. ``ahb_haddr`` bits 1:0 are ignored. Bursts are taken as a
+sequence of single transfers. A transfer can have wait states
+(``ahb_hreadyout`` low) while it crosses to the core and back, and their number
+is not fixed. ERROR is the standard two-cycle response.
+
+Data formats
+============
+
+Station word
+------------
+
+Station s is held as a 128-bit word. Its fields are written by the host, and
+the queue counts, the debt and ``sound_valid`` are also changed by the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``weight``
+     - unsigned share weight
+   * - 31:8
+     - ``debt``
+     - signed airtime debt in us, two's complement, saturating at -2^23 and
+       2^23 - 1
+   * - 67:32
+     - ``dl_queue[0..3]``
+     - downlink queue counts, 9 bits each, access category 0 at 40:32
+   * - 103:68
+     - ``ul_queue[0..3]``
+     - uplink queue counts, 9 bits each, access category 0 at 76:68
+   * - 107:104
+     - ``mcs``
+     - MCS index
+   * - 110:108
+     - ``nss_m1``
+     - spatial streams minus one
+   * - 116:111
+     - ``sound_index``
+     - row and column in the score sets
+   * - 117
+     - ``sound_valid``
+     - the sounding index is valid for ``sound_set``
+   * - 118
+     - ``sound_set``
+     - score set of the index, 0 A, 1 B
+   * - 121:119
+     - ``ru_class``
+     - requested RU, 0 RU26, 1 RU52, 2 RU106, 3 RU242, 4 RU484, 5 RU996,
+       6 RU2x996, 7 RU4x996
+   * - 122
+     - ``enable``
+     - station takes part in scans
+   * - 127:123
+     - reserved
+     - stored as written
+
+Access categories are numbered 0 BK, 1 BE, 2 VI and 3 VO. A queue count is in
+units of 256 bytes, rounded up and saturating at 511, so a byte count b gives
+0 when b is 0 and min(511, (b + 255) div 256) otherwise.
+
+Queue update
+------------
+
+.. list-table:: ``qm_upd_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - station
+   * - 9
+     - direction, 0 downlink, 1 uplink
+   * - 11:10
+     - access category
+   * - 39:16
+     - bytes queued now (24 bits)
+
+An update sets the queue count of one station, direction and access category
+from the byte count. It does not add to the count.
+
+Airtime report
+--------------
+
+.. list-table:: ``mac_air_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - station
+   * - 35:16
+     - airtime used in us (20 bits)
+
+A report sets the station's debt to max(debt - airtime, -2^23) and adds the
+airtime to the charged accumulator, which saturates at 2^32 - 1.
+
+Score write
+-----------
+
+``snd_wr_addr[8:3]`` is the row (a sounding index from 0 to 63) and
+``snd_wr_addr[2:0]`` the word w. Word w carries the scores of columns 8w to
+8w+7, with the score of column 8w+k in ``snd_wr_data`` bits 8k+7:8k. Scores
+are unsigned. Words 0 to 3 form the low half-row and words 4 to 7 the high
+half-row. Each half has its own staging register, and a word whose address
+bits 1:0 are 3 writes the staged half-row, including itself, into the shadow
+set at that row.
+
+The sounding engine writes words 0 to 2 of a half-row, in any order, before
+its word 3 and before any word of another row in the same half. Words that
+were not written since the last flush keep the staging register's previous
+content. Staged words that no word 3 follows are never written. The last
+write of a sounding, marked by ``snd_wr_last``, is a word 3 or 7. Every row
+that a valid tag of the new set refers to must be written in full during the
+sounding, because rows not written keep their content from an earlier
+sounding.
+
+Request
+-------
+
+.. list-table:: ``tfb_req_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - direction, 0 downlink, 1 uplink
+   * - 1
+     - mode, 0 OFDMA, 1 MU-MIMO
+   * - 7:2
+     - tag, echoed in every descriptor of the round
+
+User descriptor
+---------------
+
+.. list-table:: ``tfb_desc_data`` with bit 63 equal to 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - 0
+   * - 62:57
+     - tag
+   * - 56:48
+     - station
+   * - 47:44
+     - MCS
+   * - 43:41
+     - streams minus one
+   * - 40:38
+     - RU class (7 in MU-MIMO)
+   * - 37:33
+     - RU start subchannel, 0 to 15 (0 in MU-MIMO)
+   * - 32:29
+     - RU start offset in RU26 units, 0 to 8 (0 in MU-MIMO)
+   * - 28
+     - direction
+   * - 27
+     - mode
+   * - 26:24
+     - 0
+   * - 23:0
+     - byte budget, saturating at 2^24 - 1
+
+Status descriptor
+-----------------
+
+.. list-table:: ``tfb_desc_data`` with bit 63 equal to 1
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - 1
+   * - 62:57
+     - tag
+   * - 56
+     - direction
+   * - 55
+     - mode
+   * - 54:53
+     - end reason, 0 end of list, 1 group full, 2 list empty
+   * - 52:47
+     - users accepted
+   * - 46:39
+     - RU use, the final position in RU26 units (0 to 144) in OFDMA, the total
+       streams (0 to 8) in MU-MIMO
+   * - 38:33
+     - entries walked
+   * - 32:0
+     - 0
+
+List entry
+----------
+
+A list entry is made by the scan from the station word as written back. Lists
+cannot be read by the host. They are seen at the ports through the user
+descriptors of a round, which follow the front list in rank order, and
+through the entries walked in its status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:0
+     - key, the debt plus 2^23 as an unsigned number
+   * - 32:24
+     - station
+   * - 38:33
+     - ``sound_index``
+   * - 39
+     - ``sound_set``
+   * - 40
+     - ``sound_valid``
+   * - 44:41
+     - ``mcs``
+   * - 47:45
+     - ``nss_m1``
+   * - 50:48
+     - ``ru_class``
+   * - 63:51
+     - 0
+
+Scan and lists
+==============
+
+While ``CTRL.scan_enable`` is 1, scans run back to back. A write of 1 to
+``CTRL.scan_once`` starts one scan when no scan is running and
+``scan_enable`` is 0, and it has no effect otherwise. When ``scan_enable`` is
+cleared during a scan, that scan completes and no further scan starts.
+
+A scan visits stations 0 to 511 in order. A station is backlogged when
+``enable`` is 1 and any of its eight queue counts is non-zero. For every
+station the scan does the following:
+
+#. If the station is backlogged, its debt becomes the saturated sum of the
+   debt and ``weight`` x q, where q is the share in ``SHARE``.
+#. If ``sound_set`` differs from the active set at the time the station is
+   read, ``sound_valid`` becomes 0.
+#. The word is written back with these changes.
+#. If ``enable`` is 1 and a downlink count is non-zero, the station is offered
+   to the downlink list. If ``enable`` is 1 and an uplink count is non-zero,
+   it is offered to the uplink list.
+
+A list holds the D entries with the highest keys, ordered by key, highest
+first, with equal keys ordered by lower station number first. It holds fewer
+entries when fewer stations were offered.
+
+After the last station of a scan is read, the charged accumulator A is taken
+and cleared. With W the sum of the weights of the stations this scan found
+backlogged, and R the remainder kept from the previous scan, the dividend is
+min(A + R, 2^32 - 1). When W is 0, the new q and R are 0. Otherwise the new q
+is min(dividend div W, 2^24 - 1) and the new R is dividend mod W. The next
+scan uses the new q. After a core reset q, R and A are 0.
+
+A scan's lists replace the front lists at the next list swap, which the
+packer makes between rounds. The first lists after a core reset appear in
+front when ``STATUS.lists_valid`` becomes 1. Until then every round finds
+its list empty.
+
+Packing
+=======
+
+A round walks the front list of the requested direction in rank order, one
+entry at a time, and decides on each entry. It stops after the last entry or
+after the decision that makes the group full. Every accepted entry gives one
+user descriptor, and the round ends with one status descriptor. The end
+reason is 2 when the list is empty, 1 when the group became full, and 0
+otherwise.
+
+OFDMA
+-----
+
+The position is a pair of subchannel (0 to 16) and offset (0 to 8) in RU26
+units, or 9 x subchannel + offset as a linear position from 0 to 144. The 320
+MHz channel has 16 subchannels of nine RU26 each. The centre 26-tone RUs of
+each 80 MHz are not allocated. Each round starts at position 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ru_class``
+     - RU
+     - Size (RU26)
+     - Aligned starts
+   * - 0
+     - RU26
+     - 1
+     - every offset of a subchannel
+   * - 1
+     - RU52
+     - 2
+     - offsets 0, 2, 5 and 7
+   * - 2
+     - RU106
+     - 4
+     - offsets 0 and 5
+   * - 3
+     - RU242
+     - 9
+     - offset 0 of every subchannel
+   * - 4
+     - RU484
+     - 18
+     - offset 0 of even subchannels
+   * - 5
+     - RU996
+     - 36
+     - offset 0 of subchannels 0, 4, 8 and 12
+   * - 6
+     - RU2x996
+     - 72
+     - offset 0 of subchannels 0 and 8
+   * - 7
+     - RU4x996
+     - 144
+     - offset 0 of subchannel 0
+
+The start of a candidate is the first aligned start of its class at or after
+the position. For RU26 it is the position itself. For RU52 and RU106 it is the
+smallest aligned offset not below the current offset in the same subchannel,
+or offset 0 of the next subchannel when there is none. For the larger classes
+it is offset 0 of the first aligned subchannel not below the current
+subchannel, or not below the next one when the current offset is not 0. The
+candidate is accepted when its start subchannel is at most 15 and its start
+plus its size is at most 144. The position then moves to that end, and a
+rejected candidate leaves it unchanged. The group is full when the position
+reaches 144.
+
+MU-MIMO
+-------
+
+The group state is a 64-bit mask of the sounding indices of the accepted
+members and a stream count, both 0 at the start of a round. A candidate is
+accepted when all of the following hold:
+
+* ``sound_valid`` is 1 and ``sound_set`` equals the active set.
+* The stream count plus ``nss_m1`` + 1 is at most 8.
+* For every index j with mask bit j set, the score at row ``sound_index`` and
+  column j of the active set is below the threshold (``PACK_CFG[7:0]``).
+
+On accept, mask bit ``sound_index`` is set and the stream count grows by
+``nss_m1`` + 1. The group is full when the stream count reaches 8. The active
+set, the threshold and the lists in use are those in place at the request's
+handshake and do not change during the round.
+
+In the MCS-spread revision, while ``PACK_CFG[15:12]`` is not 0, a candidate is
+also rejected when its ``mcs`` exceeds the group minimum by more than
+``PACK_CFG[15:12]`` - 1. The group minimum is 15 at the start of a round and
+takes the lower of itself and the ``mcs`` of each accepted candidate.
+
+Budget
+------
+
+Each user descriptor carries a byte budget of min(2^24 - 1, (duration x rate
+x (``nss_m1`` + 1)) div 16). The duration is ``DURATION_DL`` or
+``DURATION_UL`` by the request's direction. The rate is bits 15:0 of rate-table
+word 32 x class + 2 x ``mcs`` + direction, in sixteenths of a byte per us per
+stream, where the class is the entry's ``ru_class`` in OFDMA and 7 in
+MU-MIMO.
+
+Round timing
+------------
+
+Cycle 0 is the rising ``clk_core`` edge at which the request is transferred,
+and n is the number of entries walked. When ``tfb_desc_ready`` is 1 throughout
+the round and no earlier descriptor is waiting, the user descriptor of entry i
+(if accepted) is on ``tfb_desc_data`` with ``tfb_desc_valid`` in cycle i+3, and
+the status descriptor in cycle n+3. A full round therefore shows its status D+3
+cycles after the request, and the specification limits it to D+5 cycles.
+
+Descriptors leave in request order and, within a round, in rank order with
+the status last. When ``tfb_desc_ready`` is 0 they wait in the output queue,
+which holds 516 descriptors. No descriptor is dropped or reordered.
+
+``tfb_req_ready`` is 1 only when the packer is idle, its prefetched entries
+are valid, no list swap, score-set swap or configuration access is pending,
+and at least D+1 places are free in the output queue. When none of these
+holds it back, it rises within 16 cycles of the end of a round. One round is
+in progress at a time, and ``ROUND_COUNT`` counts a round when its status
+descriptor enters the output queue.
+
+Scores and swaps
+----------------
+
+Score writes go to the shadow set. When a write with ``snd_wr_last`` is
+transferred, ``STATUS.score_swap_pending`` becomes 1 and ``snd_wr_ready`` stays
+0 until the swap. The swap is made between rounds, once a list swap has
+brought in lists from a scan that started after the previous score-set swap
+(or the core reset). At the swap the active set toggles, the pending flag
+falls and ``snd_wr_ready`` rises again. The swap can therefore wait up to about
+two scan periods after the previous swap, and it waits indefinitely while no
+scan runs. The active set is A after a core reset.
+
+The host writes the new sounding tags (``sound_index``, ``sound_set`` equal
+to the new active set, ``sound_valid`` = 1) only after the swap. Each scan
+clears ``sound_valid`` of every station tagged with the shadow set.
+
+Registers
+=========
+
+Addresses are byte addresses on the AHB-Lite slave. Unmapped addresses read 0
+and ignore
+writes, with OKAY. Bits not listed read 0 and ignore writes. Writes to
+read-only registers are ignored with OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Description
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - scan control
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - scan, list, score and round state
+   * - 0x008
+     - ``PACK_CFG``
+     - RW
+     - score threshold, MCS span in the later revision
+   * - 0x00C
+     - ``DURATION_DL``
+     - RW
+     - downlink duration
+   * - 0x010
+     - ``DURATION_UL``
+     - RW
+     - uplink duration
+   * - 0x014
+     - ``STA_NUM``
+     - RW
+     - station for ``STA_CMD``
+   * - 0x018 to 0x024
+     - ``STA_DATA0`` to ``STA_DATA3``
+     - RW
+     - station word bits 31:0 to 127:96
+   * - 0x028
+     - ``STA_CMD``
+     - WO
+     - station command, reads 0
+   * - 0x030
+     - ``SCAN_COUNT``
+     - RO
+     - scans completed
+   * - 0x034
+     - ``ROUND_COUNT``
+     - RO
+     - rounds completed
+   * - 0x038
+     - ``SHARE``
+     - RO
+     - share of the current scan
+   * - 0x400 to 0x7FC
+     - ``RATE[0]`` to ``RATE[255]``
+     - RW
+     - rate table, word index address / 4 - 256
+
+.. list-table:: Fields
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+     - Reset
+     - Description
+   * - ``CTRL``
+     - 0
+     - ``scan_enable``
+     - 0
+     - 1 runs scans back to back
+   * - ``CTRL``
+     - 1
+     - ``scan_once``
+     - 0
+     - writing 1 starts one scan, reads 0
+   * - ``STATUS``
+     - 0
+     - ``scan_busy``
+     - 0
+     - a scan is reading stations or copying its lists
+   * - ``STATUS``
+     - 1
+     - ``lists_valid``
+     - 0
+     - a scan's lists are in front
+   * - ``STATUS``
+     - 2
+     - ``score_swap_pending``
+     - 0
+     - a sounding has ended and its swap waits
+   * - ``STATUS``
+     - 3
+     - ``active_set``
+     - 0
+     - active score set, 0 A, 1 B
+   * - ``STATUS``
+     - 4
+     - ``round_busy``
+     - 0
+     - from a request's handshake until its status enters the output queue
+   * - ``PACK_CFG``
+     - 7:0
+     - ``threshold``
+     - 0x40
+     - MU-MIMO score threshold
+   * - ``PACK_CFG``
+     - 15:12
+     - ``mcs_span``
+     - 0
+     - Reads 0 in the base revision. In the later revision 0 disables the
+       MCS-spread rule and 1 to 15 give a span of 0 to 14.
+   * - ``DURATION_DL``
+     - 15:0
+     - ``duration``
+     - 0
+     - downlink duration in us
+   * - ``DURATION_UL``
+     - 15:0
+     - ``duration``
+     - 0
+     - uplink duration in us
+   * - ``STA_NUM``
+     - 8:0
+     - ``station``
+     - 0
+     - station number
+   * - ``STA_DATA0`` to ``STA_DATA3``
+     - 31:0
+     - ``data``
+     - 0
+     - station word, 32 bits each
+   * - ``STA_CMD``
+     - 1:0
+     - ``op``
+     - 0
+     - 0 none, 1 read word, 2 write whole word, 3 write host fields
+   * - ``SCAN_COUNT``
+     - 31:0
+     - ``count``
+     - 0
+     - counts a scan when its lists are copied, wraps
+   * - ``ROUND_COUNT``
+     - 31:0
+     - ``count``
+     - 0
+     - counts a round when its status enters the output queue, wraps
+   * - ``SHARE``
+     - 23:0
+     - ``q``
+     - 0
+     - share q used by the current scan, or by the next one between scans
+   * - ``RATE[i]``
+     - 31:0
+     - ``rate``
+     - not reset
+     - bits 15:0 are the rate, bits 31:16 are stored and unused
+
+A station command acts on station ``STA_NUM``. A read word loads the
+station's word into ``STA_DATA0`` to ``STA_DATA3``. A write whole word writes
+all 128 bits from ``STA_DATA0`` to ``STA_DATA3``, including the debt and the
+queue counts. A write host fields writes bits 7:0 and 127:104 and keeps bits
+103:8. The AHB write of ``STA_CMD`` completes only after the command has been
+carried out on the station bank.
+
+Writes of ``PACK_CFG``, ``DURATION_DL`` and ``DURATION_UL`` and every access
+to ``RATE`` are carried out between rounds. The AHB transfer waits until then,
+and the new value applies from the next request.
+
+Software must write the whole word of all 512 stations with ``STA_CMD`` = 2
+after power-up and after every core reset, before it sets ``scan_enable``,
+because the SRAMs are not cleared. It also writes the rate table after a core
+reset. It writes the whole word again whenever a station number is given to a
+new client.
+
+Concurrent requests
+===================
+
+Where two requests can meet on one station, set, register or resource, the
+outcome is as follows. "Order free" means that the block may apply the two in
+either order and that both results are correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - queue update and airtime report for one station
+     - Both are applied, one after the other. They change different fields,
+       so the word is the same in either order.
+   * - two queue updates for one station, direction and access category
+     - Applied in the order of transfer, and the later count stays.
+   * - queue update, airtime report or host command against the scan on the
+       same station
+     - Order free, and neither is lost. Applied before the scan reads the
+       station, the update is seen by the scan's accrual, tag clearing and
+       list entry. Applied after, it is applied to the word the scan wrote
+       back and is seen by the next scan. Near a debt rail the two orders can
+       give different debts.
+   * - airtime report at the end of a scan
+     - The airtime counts in the share of exactly one of the two scans.
+   * - host whole-word write against a queue update or airtime report for
+       the same station
+     - Order free. Either the update is applied to the host's word or the
+       host's word replaces the updated one. The charged accumulator counts
+       the airtime in both cases.
+   * - host host-fields write against a queue update or airtime report for
+       the same station
+     - Both take effect, because the fields are disjoint.
+   * - host read command against an update for the same station
+     - The word returned is the one before or after the update.
+   * - host station write against the lists in use
+     - Lists already made do not change. A scan that reads the station after
+       the AHB write has completed uses the new word.
+   * - score writes against a set swap
+     - No write meets a swap. Writes before the last go to the shadow set,
+       and after the last ``snd_wr_ready`` stays 0 until the swap is made.
+       Rounds read only the active set.
+   * - threshold, duration or rate-table access during a round
+     - The AHB transfer waits until the round has ended and is carried out
+       between rounds. The round in progress uses the old value throughout,
+       and the next request uses the new one.
+   * - request and a pending configuration access in the same cycle
+     - With ``tfb_req_ready`` already 1, the request is transferred and the
+       round uses the old configuration, and the access follows the round.
+       With ready 0, the access is carried out first.
+   * - request against a full output queue
+     - ``tfb_req_ready`` stays 0 while fewer than D+1 places are free. The
+       request waits and is transferred once enough descriptors have left.
+       No descriptor is lost.
+   * - list swap against a request
+     - With ``tfb_req_ready`` already 1, the request is transferred and every
+       decision of the round uses the old lists. The swap follows the round.
+       A round never mixes two lists.
+   * - score-set swap against a request
+     - As for a list swap. A round uses one score set throughout.
+   * - ``scan_once`` while a scan runs or ``scan_enable`` is 1
+     - No effect.
+   * - clearing ``scan_enable`` during a scan
+     - The scan completes, its lists and share are made, and no new scan
+       starts.
+
+Reset behaviour at the ports
+============================
+
+A reset of one domain leaves the other domain working. No port accepts a
+transfer while the logic behind it is in reset. Edges are counted from the
+reset pin's change, the first rising clock edge after it being the first.
+
+.. list-table:: Core reset (``rst_core_n``)
+   :header-rows: 1
+
+   * - Port
+     - While ``rst_core_n`` is 0
+     - After ``rst_core_n`` rises
+   * - ``qm_upd_ready``, ``mac_air_ready``, ``snd_wr_ready``
+     - 0
+     - 1 no later than the eighth rising ``clk_core`` edge
+   * - ``tfb_req_ready``
+     - 0
+     - 1 no later than the sixteenth rising ``clk_core`` edge
+   * - ``tfb_desc_valid``
+     - 0, and waiting descriptors are discarded
+     - 0 until a round is requested
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - From the second rising ``clk_ahb`` edge after ``rst_core_n`` falls,
+       every transfer, including one already waiting, ends with ERROR.
+     - Transfers whose address phase is after the sixth rising ``clk_ahb``
+       edge are carried out. Earlier ones may end with ERROR.
+
+A round in progress at a core reset gives no status descriptor. An update
+transferred before a core reset may be lost. A host write that ended with
+ERROR may or may not have reached the station bank or the rate table. Every
+register returns to its reset value, and ``STATUS.active_set`` returns to A.
+
+.. list-table:: AHB reset (``rst_ahb_n``)
+   :header-rows: 1
+
+   * - Port
+     - While ``rst_ahb_n`` is 0
+     - After ``rst_ahb_n`` rises
+   * - ``ahb_hreadyout``
+     - 1
+     - The address phase in the first cycle after the release is taken and
+       carried out.
+   * - ``ahb_hresp``
+     - 0 (OKAY)
+     -
+   * - every ``clk_core`` port
+     - unaffected
+     - unaffected
+
+A host access that was in progress when ``rst_ahb_n`` fell is either carried
+out once in the core or not at all, and its response is dropped. The core's
+registers keep their values through an AHB reset.

@@ -1,0 +1,228 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock port at the root of a net, and the nearest clock gate on the way
+proc clock_root {net} {
+  set gate ""
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $gate]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      if {$gate eq ""} {
+        set gate [$inst getName]
+      }
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return [list "" $gate]
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return {}
+}
+
+# register leaves of the tree
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match {*DFF*} [[$inst getMaster] getName]] && ![string match {SDF*} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {![dict exists $leaves [$net getName]]} {
+    dict set leaves [$net getName] [clock_root $net]
+  }
+}
+
+# SRAM clock pins onto the nearest ungated register leaf of their own clock
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name old_net
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set root [lindex [clock_root [$block findNet $old_net]] 0]
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set best NULL
+  set best_distance 1e30
+  dict for {name source} $leaves {
+    if {$source ne [list $root ""]} {
+      continue
+    }
+    set net [$block findNet $name]
+    lassign [driver_location $net] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 932 "No ungated leaf of $root for $inst_name/$pin_name."
+  }
+  $iterm connect $best
+  utl::info FLW 931 [format "%s/%s on %s, %.1f um from its buffer." $inst_name $pin_name [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# port registers near the mean arrival
+# Port budgets count from the mean clock arrival at the registers. A port register whose leaf
+# is early or late moves to a nearby leaf whose registers are nearer the mean.
+source /opt/signoff/sdc.tcl
+set tolerance 20e-12
+set reach [expr {round(20.0 * $dbu)}]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni {scan_en scan_mode rst_core_n}} {
+    lappend inputs $port
+  }
+}
+set port_registers {}
+foreach cell [concat [all_fanout -from $inputs -endpoints_only -only_cells] \
+    [all_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+set moved 0
+foreach clock {clk_core clk_ahb} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set offsets {}
+  set leaf_offsets {}
+  dict for {pin corners} $pins {
+    set instance [get_full_name [$pin instance]]
+    set worst 0.0
+    set signed {}
+    dict for {corner time} $corners {
+      set offset [expr {$time - [dict get $means $corner]}]
+      lappend signed $offset
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+    dict set offsets $instance $worst
+    set net [[[$block findInst $instance] findITerm CLK] getNet]
+    dict lappend leaf_offsets [$net getName] $signed
+  }
+  set leaf_error {}
+  dict for {leaf rows} $leaf_offsets {
+    set worst 0.0
+    for {set corner 0} {$corner < [llength [lindex $rows 0]]} {incr corner} {
+      set sum 0.0
+      foreach row $rows {
+        set sum [expr {$sum + [lindex $row $corner]}]
+      }
+      set worst [expr {max($worst, abs($sum / [llength $rows]))}]
+    }
+    dict set leaf_error $leaf $worst
+  }
+  dict for {instance worst} $offsets {
+    if {![dict exists $port_registers $instance] || abs($worst) <= $tolerance} {
+      continue
+    }
+    set inst [$block findInst $instance]
+    set clock_pin [$inst findITerm CLK]
+    lassign [$clock_pin getAvgXY] - x y
+    set best [[$clock_pin getNet] getName]
+    set best_error [dict get $leaf_error $best]
+    dict for {leaf error} $leaf_error {
+      if {[dict get $leaves $leaf] ne [dict get $leaves $best] || $error >= $best_error - 5e-12} {
+        continue
+      }
+      lassign [driver_location [$block findNet $leaf]] leaf_x leaf_y
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) <= $reach} {
+        set best $leaf
+        set best_error $error
+      }
+    }
+    if {$best ne [[$clock_pin getNet] getName]} {
+      $clock_pin disconnect
+      $clock_pin connect [$block findNet $best]
+      incr moved
+    }
+  }
+}
+utl::info FLW 933 "Moved $moved port registers to leaves nearer the mean arrival."
+estimate_parasitics -placement
+
+# port budgets follow the built tree
+source $::env(MU_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# tree wires at double width and spacing, leaves aside
+# The leaves keep the default rule, so that the register clock pins stay easy to reach.
+create_ndr -name clock_tree \
+  -width {M4:0.048 M5:0.048 M6:0.064 M7:0.064} \
+  -spacing {M4:0.048 M5:0.048 M6:0.064 M7:0.064}
+set trunks 0
+set frontier [lmap port {clk_core clk_ahb} {[$block findBTerm $port] getNet}]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  if {![dict exists $leaves [$net getName]]} {
+    assign_ndr -ndr clock_tree -net [$net getName]
+    incr trunks
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock]} {
+      continue
+    }
+    if {[string match ICG* [$master getName]]} {
+      if {[[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+    } elseif {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend frontier [$out getNet]
+      }
+    }
+  }
+}
+utl::info FLW 934 "Non-default rule on $trunks clock tree nets."
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew

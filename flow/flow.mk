@@ -1,0 +1,62 @@
+# OpenROAD-flow-scripts stages, each restarting from the database of the stage before
+FLOW_NAME ?= flow
+FLOW_WORK = $(CURDIR)/build/$(FLOW_NAME)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mu_sched/base
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=8 DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-views
+.PHONY: flow-outline flow-picture check-floorplan check-floorplan-bad
+
+flow-synth:
+	$(FLOW_MAKE) synth
+
+flow-floorplan:
+	$(FLOW_MAKE) floorplan
+
+flow-place:
+	$(FLOW_MAKE) place
+
+flow-cts:
+	$(FLOW_MAKE) cts
+
+flow-route:
+	$(FLOW_MAKE) route
+
+flow-final:
+	$(FLOW_MAKE) finish
+
+# hand-off views, one session a corner for the timing views
+FLOW_VIEWS = $(FLOW_WORK)/views
+flow-views: flow-final
+	mkdir -p $(FLOW_VIEWS)
+	for corner in slow typical fast; do \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner MU_VIEW_CORNER=$$corner MU_VIEWS_DIR=$(FLOW_VIEWS) || exit 1; \
+	  test -s $(FLOW_VIEWS)/mu_sched_$$corner.lib || exit 1; \
+	done
+	test -s $(FLOW_VIEWS)/mu_sched.lef
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/mu_sched.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/mu_sched.v
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/mu_sched.spef
+	cp constraints/mu_sched.func.sdc constraints/mu_sched.shift.sdc $(FLOW_VIEWS)/
+
+# the outline that the current synthesis asks for
+flow-outline:
+	FLOW_RESULTS=$(FLOW_RESULTS) openroad -no_splash -exit flow/outline.tcl
+
+# layout picture of the placed database
+flow-picture:
+	FLOW_RESULTS=$(FLOW_RESULTS) PICTURE_DEF=$(FLOW_WORK)/placed.def openroad -no_splash -exit flow/picture.tcl
+	FLOW_RESULTS=$(FLOW_RESULTS) PICTURE_DEF=$(FLOW_WORK)/placed.def PICTURE_PNG=$(FLOW_WORK)/placed.png \
+	  klayout -b -r flow/picture.py
+
+# floorplan and scan targets on the placed database
+check-floorplan:
+	FLOW_RESULTS=$(FLOW_RESULTS) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-bad:
+	! FLOW_RESULTS=$(FLOW_RESULTS) CHECK_CASE=tests/cases/floorplan_bad.tcl \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl

@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+"""Keeps flow stages whose inputs are unchanged in content, whatever their dates.
+
+make compares dates, and a fresh checkout dates every file anew. Before a flow stage runs,
+'check' compares each stage's input hash with the one recorded after its last run: stages
+up to the first change get their outputs re-dated in their old order, so make skips them,
+and the outputs of the changed stage and all later ones are removed. 'record' stores the
+hashes of the stages whose results exist.
+"""
+
+import glob
+import hashlib
+import os
+import sys
+import time
+
+STAGES = [
+    ("1", ["design.json", "rtl/*.sv", "flow/config.mk", "constraints/*.sdc"]),
+    ("2", ["flow/*.tcl", "flow/*.py"]),
+    ("3", []),
+    ("4", []),
+    ("5", []),
+    ("6", []),
+]
+FOLDERS = ["results", "logs", "reports", "objects"]
+
+
+def stage_hashes():
+    digest = hashlib.sha256()
+    hashes = []
+    for stage, patterns in STAGES:
+        for pattern in patterns:
+            for path in sorted(glob.glob(pattern)):
+                digest.update(path.encode())
+                with open(path, "rb") as handle:
+                    digest.update(handle.read())
+        hashes.append((stage, digest.copy().hexdigest()))
+    return hashes
+
+
+def outputs(work, stage):
+    found = []
+    for folder in FOLDERS:
+        for path in glob.glob(os.path.join(work, folder, "**", stage + "_*"), recursive=True):
+            if os.path.isfile(path):
+                found.append(path)
+    # synthesis keeps its intermediate files in objects/ without a stage prefix
+    if stage == "1":
+        for path in glob.glob(os.path.join(work, "objects", "**", "*"), recursive=True):
+            if os.path.isfile(path):
+                found.append(path)
+        for path in glob.glob(os.path.join(work, "results", "**", "*"), recursive=True):
+            if os.path.isfile(path) and not os.path.basename(path)[0].isdigit():
+                found.append(path)
+    return found
+
+
+def check(work):
+    stamps = os.path.join(work, "stamps")
+    changed = False
+    kept = []
+    for stage, digest in stage_hashes():
+        stamp = os.path.join(stamps, stage)
+        recorded = open(stamp).read().strip() if os.path.exists(stamp) else None
+        files = outputs(work, stage)
+        if not changed and recorded == digest and files:
+            kept.extend(files)
+            continue
+        changed = True
+        for path in files:
+            os.remove(path)
+        if os.path.exists(stamp):
+            os.remove(stamp)
+        if files:
+            print(f"stage {stage}: inputs changed, {len(files)} outputs removed")
+    kept.sort(key=os.path.getmtime)
+    start = time.time()
+    for rank, path in enumerate(kept):
+        moment = start + rank * 0.001
+        os.utime(path, (moment, moment))
+    print(f"{len(kept)} outputs of unchanged stages kept")
+
+
+def record(work):
+    stamps = os.path.join(work, "stamps")
+    os.makedirs(stamps, exist_ok=True)
+    for stage, digest in stage_hashes():
+        if outputs(work, stage):
+            with open(os.path.join(stamps, stage), "w") as handle:
+                handle.write(digest + "\n")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 3 or sys.argv[1] not in ("check", "record"):
+        sys.exit("usage: stage_stamps.py check|record WORK")
+    if sys.argv[1] == "check":
+        check(sys.argv[2])
+    else:
+        record(sys.argv[2])
