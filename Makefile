@@ -34,11 +34,24 @@ coverage:
 	signoff run $(CONFIG) --only lock,design,bench,coverage
 
 include flow/flow.mk
+include scripts/checks.mk
+
+# a bad input must fail its check with the check's own message
+expect_failure = mkdir -p build/checks && ! $(MAKE) --no-print-directory $(1) > build/checks/$(1).log 2>&1 && grep -q "$(2)" build/checks/$(1).log && echo "$(1): failed as expected"
+
+.PHONY: own-checks-bad
+own-checks-bad:
+	@$(call expect_failure,check-reset-x-bad,RESET X FAIL)
+	@$(call expect_failure,check-slvt-bad,FAIL slvt)
+	@$(call expect_failure,check-scan-bad,SCAN FAIL)
+	@$(call expect_failure,check-scan-bad-order,SCAN FAIL)
+	@$(call expect_failure,check-floorplan-bad,FAIL)
 
 early:
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
-ci: lint mutants flow-synth flow-floorplan flow-place check-floorplan check-floorplan-bad early
+ci: lint mutants check-reset-x check-scan-case flow-synth flow-floorplan flow-place check-floorplan early own-checks-bad
+	$(MAKE) check-slvt SLVT_INPUT=$(FLOW_RESULTS)/3_place.odb
 
 signoff:
 	signoff run $(CONFIG)

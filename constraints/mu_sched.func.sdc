@@ -105,11 +105,6 @@ set core_crossing [crossing_registers clk_core]
 set_max_delay 1111 -ignore_clock_latency -from $fabric_crossing -to [all_registers -clock clk_core]
 set_false_path -hold -from $fabric_crossing -to [all_registers -clock clk_core]
 
-# the fabric reset enters the core-side reset synchronizer of the crossing, bounded by its
-# 1250 ps outside and one core period
-set_max_delay 2361 -ignore_clock_latency -from [get_ports rst_ahb_n] -to $core_crossing
-set_false_path -hold -from [get_ports rst_ahb_n] -to $core_crossing
-
 # core to fabric: toggle response with held read data, bounded by one fabric period
 set_max_delay 2500 -ignore_clock_latency -from $core_crossing -to [all_registers -clock clk_ahb]
 set_false_path -hold -from $core_crossing -to [all_registers -clock clk_ahb]

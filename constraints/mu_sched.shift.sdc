@@ -101,9 +101,6 @@ set core_crossing [crossing_registers clk_core]
 set_max_delay 10000 -ignore_clock_latency -from $fabric_crossing -to [all_registers -clock clk_core]
 set_false_path -hold -from $fabric_crossing -to [all_registers -clock clk_core]
 
-# the fabric reset reaches the core side through the crossing, here through the scan_mode bypass too
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_ahb_n] -to $core_crossing
-set_false_path -hold -from [get_ports rst_ahb_n] -to $core_crossing
 
 # core to fabric, bounded by one fabric period
 set_max_delay 10000 -ignore_clock_latency -from $core_crossing -to [all_registers -clock clk_ahb]

@@ -1,27 +1,67 @@
 import os
 import pya
 
-results = os.environ["FLOW_RESULTS"]
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
-macros = ["fakeram_256x128", "fakeregfile_128x64", "fakeram7_64x256", "fakeram7_256x32", "fakeram_256x64"]
+# colour of each unit, macros last so that they stay on top
+colours = {
+    "band": 0xe8e8f8, "other": 0xb0b0b0, "clock": 0x202020,
+    "u_upd_arb": 0x8c564b, "u_sta_bank": 0xd62728, "u_scan_eng": 0xff7f0e,
+    "u_sorter_dl": 0x2ca02c, "u_sorter_ul": 0x98df8a, "u_cand_list": 0x17becf,
+    "u_score_mem": 0x9467bd, "u_packer": 0x1f77b4, "u_budget": 0xbcbd22,
+    "u_desc_out": 0xe377c2, "u_ahb_slave": 0x7f7f7f, "u_host_cdc": 0x555555,
+    "u_cfg_regs": 0xc49c94, "macro": 0x404040,
+}
 
-options = pya.LoadLayoutOptions()
-options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.lef_files = [os.path.join(platform, name) for name in
-    ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"]] + \
-    [os.path.join(platform, name + ".lef") for name in macros]
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("picture")
+layers = {}
+for index, name in enumerate(colours):
+    layers[name] = layout.layer(index + 1, 0, name)
+
+outline = None
+for line in open(os.environ["PICTURE_BOXES"]):
+    group, *numbers = line.split()
+    box = pya.DBox(*[float(number) for number in numbers])
+    if group == "die":
+        outline = box
+        continue
+    if group == "core":
+        continue
+    top.shapes(layers.get(group, layers["other"])).insert(box)
+
+# legend beside the die
+text_layer = layout.layer(100, 0, "legend")
+y = outline.top
+for name in colours:
+    if name in ("band", "other"):
+        continue
+    top.shapes(layers[name]).insert(pya.DBox(outline.right + 5, y - 6, outline.right + 11, y - 1))
+    top.shapes(text_layer).insert(pya.DText(name.replace("u_", ""), outline.right + 13, y - 5))
+    y -= 9
+top.shapes(text_layer).insert(pya.DBox(outline))
 
 view = pya.LayoutView()
-view.load_layout(os.environ["PICTURE_DEF"], options, True)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-font", "0")
+view.set_config("text-visible", "true")
+view.set_config("default-text-size", "5")
+view.set_config("apply-text-trans", "true")
+view.set_config("text-color", "#000000")
+view.show_layout(layout, False)
 view.max_hier()
-
-# cell and macro outlines, pins, blockages and the M7 reservation only
-shown = ("OUTLINE", "M7.BLK", "PLACEMENT_BLK", "M4.PIN", "M5.PIN")
-layers = view.begin_layers()
-while not layers.at_end():
-    properties = layers.current().dup()
-    properties.visible = any(properties.source.startswith(name) for name in shown)
-    view.set_layer_properties(layers, properties)
-    layers.next()
-view.zoom_fit()
-view.save_image(os.environ["PICTURE_PNG"], 1300, 1000)
+for name, colour in colours.items():
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{list(colours).index(name) + 1}/0"
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = 0 if name != "band" else 2
+    view.insert_layer(view.end_layers(), properties)
+legend = pya.LayerPropertiesNode()
+legend.source = "100/0"
+legend.frame_color = 0x000000
+legend.fill_color = 0x000000
+legend.dither_pattern = 1
+view.insert_layer(view.end_layers(), legend)
+view.zoom_box(pya.DBox(outline.left - 4, outline.bottom - 4, outline.right + 60, outline.top + 4))
+view.save_image(os.environ["PICTURE_PNG"], int(os.environ.get("PICTURE_WIDTH", "900")), int(os.environ.get("PICTURE_HEIGHT", "600")))

@@ -15,6 +15,61 @@ sdc = ["constraints/mu_sched.func.sdc"]
 name = "shift"
 sdc = ["constraints/mu_sched.shift.sdc"]
 
+# ports that the specification adds to the locked budgets: the fabric reset is timed as an
+# AHB input, scan ports have their own budgets, and every functional port keeps its
+# functional budget in shift mode
+[[timing.port]]
+name = "rst_ahb_n"
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "qm_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "mac_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "snd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.61]
+output_ns = [0.0, 0.61]
+
+[[timing.port]]
+name = "tfb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+# every input is driven by a BUFx2 and every output loads 4 fF
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
