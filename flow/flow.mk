@@ -7,26 +7,30 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=8 DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
+# a stage whose inputs are unchanged in content keeps its results, whatever the dates
+FLOW_STAGE = python3 scripts/stage_stamps.py check $(FLOW_WORK) && $(FLOW_MAKE) $(1) && \
+  python3 scripts/stage_stamps.py record $(FLOW_WORK)
+
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-views
 .PHONY: flow-outline flow-picture check-floorplan check-floorplan-bad
 
 flow-synth:
-	$(FLOW_MAKE) synth
+	$(call FLOW_STAGE,synth)
 
 flow-floorplan:
-	$(FLOW_MAKE) floorplan
+	$(call FLOW_STAGE,floorplan)
 
 flow-place:
-	$(FLOW_MAKE) place
+	$(call FLOW_STAGE,place)
 
 flow-cts:
-	$(FLOW_MAKE) cts
+	$(call FLOW_STAGE,cts)
 
 flow-route:
-	$(FLOW_MAKE) route
+	$(call FLOW_STAGE,route)
 
 flow-final:
-	$(FLOW_MAKE) finish
+	$(call FLOW_STAGE,finish)
 
 # hand-off views, one session a corner for the timing views
 FLOW_VIEWS = $(FLOW_WORK)/views

@@ -1,0 +1,49 @@
+====
+Runs
+====
+
+Each row is one flow run on the full design. Setup and hold slack are at the slow
+and fast corners with 5% derates, 10% on the SRAM macros, and the specification's
+uncertainty. Before the clock tree the clocks are ideal and the parasitics are
+estimated from placement. Figures that involve an SRAM rest on its typical-only
+abstract view and are estimates. A dash marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 01
+     - before 34997e7
+     - placement, LIST_DEPTH 32
+     - +55
+     - 0
+     - -16.6
+     - -
+     - -
+     - 38,712
+     - 16,387
+     - `01 <01-trial-synthesis.rst>`_
+   * - 02
+     - 34997e7
+     - placement, LIST_DEPTH 40
+     - +60.6
+     - 0
+     - -16.5
+     - -
+     - -
+     - 43,775
+     - 17,930
+     - `02 <02-placement.rst>`_
+
+Cells are placed standard cells without taps and end caps. Area is the instance
+area with the macros (11,351 um2 of it).
