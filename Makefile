@@ -46,6 +46,8 @@ own-checks-bad:
 	@$(call expect_failure,check-scan-bad,SCAN FAIL)
 	@$(call expect_failure,check-scan-bad-order,SCAN FAIL)
 	@$(call expect_failure,check-floorplan-bad,FAIL)
+	@$(call expect_failure,check-placed-bad,FAIL supplies)
+	@$(call expect_failure,check-placed-bad,overlaps)
 
 early:
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb

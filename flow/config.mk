@@ -54,6 +54,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 
 # clock tree
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \

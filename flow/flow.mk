@@ -12,7 +12,7 @@ FLOW_STAGE = python3 scripts/stage_stamps.py check $(FLOW_WORK) && $(FLOW_MAKE) 
   python3 scripts/stage_stamps.py record $(FLOW_WORK)
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-views
-.PHONY: flow-outline flow-picture check-floorplan check-floorplan-bad
+.PHONY: flow-outline flow-picture check-floorplan check-floorplan-bad check-placed-bad
 
 flow-synth:
 	$(call FLOW_STAGE,synth)
@@ -65,4 +65,9 @@ check-floorplan:
 
 check-floorplan-bad:
 	FLOW_RESULTS=$(FLOW_RESULTS) CHECK_CASE=tests/cases/floorplan_bad.tcl \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+
+check-placed-bad:
+	FLOW_RESULTS=$(FLOW_RESULTS) CHECK_CASE=tests/cases/placed_bad.tcl \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl

@@ -356,6 +356,56 @@ if {$plain} {
   pass "scan: $scan scan flops, every one enabled"
 }
 
+# legality: every instance placed, macros on the manufacturing grid and apart
+set grid [expr {round([$tech getManufacturingGrid])}]
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced} {
+  fail "legality: $unplaced instances are not placed"
+} else {
+  pass "legality: every instance placed"
+}
+set boxes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    fail "legality: [$inst getName] is off the manufacturing grid"
+  }
+  foreach {other other_box} $boxes {
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      fail "legality: [$inst getName] overlaps $other"
+    }
+  }
+  lappend boxes [$inst getName] $box
+}
+pass "legality: [llength $macros] macros checked for grid and overlap"
+
+# supplies: every supply pin of every instance is on VDD or VSS
+set loose_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      incr loose_supplies
+    }
+  }
+}
+if {$loose_supplies} {
+  fail "supplies: $loose_supplies supply pins are not on VDD or VSS"
+} else {
+  pass "supplies: every supply pin on VDD or VSS"
+}
+
 if {$failures} {
   puts "check_floorplan: $failures failed"
   exit 1

@@ -1,0 +1,2 @@
+# buffers that placement repair added join the supply nets
+global_connect
