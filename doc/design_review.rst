@@ -7,7 +7,8 @@ work began. Each finding is a concrete case that fails under the plan as it
 then stood. Findings DR1 to DR12 come from the first review and DR13 to DR18
 from a second review of the same plan. Every fix is part of the mu_sched
 specification and the mu_sched interface. The last column names the testbench
-run or the flow check that fails without the fix. D is ``LIST_DEPTH``.
+run, run record or flow check that covers the case. D is ``LIST_DEPTH``,
+planned at 32 when the plan was reviewed and built at 40.
 
 .. list-table::
    :header-rows: 1
@@ -24,12 +25,12 @@ run or the flow check that fails without the fix. D is ``LIST_DEPTH``.
        writes and 33 reads need 66 port cycles, so the status leaves at cycle
        68 against a limit of 37. Any round with more than D/2 users misses.
      - high
-     - A four-entry register stage feeds the output register directly while
-       nothing waits in the macros. The two macros form one overflow queue
-       in request order, even positions in one and odd in the other, so a
-       write and a read fit in one cycle. The status is on the port at D+3.
-     - ``ofdma_full`` (all 32 accepted with ready high), ``workload`` (limit
-       checked in every round)
+     - A four-entry register queue feeds the output register while nothing
+       waits in the macros. The two macros form one overflow queue in
+       request order, even positions in one and odd in the other, so a write
+       and a read fit in one cycle. The status is on the port at D+3.
+     - ``ofdma_full`` (32 RU106 users accepted in a walk of D with ready
+       high, status at D+3), ``workload`` (limit checked in every round)
    * - DR2
      - ``rst_ahb_n`` rises and the master starts a write in the next cycle.
        Two release stages hold the front end in reset for that address
@@ -37,9 +38,10 @@ run or the flow check that fails without the fix. D is ``LIST_DEPTH``.
      - high
      - The fabric releases ``rst_ahb_n`` on a ``clk_ahb`` edge, so it is used
        directly as the synchronous reset of the front end and timed as an
-       input.
+       input. The address phase in the first cycle after the release is
+       taken and waits until the crossing has restarted.
      - ``reset_ahb`` (a write and a read in the first cycle after the
-       release)
+       release, both OKAY)
    * - DR3
      - After an odd number of transfers both toggles are 1. A core reset
        clears the response toggle while a new request is on its way, and
@@ -47,10 +49,10 @@ run or the flow check that fails without the fix. D is ``LIST_DEPTH``.
        reset alone makes the core repeat an access, and a short core reset
        can be missed.
      - high
-     - The crossing is reset as one unit. Each side takes the other's reset
-       through a reset synchronizer, every crossing register is cleared
-       while either reset is active, and the crossing restarts only when
-       both sides are out of reset. The front end answers ERROR meanwhile.
+     - The crossing restarts through a handshake. The fabric side goes down
+       on either reset and leads, and the core side follows it down and up,
+       so neither side samples a toggle that the other has not cleared. The
+       front end answers ERROR from a core reset until the restart.
      - ``reset_core``, ``reset_ahb`` (each after an odd and an even number of
        transfers, and a short core reset pulse)
    * - DR4
@@ -61,15 +63,15 @@ run or the flow check that fails without the fix. D is ``LIST_DEPTH``.
      - Debt accrues only while a station has bytes queued and saturates at
        both rails. The share of DR14 keeps the sum of the debts constant,
        so no debt drifts to a rail.
-     - ``fairness`` (more backlogged stations than D, each listed within the
-       bound of the specification)
+     - ``fairness`` (D + 8 backlogged stations of weight 4 and one of
+       weight 1, each served within its bound)
    * - DR5
      - Scan n offers its last stations just before its lists are copied, and
        scan n+1 inserts stations 0 to 31 during the copy. The copied list
        skips or repeats entries, and one station can get two descriptors.
      - high
      - The next scan starts only after the copy and the share division have
-       ended, about 549 cycles a scan at D = 32.
+       ended, and a list swap is refused while a copy runs.
      - ``scan_lists`` (back-to-back scans, every list compared with the
        model)
    * - DR6
@@ -101,7 +103,7 @@ run or the flow check that fails without the fix. D is ``LIST_DEPTH``.
      - Station words and list entries carry the score set that the index
        refers to, and a candidate whose set is not the active one is not
        sounded. DR13 completes this.
-     - ``scores`` (an index reassigned across a swap)
+     - ``mu_mimo`` (an index reassigned across a swap)
    * - DR9
      - With the span field resetting to 15 for off, base software writes
        ``PACK_CFG`` with 0 in bits 15:12 and turns the rule on with a span of
@@ -109,8 +111,8 @@ run or the flow check that fails without the fix. D is ``LIST_DEPTH``.
      - medium
      - Field value 0 is off and is the reset value, and 1 to 15 give a span
        of 0 to 14.
-     - ``registers`` on the MCS-spread revision (a write with 0 in bits
-       15:12 leaves the rule off)
+     - ``registers`` on the MCS-spread revision, which is not built yet (a
+       write with 0 in bits 15:12 is to leave the rule off)
    * - DR10
      - The crossing bound used ``set_max_delay -datapath_only``, which
        OpenSTA does not have, so the constraints fail to read in the flow
@@ -118,7 +120,8 @@ run or the flow check that fails without the fix. D is ``LIST_DEPTH``.
      - medium
      - ``set_max_delay -ignore_clock_latency`` of one destination period,
        with ``set_false_path -hold`` on the same paths.
-     - early sign-off of the placed database (constraint checks)
+     - early sign-off of the placed database, whose constraint checks passed
+       (run 02)
    * - DR11
      - The locked ceiling of 100,000 cells, with a size check passing up to
        150,000 synthesized cells, admits a design that fills 90% of the
@@ -127,15 +130,16 @@ run or the flow check that fails without the fix. D is ``LIST_DEPTH``.
      - None. The ceiling is twice the estimate because synthesis settings
        alone move the count by half. The size is held by setting
        ``LIST_DEPTH`` from the first cell count and by reporting the placed
-       count against 50,000.
-     - run records (trial synthesis count and placed count)
+       count against 50,000. D = 40 gives 43,775 placed cells, about 12%
+       under the plan.
+     - runs 01 and 02 (trial synthesis and placed counts)
    * - DR12
      - The row of score macros is 163 um wide and does not fit the
        centre-to-east half of a 212 um core.
      - low
-     - The row is centred on the north edge (x 24.1 to 187.1 in the first
-       outline), and the packer sits below its middle two macros.
-     - floorplan check, floorplan picture in the run records
+     - The row is centred on the north edge (x 25.6 to 188.6 um of the
+       die), and the packer sits below its middle two macros.
+     - run 02 (floorplan picture) and the floorplan check
    * - DR13
      - Set A is active and station 7 still carries set B, index 5, from an
        earlier sounding. The next sounding gives index 5 in B to station 9,
@@ -147,7 +151,7 @@ run or the flow check that fails without the fix. D is ``LIST_DEPTH``.
        scan clears it for stations tagged with the shadow set, the host tags
        only after a swap, and a swap waits for ``tags_clean``, which needs
        lists from a scan that started after the previous swap.
-     - ``scores`` (a stale tag across two swaps, a station never sounded)
+     - ``mu_mimo`` (a stale tag across two swaps, a station never sounded)
    * - DR14
      - Forty stations of weight 4 and one of weight 1 share a fixed quantum
        and a common offset. Reports charge each station about the same per
@@ -158,8 +162,8 @@ run or the flow check that fails without the fix. D is ``LIST_DEPTH``.
      - The fixed quantum and offset are replaced by a share q, the airtime
        charged since the previous scan divided by the backlogged weight,
        with the remainder carried to the next scan.
-     - ``fairness`` (the weighted bound of the specification, an idle
-       station's debt unchanged)
+     - ``fairness`` (one station of weight 1 among D + 8 of weight 4,
+       served at least once in every 18 rounds)
    * - DR15
      - After an odd number of AHB transfers, ``rst_ahb_n`` falls. The core's
        reset synchronizer output falls at any point of the ``clk_core``
@@ -168,12 +172,14 @@ run or the flow check that fails without the fix. D is ``LIST_DEPTH``.
        held data that is being cleared. A core reset can hang the AHB state
        machine in the same way.
      - high
-     - Each foreign reset passes its synchronizer and two more plain flops,
-       so live logic sees it on its own clock edge. Received toggles pass
-       four stages, so the reset always arrives first. The held address and
-       data are not cleared.
-     - ``reset_core``, ``reset_ahb`` (resets at many phases, registers
-       unchanged afterwards), clock-domain crossing check of the sign-off
+     - The core reset reaches the fabric side through a reset synchronizer
+       and two more plain flops, so live logic sees it on its own clock edge.
+       The core side learns of a fabric reset only through the fabric side's
+       synchronized down state. Received toggles pass four stages, so the
+       reset always arrives first. The held address and data are not
+       cleared.
+     - ``reset_core``, ``reset_ahb`` (resets in mid-traffic and after odd and
+       even transfer counts, no repeated access, registers unchanged)
    * - DR16
      - The packer is idle with ``tfb_req_ready`` high and new lists are
        waiting. A request is transferred and the halves swap on the same
@@ -185,8 +191,8 @@ run or the flow check that fails without the fix. D is ``LIST_DEPTH``.
      - The packer first lowers ``tfb_req_ready``. It applies a pending swap
        or configuration access only in an idle cycle in which ready is
        already low, then fetches again and raises ready.
-     - ``config_race`` (swap and write pending in the handshake cycle),
-       ``workload`` (limit checked in every round)
+     - ``config_race`` (threshold, duration and rate writes and set and list
+       swaps racing requests)
    * - DR17
      - Nothing sets a station's debt or queue counts. After power-up a
        station's debt is random, and an access category that never carried
@@ -196,8 +202,7 @@ run or the flow check that fails without the fix. D is ``LIST_DEPTH``.
      - A host command writes the whole station word. Software must use it
        for all 512 stations before the first scan, after every core reset,
        and whenever a station number is reassigned.
-     - ``registers`` (whole-word write and read back), every run starts from
-       random SRAM contents
+     - ``registers`` (whole-word write and read back)
    * - DR18
      - The station word holds one uplink count. The queue manager reports
        station 12 uplink BE with 5,000 bytes, then uplink VO with 0 bytes.
@@ -206,4 +211,4 @@ run or the flow check that fails without the fix. D is ``LIST_DEPTH``.
      - medium
      - The word holds four uplink counts as well as four downlink counts, 9
        bits each, in units of 256 bytes rounded up.
-     - ``scan_lists`` (updates per access category in both directions)
+     - ``registers`` (the four uplink counts set and cleared one by one)

@@ -4,9 +4,11 @@ mu_sched integration notes
 
 ``mu_sched`` is a hard block, placed once per radio. It is delivered flat as
 one level with its routed database, GDS and the views listed under
-`Hand-off views`_. The die is 220.8 x 172.14 um in the first outline, with
-the core inset by 4.8 um on every side. The outline is recomputed from the
-first placed cell area, and the delivered LEF is the reference.
+`Hand-off views`_. The die is 214.272 x 165.780 um, with the core inset by
+2.16 um on every side. The outline was derived from the synthesized area at
+a list depth of 40 and holds for the placed database of run 02. The block
+has been built through placement and is not signed off, so no view has been
+delivered yet, and the delivered LEF will be the reference.
 
 Clocks
 ======
@@ -30,8 +32,10 @@ Clocks
 The block is timed with 33 ps of setup uncertainty on ``clk_core``, 75 ps on
 ``clk_ahb`` and 8 ps of hold uncertainty on both. Apart from the crossing,
 which is bounded by a maximum delay of one destination period, no path between
-the two clocks is timed. The crossing is also covered by the sign-off's
-clock-domain crossing check. No port is on a divided clock.
+the two clocks is timed. The sign-off also runs a clock-domain crossing check,
+which is a later stage. No port is on a divided clock. The crossing's restart
+after a core reset relies on ``clk_core`` being the faster clock, as it is at
+the specified frequencies.
 
 Port timing
 -----------
@@ -72,7 +76,7 @@ timing assumes for the other end of each interface.
    * - clocks, ``rst_core_n``, ``scan_``
      - south
      -
-     - ``scan_in`` and ``scan_out`` 5 ns in shift
+     - ``scan_in``, ``scan_out`` and ``scan_en`` 4 ns in shift
 
 The block assumes that its inputs are driven by a BUFx2_ASAP7_75t_L or
 stronger and that each output sees at most 4 fF.
@@ -86,17 +90,20 @@ rising ``clk_ahb`` edges, as the AHB-Lite fabric does, because the front end
 uses it directly as a synchronous reset. It is timed as an AHB input.
 
 A reset of either domain alone leaves the other working. During a core reset
-the AHB slave answers with ERROR, and it carries out transfers again from the
-sixth ``clk_ahb`` edge after the release. After power-up and after every core
-reset, software writes all 512 station words and the rate table before it
-enables the scan, because the SRAMs are not cleared. The mu_sched interface
-gives the port behaviour in full.
+the AHB slave answers with ERROR, and it carries out transfers again whose
+address phase is at the sixth ``clk_ahb`` edge after the release or later.
+After an AHB reset alone, transfers wait with ``ahb_hreadyout`` low until the
+crossing has restarted and then complete with OKAY. After power-up and after
+every core reset, software writes all 512 station words and the rate table
+before it enables the scan, because the SRAMs are not cleared. The mu_sched
+interface gives the port behaviour in full.
 
 Pins
 ====
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
-south edges. No pin uses M7.
+south edges. No pin uses M7. Coordinates are from the lower-left corner of
+the die, as placed in run 02.
 
 .. list-table::
    :header-rows: 1
@@ -108,54 +115,58 @@ south edges. No pin uses M7.
    * - west
      - ``qm_``, ``mac_``
      - 116
-     - above the station banks, y 86 to 160 um of the core
+     - y 90.16 to 161.78 um, above the station banks
    * - north
      - ``snd_``
      - 76
-     - above the two score channels, near x 65 and x 146 um of the core
+     - x 59.85 to 72.87 um (control, address, data bits 31:0) and x 141.39
+       to 154.36 um (data bits 63:32), over the two score channels
    * - east
      - ``tfb_``
      - 76
-     - in the gap between the two output-queue macros
+     - y 60.86 to 78.92 um, between the two output-queue macros
    * - south
      - ``ahb_``, clocks, resets, ``scan_``
      - 117
-     - centre of the edge
+     - clocks within 3 um of x 107.14 um, the others within x 53.57 to
+       160.70 um
 
 Sample-bus bands on M7
 ======================
 
-The radio's sample bus may cross the block on M7 from north to south. One
-third of the M7 tracks are kept free for it in bands that repeat every
-9.6 um, counted from the west edge of the die. In each period the tracks 50
-to 99 of the 150 (x = 3.2 to 6.4 um within the period) form a band, and the
-block places no M7 shape there, over macros included. The die is 23 periods
-wide, so it offers 23 bands of 3.2 um, 1,150 tracks in all. Every band runs
-the full height of the die. The chip's bus wiring must stay inside the
-bands. The block uses no layer above M7 for signals.
+The radio's sample bus may cross the block on M7 from north to south. More
+than one third of the M7 tracks are kept free for it in bands that repeat
+every 11.52 um (180 tracks of 64 nm), counted from the west edge of the die.
+In each period the first 62 tracks (x = 0 to 3.936 um within the period)
+form a band, and the block places no M7 shape there, over macros included.
+The die holds 19 bands, which reserve 1,178 of its 3,348 M7 tracks (35.2%,
+run 02). Every band runs the full height of the die. The chip's bus wiring
+must stay inside the bands. The block uses no layer above M7 for signals.
 
 Power
 =====
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. Its
-power pins are its M9 straps, which run the full height of the die and repeat
-every 9.6 um. The chip connects its supply to these straps on M9. The block
-uses M8 for its own horizontal straps, so the chip places no M8 shape over
-the block.
+power pins are its M9 straps, 1.6 um wide, one ``VDD`` and one ``VSS`` strap in
+every 23.04 um (nine ``VDD`` and ten ``VSS`` straps in run 02), which span the
+core from south to north. The chip connects
+its supply to these straps on M9. The block uses M8 for its own horizontal
+straps at the same pitch, so the chip places no M8 shape over the block.
 
 The static IR drop inside the block is limited to 3% of 0.7 V (21 mV) on
 each rail, from the M9 pins to every cell and macro. The chip's own drop down
 to those pins adds to it and is the chip's budget. The block's figure assumes
 3 mW for each active SRAM, with all 11 active at once, and the standard-cell
-power of the sustained workload.
+power of the sustained workload. It has not been measured yet.
 
 Scan
 ====
 
 The block has full scan with nine chains. Chains 0 to 7 are on ``clk_core``
-and balanced, and chain 8 is on ``clk_ahb``. In shift, both ``scan_mode`` and
-``scan_en`` are 1, both clocks run at 100 MHz, and the resets are held
-inactive by the tester. ``scan_mode`` bypasses the reset synchronizers, so the
+and balanced, and chain 8 is on ``clk_ahb``. The chains are stitched after
+placement, which is a later stage. In shift, ``scan_mode`` is 1, ``scan_en``
+selects shift, both clocks run at 100 MHz, and the resets are held inactive
+by the tester. ``scan_mode`` bypasses the reset synchronizers, so the
 reset pins drive the block's resets directly in test. Clock gates pass the
 clock while ``scan_en`` is 1. Each chain has one clock, so no lock-up latch is
 needed inside the block. The chain lengths are given with the delivered
@@ -183,9 +194,10 @@ Hand-off views
    * - SDC
      - constraints for ``func`` and ``shift``
 
-The Makefile builds every view from the repository. Two revisions are
-delivered, the base and the MCS-spread change, each with its own views. The
-change keeps the clock tree, the pins and the outline of the base revision.
+The Makefile builds every view from the repository once the block is routed.
+Two revisions are to be delivered, the base and the MCS-spread change, each
+with its own views. The change keeps the clock tree, the pins and the outline
+of the base revision, and it has not been built yet.
 
 Estimates
 =========
@@ -193,10 +205,15 @@ Estimates
 The following figures are planned values or rest on estimates, and the run
 records replace them with measured figures as they become available.
 
-* The standard-cell area of 6,600 um2, and with it the outline.
 * Every timing figure through an SRAM, because the macros have only typical
-  views and are derated by 10% for the slow corner.
+  views and are derated by 10% for the slow corner. This includes the slacks
+  of run 02.
 * The SRAM power of 3 mW each and the static IR drop that rests on it.
 * The standard-cell power, which comes from the power run with the
   workload's activity.
-* The cell count of about 50,000, which sets ``LIST_DEPTH``.
+* Every figure after placement. The clock tree, hold repair, scan stitching
+  and routing will add cells and change the timing.
+
+The cell count was planned at about 50,000. At ``LIST_DEPTH`` 40, the top of
+the accepted range, placement gave 43,775 cells (run 02), about 12% under
+the plan.

@@ -11,8 +11,8 @@ station words and the rate table. This document specifies what is seen at
 the ports and registers. The design behind it is given in the mu_sched
 specification.
 
-``D`` stands for the parameter ``LIST_DEPTH``, which is planned at 32 and
-set between 24 and 40.
+``D`` stands for the parameter ``LIST_DEPTH``. The block is built with
+D = 40, at the top of the accepted range of 24 to 40.
 
 Ports
 =====
@@ -64,20 +64,21 @@ output leaves one.
    * - ``scan_en``
      - in
      - 1
-     - static
-     - none
-     - shift enable and clock-gate test enable
+     - ``clk_core`` (shift)
+     - 4 ns (shift)
+     - shift enable and clock-gate test enable, 0 in ``func``
    * - ``scan_in``
      - in
      - 9
      - chain clock
-     - 5 ns (shift)
-     - chains 0 to 7 on ``clk_core``, chain 8 on ``clk_ahb``
+     - 4 ns (shift)
+     - chains 0 to 7 on ``clk_core``, chain 8 on ``clk_ahb``, constrained
+       in ``func`` like the other ports of the chain's clock
    * - ``scan_out``
      - out
      - 9
      - chain clock
-     - 5 ns (shift)
+     - 4 ns (shift)
      - chain outputs
    * - ``qm_upd_valid``
      - in
@@ -255,8 +256,8 @@ output leaves one.
      - read data
 
 Inputs are taken as driven by BUFx2_ASAP7_75t_L and outputs as loaded with
-4 fF. ``scan_mode`` and ``scan_en`` are 0 in the ``func`` mode and 1 in the
-``shift`` mode.
+4 fF. ``scan_mode`` and ``scan_en`` are 0 in the ``func`` mode. In the
+``shift`` mode ``scan_mode`` is 1 and ``scan_en`` selects shift or capture.
 
 Transfer rules
 ==============
@@ -269,12 +270,19 @@ output of the block is a register, so it never depends on the valid of the
 same cycle. Input bits not named in a format are ignored.
 
 The AHB-Lite slave takes a transfer when ``ahb_hsel`` and ``ahb_hready`` are 1
-and ``ahb_htrans`` is NONSEQ or SEQ. IDLE and BUSY get a zero-wait OKAY
-response. Only word transfers are accepted, and any other ``ahb_hsize`` gets
-an ERROR response. ``ahb_haddr`` bits 1:0 are ignored. Bursts are taken as a
-sequence of single transfers. A transfer can have wait states
-(``ahb_hreadyout`` low) while it crosses to the core and back, and their number
-is not fixed. ERROR is the standard two-cycle response.
+and ``ahb_htrans`` is NONSEQ or SEQ. SEQ is treated as NONSEQ, so a burst is
+taken as a sequence of single transfers, and ``ahb_hburst`` and ``ahb_hprot``
+are ignored. IDLE and BUSY get a zero-wait OKAY response. Only word transfers
+at word-aligned addresses are carried out. A transfer with another
+``ahb_hsize`` or with ``ahb_haddr[1:0]`` not 0 gets an ERROR response after one
+wait state and does not reach the core. ERROR is the standard two-cycle
+response.
+
+Every other transfer has wait states (``ahb_hreadyout`` low) while it crosses
+to the core and back, and their number is not fixed. A plain register read
+has a data phase of 9 or 10 ``clk_ahb`` cycles, depending on the phase of the
+two clocks. Transfers that wait for the packer window or for a station
+command take longer.
 
 Data formats
 ============
@@ -381,12 +389,18 @@ half-row. Each half has its own staging register, and a word whose address
 bits 1:0 are 3 writes the staged half-row, including itself, into the shadow
 set at that row.
 
-The sounding engine writes words 0 to 2 of a half-row, in any order, before
-its word 3 and before any word of another row in the same half. Words that
-were not written since the last flush keep the staging register's previous
-content. Staged words that no word 3 follows are never written. The last
-write of a sounding, marked by ``snd_wr_last``, is a word 3 or 7. Every row
-that a valid tag of the new set refers to must be written in full during the
+Words 0 to 2 of a half are held in staging registers, and the word 3 is
+written with them at the row of the word 3. The sounding engine therefore
+writes words 0 to 2 of a half-row, in any order, before its word 3 and before
+any word of another row in the same half. A staged word is not cleared, so a
+word that was not written since the last flush of its half keeps the content
+it had then. Staged words that no word 3 follows are not written.
+
+``snd_wr_last`` ends the sounding on whichever word it is transferred. The
+last write of a sounding should be a word 3 or 7. On any other word, the
+word is only staged, its half-row is not written, and the staged word is
+flushed by the next word 3 of that half in a later sounding. Every row that a
+valid tag of the new set refers to must be written in full during the
 sounding, because rows not written keep their content from an earlier
 sounding.
 
@@ -502,9 +516,10 @@ Scan and lists
 ==============
 
 While ``CTRL.scan_enable`` is 1, scans run back to back. A write of 1 to
-``CTRL.scan_once`` starts one scan when no scan is running and
-``scan_enable`` is 0, and it has no effect otherwise. When ``scan_enable`` is
-cleared during a scan, that scan completes and no further scan starts.
+``CTRL.scan_once`` starts one scan when no scan is running, and it is ignored
+while a scan runs. A scan runs until its lists are copied and its share is
+computed, which ``STATUS.scan_busy`` shows. When ``scan_enable`` is cleared
+during a scan, that scan completes and no further scan starts.
 
 A scan visits stations 0 to 511 in order. A station is backlogged when
 ``enable`` is 1 and any of its eight queue counts is non-zero. For every
@@ -531,19 +546,21 @@ is min(dividend div W, 2^24 - 1) and the new R is dividend mod W. The next
 scan uses the new q. After a core reset q, R and A are 0.
 
 A scan's lists replace the front lists at the next list swap, which the
-packer makes between rounds. The first lists after a core reset appear in
-front when ``STATUS.lists_valid`` becomes 1. Until then every round finds
-its list empty.
+packer makes between rounds. When a scan ends before the lists of the
+previous one have reached the front, the newer lists replace them. The first
+lists after a core reset appear in front when ``STATUS.lists_valid`` becomes
+1. Until then every round finds its list empty.
 
 Packing
 =======
 
-A round walks the front list of the requested direction in rank order, one
-entry at a time, and decides on each entry. It stops after the last entry or
-after the decision that makes the group full. Every accepted entry gives one
-user descriptor, and the round ends with one status descriptor. The end
-reason is 2 when the list is empty, 1 when the group became full, and 0
-otherwise.
+A round walks the whole front list of the requested direction in rank
+order, one entry a cycle, and decides on each entry. It never stops early, so
+the entries walked always equal the list's count. Every accepted entry gives
+one user descriptor, and the round ends with one status descriptor. The end
+reason is 2 when the list is empty, 1 when the group is full after the last
+decision, and 0 otherwise. Entries after the one that fills the group are
+walked and rejected.
 
 OFDMA
 -----
@@ -648,21 +665,27 @@ cycles after the request, and the specification limits it to D+5 cycles.
 
 Descriptors leave in request order and, within a round, in rank order with
 the status last. When ``tfb_desc_ready`` is 0 they wait in the output queue,
-which holds 516 descriptors. No descriptor is dropped or reordered.
+which holds at most 517 descriptors, 512 of them in its overflow macros. No
+descriptor is dropped or reordered.
 
-``tfb_req_ready`` is 1 only when the packer is idle, its prefetched entries
-are valid, no list swap, score-set swap or configuration access is pending,
-and at least D+1 places are free in the output queue. When none of these
-holds it back, it rises within 16 cycles of the end of a round. One round is
-in progress at a time, and ``ROUND_COUNT`` counts a round when its status
-descriptor enters the output queue.
+``tfb_req_ready`` is a register. It is 1 only while the packer is idle with
+its prefetched entries valid, and it follows a room flag that is 1 when at
+most 512 - (D + 1) descriptors wait in the overflow macros. A pending list
+swap, score-set swap or configuration access lowers it at the next edge, and
+a request transferred in that cycle is served first. With nothing pending and
+room in the queue, ready is 1 again in cycle n+4, so a new round can start
+one cycle after the previous status is on ``tfb_desc_data``. Each pending item
+keeps ready low for 2 cycles and the refetch that follows for 15 more, so a
+single item costs 17 cycles. One round is in progress at a time, and
+``ROUND_COUNT`` counts a round in the cycle its status descriptor is formed,
+one cycle before it enters the output queue.
 
 Scores and swaps
 ----------------
 
 Score writes go to the shadow set. When a write with ``snd_wr_last`` is
-transferred, ``STATUS.score_swap_pending`` becomes 1 and ``snd_wr_ready`` stays
-0 until the swap. The swap is made between rounds, once a list swap has
+transferred, ``snd_wr_ready`` falls in the next cycle and stays 0 until the
+swap, and ``STATUS.score_swap_pending`` becomes 1 a cycle later. The swap is made between rounds, once a list swap has
 brought in lists from a scan that started after the previous score-set swap
 (or the core reset). At the swap the active set toggles, the pending flag
 falls and ``snd_wr_ready`` rises again. The swap can therefore wait up to about
@@ -676,10 +699,10 @@ clears ``sound_valid`` of every station tagged with the shadow set.
 Registers
 =========
 
-Addresses are byte addresses on the AHB-Lite slave. Unmapped addresses read 0
-and ignore
-writes, with OKAY. Bits not listed read 0 and ignore writes. Writes to
-read-only registers are ignored with OKAY.
+Addresses are byte addresses on the AHB-Lite slave, and every access is a
+word. Unmapped addresses read 0 and ignore writes, with OKAY. Bits not listed
+read 0 and ignore writes. Writes to read-only registers are ignored with
+OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -759,7 +782,8 @@ read-only registers are ignored with OKAY.
      - 0
      - ``scan_busy``
      - 0
-     - a scan is reading stations or copying its lists
+     - from the start of a scan until its list copy and share division have
+       ended
    * - ``STATUS``
      - 1
      - ``lists_valid``
@@ -779,7 +803,8 @@ read-only registers are ignored with OKAY.
      - 4
      - ``round_busy``
      - 0
-     - from a request's handshake until its status enters the output queue
+     - from the cycle after a request's handshake until its status
+       descriptor is formed
    * - ``PACK_CFG``
      - 7:0
      - ``threshold``
@@ -815,22 +840,25 @@ read-only registers are ignored with OKAY.
      - 1:0
      - ``op``
      - 0
-     - 0 none, 1 read word, 2 write whole word, 3 write host fields
+     - 0 none (completes at once), 1 read word, 2 write whole word, 3 write
+       host fields
    * - ``SCAN_COUNT``
      - 31:0
      - ``count``
      - 0
-     - counts a scan when its lists are copied, wraps
+     - counts a scan when both its list copy and its share division have
+       ended, wraps
    * - ``ROUND_COUNT``
      - 31:0
      - ``count``
      - 0
-     - counts a round when its status enters the output queue, wraps
+     - counts a round when its status descriptor is formed, wraps
    * - ``SHARE``
      - 23:0
      - ``q``
      - 0
-     - share q used by the current scan, or by the next one between scans
+     - share q used by the current scan, or by the last one between scans.
+       A new q appears when the next scan starts.
    * - ``RATE[i]``
      - 31:0
      - ``rate``
@@ -845,8 +873,11 @@ queue counts. A write host fields writes bits 7:0 and 127:104 and keeps bits
 carried out on the station bank.
 
 Writes of ``PACK_CFG``, ``DURATION_DL`` and ``DURATION_UL`` and every access
-to ``RATE`` are carried out between rounds. The AHB transfer waits until then,
-and the new value applies from the next request.
+to ``RATE``, reads included, are carried out in the packer window between
+rounds. The AHB transfer waits until then, and a new value applies from the
+next request. Reads of ``PACK_CFG``, ``DURATION_DL`` and ``DURATION_UL`` are
+answered at once with the value in use. ``CTRL``, ``STA_NUM`` and
+``STA_DATA0`` to ``STA_DATA3`` are written at once.
 
 Software must write the whole word of all 512 stations with ``STA_CMD`` = 2
 after power-up and after every core reset, before it sets ``scan_enable``,
@@ -901,7 +932,8 @@ either order and that both results are correct.
    * - threshold, duration or rate-table access during a round
      - The AHB transfer waits until the round has ended and is carried out
        between rounds. The round in progress uses the old value throughout,
-       and the next request uses the new one.
+       and the next request uses the new one. A read of ``PACK_CFG`` or a
+       duration register does not wait and returns the value in use.
    * - request and a pending configuration access in the same cycle
      - With ``tfb_req_ready`` already 1, the request is transferred and the
        round uses the old configuration, and the access follows the round.
@@ -917,7 +949,10 @@ either order and that both results are correct.
    * - score-set swap against a request
      - As for a list swap. A round uses one score set throughout.
    * - ``scan_once`` while a scan runs or ``scan_enable`` is 1
-     - No effect.
+     - No effect. A scan runs until its copy and its division have ended.
+   * - scan end against lists not yet swapped to the front
+     - The newer lists replace the waiting ones, and the front lists are not
+       touched. A list swap is refused while the copy runs.
    * - clearing ``scan_enable`` during a scan
      - The scan completes, its lists and share are made, and no new scan
        starts.
@@ -940,20 +975,24 @@ reset pin's change, the first rising clock edge after it being the first.
      - 1 no later than the eighth rising ``clk_core`` edge
    * - ``tfb_req_ready``
      - 0
-     - 1 no later than the sixteenth rising ``clk_core`` edge
+     - 1 from the sixteenth rising ``clk_core`` edge, once the packer has
+       fetched its first entries
    * - ``tfb_desc_valid``
      - 0, and waiting descriptors are discarded
      - 0 until a round is requested
    * - ``ahb_hreadyout``, ``ahb_hresp``
-     - From the second rising ``clk_ahb`` edge after ``rst_core_n`` falls,
-       every transfer, including one already waiting, ends with ERROR.
-     - Transfers whose address phase is after the sixth rising ``clk_ahb``
-       edge are carried out. Earlier ones may end with ERROR.
+     - A transfer still waiting after the third rising ``clk_ahb`` edge
+       after ``rst_core_n`` falls ends with ERROR, and so does every later
+       transfer.
+     - ERROR continues until the crossing has restarted. A transfer whose
+       address phase is at the sixth rising ``clk_ahb`` edge or later is
+       carried out. Earlier ones may end with ERROR.
 
 A round in progress at a core reset gives no status descriptor. An update
 transferred before a core reset may be lost. A host write that ended with
 ERROR may or may not have reached the station bank or the rate table. Every
-register returns to its reset value, and ``STATUS.active_set`` returns to A.
+register except ``RATE`` returns to its reset value, and
+``STATUS.active_set`` returns to A.
 
 .. list-table:: AHB reset (``rst_ahb_n``)
    :header-rows: 1
@@ -962,16 +1001,21 @@ register returns to its reset value, and ``STATUS.active_set`` returns to A.
      - While ``rst_ahb_n`` is 0
      - After ``rst_ahb_n`` rises
    * - ``ahb_hreadyout``
-     - 1
-     - The address phase in the first cycle after the release is taken and
-       carried out.
+     - 1, and no transfer is taken
+     - The address phase in the first cycle after the release is taken. The
+       transfer waits with ``ahb_hreadyout`` low until the crossing has
+       restarted and is then carried out.
    * - ``ahb_hresp``
      - 0 (OKAY)
-     -
+     - OKAY. A fabric reset alone gives no ERROR.
    * - every ``clk_core`` port
      - unaffected
      - unaffected
 
 A host access that was in progress when ``rst_ahb_n`` fell is either carried
-out once in the core or not at all, and its response is dropped. The core's
-registers keep their values through an AHB reset.
+out once in the core or not at all, and its response is dropped. A transfer
+whose address phase follows the release waits until that access has ended in
+the core. The core's registers keep their values through an AHB reset. A
+write whose address phase is in the first cycle after ``rst_ahb_n`` rises,
+and a read right after it, both complete with OKAY, and the read returns the
+written value.

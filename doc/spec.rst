@@ -14,12 +14,18 @@ and every round ends with a status descriptor. The SoC places the block once
 per radio.
 
 The block is implemented flat in ASAP7 at 900 MHz at the slow corner
-(SS, 0.63 V, 100 C). It is planned at about 50,000 placed cells and contains
-11 SRAM macros. This document is the plan of the block and its floorplan and
-clocking. What is seen at the ports and registers, with the data formats, is
-specified in the mu_sched interface. Every figure below is a planned value
-derived here unless a run record is named for it. No figure in this document
-is a measured result.
+(SS, 0.63 V, 100 C) and contains 11 SRAM macros. It was planned at about
+50,000 placed cells. It is built with a list depth of 40, and placement gave
+43,775 cells (run 02), about 12% under the plan. What is seen at the ports and
+registers, with the data formats, is specified in the mu_sched interface.
+
+This document is the plan of the block with its floorplan and clocking, and
+it describes the design as built through placement. A figure that was
+measured names its run record (run 01 or run 02). Every other figure is a
+planned value derived here, and those that rest on the typical-only SRAM
+views are estimates. The block is not signed off. The clock tree, hold
+repair, scan stitching, routing and the whole sign-off are later stages, so
+no figure in this document covers them.
 
 Sizes and margins
 =================
@@ -68,20 +74,30 @@ The macros are the kit's abstracts, and their sizes are taken from them.
      - 11
      - 11,350.75
 
-The standard cells are estimated at 6,600 um2 for about 50,000 cells, taking
-about 7,000 scan flops of 0.36 um2 and 43,000 other cells of 0.095 um2 on
-average. This is an estimate, and it is replaced by the cell area of the
-first placed database. At the starting utilization of 52%, with the macros
-counted, the core needs (11,351 + 6,600) / 0.52 = 34,521 um2, which is
-211.8 x 163.0 um at 1.3 wide to 1 high.
+The plan estimated the standard cells at 6,600 um2 for about 50,000 cells.
+The outline is derived instead from the synthesized netlist by
+``make flow-outline``. Synthesis at the built list depth of 40 gave 17,606 um2
+of instances with the macros (run 01), so at the starting utilization of 52%
+the core needs 17,606 / 0.52 = 33,858 um2. At 1.3 wide to 1 high the height is
+161.38 um, rounded up to 598 rows of 0.27 um, and the width is 1.3 times that
+height rounded up to whole sites of 0.054 um.
 
-The width is rounded to a whole number of power-grid periods (9.6 um, see
-`M7 reservation`_) and the height to whole rows of 0.27 um. The core is
-therefore 211.2 x 162.54 um (22 periods by 602 rows). Its aspect is 1.299, its
-area 34,328 um2, and its utilization 52.3%. The die adds a margin of 4.8 um on
-every side for the pins, so it is 220.8 x 172.14 um, exactly 23 grid periods
-wide. When the first placed cell area is known, the same steps are repeated
-with it.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core
+     - 209.952 x 161.460 um (3,888 sites by 598 rows), aspect 1.300
+   * - core area
+     - 33,899 um2, 51.9% filled by the synthesized instances
+   * - die
+     - 214.272 x 165.780 um, the core inset by 2.16 um on every side
+   * - after placement
+     - 53% of the core filled by cells, taps and macros (run 02)
+
+The die margin holds the pins and the tap and end-cap rows. Any later change
+of the synthesized area is taken through the same steps.
 
 Timing budget
 -------------
@@ -95,7 +111,7 @@ on a macro is therefore an estimate. The 5% OCV derate of the sign-off is
 applied to the data path and, on the uncommon part of the clock tree (taken as
 100 ps), costs about 10 ps.
 
-.. list-table:: One-cycle paths on ``clk_core`` (1,111 ps)
+.. list-table:: One-cycle paths on ``clk_core`` (1,111 ps), planned
    :header-rows: 1
 
    * - Path
@@ -115,12 +131,18 @@ The last column is divided by 1.05 for the data-path derate. The 755 ps after
 a macro read leave room for the read-set multiplexer and the 8-bit threshold
 compares at the score macro pins.
 
+With ideal clocks and estimated parasitics the placed design met setup at
+the slow corner with a worst slack of +60.6 ps and no failing path (run 02).
+The worst path runs inside the downlink sorter, from the registered new entry
+through the 24-bit key compare to an entry's insertion multiplexer. These
+slacks include the macro paths and are therefore estimates.
+
 The port budgets are the specification's limits. They are measured from the
 mean clock arrival at the port registers, so the insertion delay does not
 enter. Every input lands on a register and every output leaves one. What
 remains inside is the wire and buffering between the pin and that register.
 
-.. list-table:: Port budgets
+.. list-table:: Port budgets, planned
    :header-rows: 1
 
    * - Interface
@@ -162,21 +184,24 @@ sounding engine is far from the block, so its registers are placed at the
 Inputs are driven by BUFx2_ASAP7_75t_L and outputs are loaded with 4 fF.
 
 The crossing between ``clk_ahb`` and ``clk_core`` carries held address and
-data and a toggle in each direction. Each direction is bounded by a maximum
-delay of one destination period without clock latency (1,111 ps towards the
-core, 2,500 ps back), with hold not checked on the same paths. The toggle
-passes four stages at the destination, so the held data has been stable for
-at least three destination periods when it is sampled.
+data and a toggle in each direction. Every path that starts at a crossing
+register of one clock and ends at a register of the other is bounded by a
+maximum delay of one destination period without clock latency (1,111 ps
+towards the core, 2,500 ps back), with hold not checked on the same paths.
+A toggle passes four stages at the destination before the held data is
+used, so that data has been stable for at least three destination periods
+when it is sampled. ``rst_core_n`` is bounded in the same way by one core
+period.
 
 Packing loop
 ------------
 
 Each packing decision depends on the one before, and the loop is fixed at one
 cycle. It runs from the registered 64-bit thresholded score vector, the group
-mask, the stream count, the RU position and the list pointer back into the
-same registers.
+mask, the stream count, the RU position and the candidate register back into
+the same registers.
 
-.. list-table:: Packing loop, register to register
+.. list-table:: Packing loop, register to register, planned
    :header-rows: 1
 
    * - Item
@@ -203,7 +228,8 @@ outputs, so the loop holds only the reduction and the checks. This is
 cycle-exact against the form that registers the 512-bit row and compares
 afterwards, because the threshold cannot change during a round. The base
 revision must keep at least 100 ps of slack on the loop at the slow corner,
-because the MCS-spread rule adds a 4-bit compare to it.
+because the MCS-spread rule adds a 4-bit compare to it. In the placed design
+the loop is not among the five worst endpoint groups (run 02).
 
 Power and IR drop
 -----------------
@@ -216,35 +242,39 @@ scan, a round and a sounding together can cause, the macros draw 33 mW, or
 power run, which uses the activity of the sustained workload. The drop is
 shared out over the grid as follows, and the sign-off measures the total.
 
-.. list-table::
+.. list-table:: IR-drop shares, planned
    :header-rows: 1
 
    * - Part of the grid
-     - Planned share of the drop (mV)
+     - Share of the drop (mV)
    * - M9 and M8 straps
      - 6
-   * - via stacks from M8 to M6, M6 and M5 straps, macro grids
+   * - via stacks from M8 to M5, M7, M6 and M5 straps, SRAM grids
      - 8
    * - M2 and M1 rails and the vias to the cells
      - 7
 
 The block is one level, so no share of the limit is kept for a level below
 it. The drop of the chip's own grid above the M9 pins is not part of this
-budget.
+budget. No IR-drop figure has been measured yet.
 
 M7 reservation
 --------------
 
 The radio's sample bus crosses the block on M7, which is vertical with a
-pitch of 64 nm. One third of the M7 tracks are reserved for it in bands that
-repeat at the power-grid period of 9.6 um. The period is a multiple of the M7
-pitch (150 tracks) and of the M9 pitch (120 tracks). In every period,
-counted from the west edge of the die, tracks 50 to 99 (x = 3.2 um to 6.4 um
-within the period) form the band, and the block places no M7 shape on them.
-Tracks 0 to 49 and 100 to 149 carry the block's own M7 wiring and the via
-stacks from M6 to M8. The die is 23 periods wide, so 1,150 of its 3,450
-tracks, exactly one third, are reserved. Macros have obstructions only on M1
-to M4, so the bands pass over them.
+pitch of 64 nm. At least one third of the M7 tracks are reserved for it in
+bands that repeat every 11.52 um (180 tracks), counted from the west edge of
+the die. In every period the first 62 tracks (x = 0 to 3.936 um within the
+period) form a band, which is 34.4% of the period. The floorplan script
+places an M7 obstruction over each band for the full height of the die, so
+the router puts no M7 shape there. The other 118 tracks of each period carry
+the block's own M7 signals and its M7 power straps.
+
+The die is 18.6 periods wide and holds 19 full bands. The floorplan check on
+the run 02 database counted 1,178 of the 3,348 M7 tracks (35.2%) reserved in
+19 bands repeating every 11.52 um, and found none of the 1,296 M7 shapes of
+the power grid and pins on a reserved track. Macros have obstructions only on
+M1 to M4, so the bands pass over them.
 
 Layers
 ------
@@ -275,7 +305,7 @@ Layers
    * - M5
      - vertical
      - 48
-     - signals, power straps, macro grids, north and south block pins
+     - signals, power straps, SRAM grids, north and south block pins
    * - M6
      - horizontal
      - 64
@@ -283,18 +313,64 @@ Layers
    * - M7
      - vertical
      - 64
-     - signals and via stacks on two thirds of the tracks, sample bus bands
+     - signals and power straps on 118 of every 180 tracks, sample-bus
+       bands on the other 62
    * - M8
      - horizontal
      - 80
-     - power straps, placed over M6 straps for the via stacks
+     - power straps
    * - M9
      - vertical
      - 80
      - power straps, which are also the power pins
 
-Signals are routed on M2 to M7. The macros' pins are on M4 at their left
+Signals are routed on M2 to M7. The macros' pins are on M4 at one vertical
 edge.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along the cell rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical pairs over the core
+     - 0.12
+     - 5.76
+   * - M5 (SRAM grid)
+     - vertical pairs over every macro, tied to its M4 supply rails
+     - 0.12
+     - 2.88
+   * - M6
+     - horizontal pairs
+     - 0.288
+     - 5.76
+   * - M7
+     - vertical pairs at x = 5.0 um within each reservation period
+     - 0.544
+     - 11.52
+   * - M8
+     - horizontal pairs
+     - 1.6
+     - 23.04
+   * - M9
+     - vertical pairs, the power pins
+     - 1.6
+     - 23.04
+
+The M7 straps exist only to carry the via stacks from M6 to M8, and they sit
+in the block's own tracks between the bands. The vias from M6 to M7 and from
+M8 to M9 are given their own cut pitch, because the kit's default arrays break
+the V6 and V8 spacing rules. The grid has one supply pair, ``VDD`` and
+``VSS``.
 
 Clocks, resets and modes
 ========================
@@ -316,7 +392,7 @@ Clocks, resets and modes
      - clock
      - 2,500 ps, asynchronous to ``clk_core``
      - 10 ns
-     - AHB-Lite front end and its half of the crossing
+     - AHB-Lite front end and its side of the crossing
    * - ``rst_core_n``
      - reset, active low
      - asynchronous assertion, synchronized release
@@ -326,7 +402,7 @@ Clocks, resets and modes
      - reset, active low
      - synchronous to ``clk_ahb``
      - held by the tester
-     - AHB front end
+     - AHB front end and its side of the crossing
    * - ``scan_mode``
      - static input
      - 0
@@ -335,7 +411,7 @@ Clocks, resets and modes
    * - ``scan_en``
      - input
      - 0
-     - 1
+     - timed input
      - scan flop select, test enable of every clock gate
 
 The SDC clocks carry the port names in both modes. The setup uncertainty is
@@ -349,9 +425,9 @@ synchronizer that asserts at once and releases on the second ``clk_core``
 edge, and its output is the core reset. When ``scan_mode`` is 1 the pin drives
 the core reset directly. The fabric asserts and releases ``rst_ahb_n`` on
 rising ``clk_ahb`` edges, as AHB-Lite does, so it is used directly as the
-synchronous reset of the front end and is timed as an input on ``clk_ahb``.
-The front end then decodes an address phase in the first cycle after the
-release.
+synchronous reset of the front end and of the fabric side of the crossing,
+and it is timed as an input on ``clk_ahb``. The front end therefore decodes
+an address phase in the first cycle after the release.
 
 Resets of one domain
 --------------------
@@ -367,41 +443,87 @@ in progress is abandoned without a status descriptor. The valid/ready ports
 hold their ready outputs and ``tfb_desc_valid`` at 0. The SRAM contents are
 not cleared, but a write in flight when the reset asserts can be lost or
 corrupted, so software rewrites every station word and the rate table after a
-core reset. The AHB front end keeps running and answers every access with an
-ERROR response until the crossing restarts.
+core reset. The AHB front end keeps running and answers with ERROR from the
+cycle in which the synchronized core reset reaches the fabric side until the
+crossing has restarted.
 
-An AHB reset alone clears the front end and the crossing. The core domain
-keeps scanning, packing and accepting updates, and its configuration
-registers keep their values. A host access that the core had already
-received is completed in the core, and its response is dropped.
+An AHB reset alone clears the front end and takes the crossing down. The core
+domain keeps scanning, packing and accepting updates, and its registers keep
+their values. After the release, accesses wait with ``ahb_hreadyout`` low
+until the crossing has restarted, and they do not get ERROR. A write and a
+read in the first cycle after ``rst_ahb_n`` rises therefore complete with
+OKAY. An access that was cut off by either reset may still be performed by
+the core, and its response is dropped.
 
-The crossing is reset as one unit. Each side brings the other domain's reset
-in through a reset synchronizer (asynchronous assertion, two stages) followed
-by two plain flops, so its live logic sees that reset assert and release on
-its own clock edge. A toggle received across the crossing passes four stages
-(the two synchronizer stages and two more), so a foreign reset always arrives
-before any toggle change that it causes. Toggles, their synchronizing stages
-and the edge-detect flops are cleared while either reset is active, and the
-held address and data registers are not reset. The crossing restarts only
-when both sides are out of reset, so a reset never appears as a toggle.
+Crossing
+--------
+
+Each direction of the crossing carries a toggle with held address and data,
+and each received toggle passes four stages (a two-flop synchronizer and two
+more flops) before its edge is detected. The held address and data registers
+are not reset.
+
+Each side has a down state, in which its toggles, synchronizing stages and
+edge-detect flops are held clear. The fabric side leads the restart, and the
+core side follows it down and up:
+
+#. The fabric side goes down on ``rst_ahb_n`` or on the core reset as seen on
+   ``clk_ahb``.
+#. The core side goes down on its own reset or when it sees, through a
+   two-flop synchronizer, that the fabric side is down.
+#. The fabric side comes up when it is out of reset and has seen the core
+   side down since it went down itself.
+#. The core side comes up once it has seen the fabric side down and then up
+   again.
+
+The core side learns of a fabric reset only through the fabric side's
+synchronized down state. ``rst_ahb_n`` is synchronous to ``clk_ahb``, and a
+pulse that no ``clk_ahb`` edge samples must not take the core side down on
+its own. A core reset reaches the fabric side through a reset synchronizer
+with asynchronous assertion and two more plain flops, so the fabric logic
+sees it assert and release on a ``clk_ahb`` edge, and it always arrives before
+any toggle change that the reset causes.
+
+The front end answers with ERROR from the cycle in which the synchronized
+core reset reaches the fabric side until the fabric side comes up again. A
+fabric reset alone sets no error, so accesses after it wait until the
+restart. A request that the core has already received is still carried out,
+and a new request waits for it to finish.
+
+Each direction costs about four to five cycles of its destination clock: a
+request reaches ``cfg_regs`` four to five ``clk_core`` cycles after the fabric
+side toggles, and a response is seen by the front end four to five ``clk_ahb``
+cycles after the core toggles. A plain register read has a data phase of 9 or
+10 ``clk_ahb`` cycles after its address phase, depending on the phase of the
+two clocks. Accesses that wait for the packer window or a station command take
+longer.
+
+The restart after a core reset relies on the core side seeing the fabric side
+down before the fabric side comes up, which the ``clk_core`` to ``clk_ahb``
+ratio of 2.25 gives with margin. Both clocks must keep their specified
+frequencies.
 
 Modes and scan
 --------------
 
 The modes are ``func`` and ``shift``. In ``func`` both ``scan_mode`` and
-``scan_en`` are 0. In ``shift`` both are 1, both clocks run at 10 ns, and the
-tester holds the resets inactive. ``scan_in`` and ``scan_out`` are timed in
-``shift`` only, with 5 ns outside in each direction. In ``func`` they carry no
-functional data and are excluded from timing for that reason.
+``scan_en`` are held at 0 by case analysis. In ``shift`` ``scan_mode`` is 1,
+both clocks run at 10 ns, the tester holds the resets inactive, and
+``scan_en`` is an input timed on ``clk_core`` with 4 ns outside. ``scan_in``
+and ``scan_out`` have 4 ns outside in ``shift``. In ``func`` they carry no
+functional data and are constrained like the other ports of their clock
+(500 ps on ``clk_core``, 1,250 ps for chain 8 on ``clk_ahb``).
 
 Full scan uses the kit's scan flops, which have only an inverted output.
-Chains 0 to 7 are on ``clk_core`` and balanced to within one flop, and chain 8
-is on ``clk_ahb``. The chains are stitched by placement. The flops of the
-reset synchronizers and every synchronizing stage of the crossing are plain
-flops and stay off the chains, and no chain ends on a synchronizer's first
-stage. Clock gates (ICGx1_ASAP7_75t_L behind a wrapper) pass the clock when
-``scan_en`` is 1. The enable of every gate is forced on during reset, so the
-reset reaches the registers behind it.
+The flops are swapped for scan flops before placement, 7,518 of them in the
+run 02 database. Chains 0 to 7 are on ``clk_core`` and balanced to within one
+flop, and chain 8 is on ``clk_ahb``. The chains are stitched after placement.
+The flops of the reset synchronizers and every synchronizing stage of the
+crossing are plain flops and stay off the chains. Clock gates
+(ICGx1_ASAP7_75t_L behind a wrapper) pass the clock when ``scan_en`` is 1.
+The registers behind a gate hold data and have no reset, except the packer's
+group mask, which is cleared through its gate during the prefetch that
+follows every reset.
 
 Units and pipeline
 ==================
@@ -446,10 +568,14 @@ Units and pipeline
        ``clk_core``
      -
 
-``LIST_DEPTH`` (D) is planned at 32. It is set between 24 and 40 after the
-first synthesis to come nearest to 50,000 placed cells, and the count and the
-choice are recorded in the run records. SRAMs, clock gates and synchronizers
-sit behind wrappers, one wrapper for each macro type.
+``LIST_DEPTH`` (D) was planned at 32, with 24 to 40 accepted after the first
+synthesis. The sorters grow with it, so it is the only means of moving the
+cell count. At 32 synthesis gave 38,523 cells and placement 38,712 (run 01).
+At 40, the top of the range, synthesis gave 48,594 cells and placement 43,775
+(run 02), about 12% under the planned 50,000. The block is built with D = 40
+because no accepted depth comes nearer the plan, and no logic was added to
+reach the planned size. SRAMs, clock gates and synchronizers sit behind
+wrappers, one wrapper for each macro type.
 
 Station banks
 -------------
@@ -467,15 +593,17 @@ consecutive cycles, so an unstalled scan reads one station a cycle and takes
 host command waits for the same bank, the arbiter gives the read slot to the
 scan and to the waiting operation in turn. Under saturating update traffic a
 scan therefore takes at most about 1,024 cycles. The three update sources are
-served round-robin, and each has a small input buffer so that its ready stays
-a register.
+served round-robin, and each has a two-entry input buffer so that its ready
+stays a register.
 
 Scan and share
 --------------
 
 Scans run back to back while ``CTRL.scan_enable`` is 1, and a write of 1 to
-``CTRL.scan_once`` starts one scan when none is running. For every station the
-scan does the following in its read-modify-write:
+``CTRL.scan_once`` starts one scan when none is running. A scan runs from its
+start until its lists are copied and its share is computed, and a
+``scan_once`` during that time is ignored. For every station the scan does the
+following in its read-modify-write:
 
 * It treats the station as backlogged when it is enabled and has any non-zero
   queue count in either direction.
@@ -495,23 +623,19 @@ reports count for the next scan. The dividend is A plus the remainder R of
 the previous division, saturated to 32 bits. W is the sum of the weights of
 the stations that this scan found backlogged. When W is 0, q and R become 0.
 Otherwise q is the dividend divided by W, limited to 2^24 - 1, and R is the
-dividend modulo W. A serial divider takes about 33 cycles. The next scan uses
-the new q, and q, R and A are 0 after reset.
+dividend modulo W. A serial divider produces one quotient bit a cycle. The
+next scan takes the new q when it starts, and q, R and A are 0 after reset.
+``SCAN_COUNT`` counts a scan when both its copy and its division have ended.
 
 The airtime shared out in each scan equals the airtime charged, so the sum of
 all debts stays constant apart from saturation and the carried remainder.
 Debts therefore do not drift towards either rail, and a station that is idle
 keeps its debt. A station of weight w receives about w / W of the airtime
-while it is backlogged. The fairness run holds the design to two bounds. Both
-assume N continuously backlogged stations, one round on each scan's lists
-that accepts every listed station and charges each the same airtime, and
-each round's airtime reported within one scan period.
-
-* With equal weights, every station is listed at least once in every
-  2 x ceil(N / D) + 1 consecutive scans.
-* With unequal weights, where D x w / W is below 1 for every station, the
-  number of scans in 1,000 that list a station of weight w is within 10%, or
-  within 5 when that is more, of 1,000 x D x w / W.
+while it is backlogged. The fairness run checks this with D + 8 backlogged
+stations of weight 4 and one of weight 1, each on RU242. Over 48 scans, each
+followed by one downlink OFDMA round and 100 us of airtime charged to every
+station served, no weight-4 station may wait more than 6 rounds for service
+and the weight-1 station no more than 18.
 
 Sorting and lists
 -----------------
@@ -523,30 +647,41 @@ falls off. Stations are scanned in increasing order, so a list is ordered by
 key, highest first, with ties to the lower station number, and its content
 does not depend on the order of insertion.
 
-At the end of a scan the sorted entries and their count are copied into the
-back half of each list macro, one entry a cycle. Each 128-word macro holds two
-halves of 64 words, of which D are used. The copy starts only when the
-previous scan's lists have been swapped to the front. The next scan starts
-only after both the copy and the division have ended, so an unstalled scan
-period is about 512 + max(D, 33) + 4 cycles, or 549 cycles at D = 32. The
-halves swap in the packer's window (see `Packer window`_).
+Three cycles after the last station's result, the sorters shift their
+entries into the back half of each list macro, one entry a cycle for D
+cycles, and the counts follow. Each 128-word macro holds two halves of 64
+words, of which D are used. The copy does not wait for the previous lists to
+reach the front. Lists that are still waiting in the back halves are
+overwritten by the newer ones, and a list swap is refused while a copy runs
+and in the cycle in which it starts. The next scan starts only after both the
+copy and the division have ended, so an unstalled scan takes 512 cycles plus
+the pipeline, the copy of D entries and a few cycles more. The halves swap in
+the packer's window (see `Packer window`_).
 
-A flag ``tags_clean`` ties the lists to the score sets. It is cleared at reset
-and at every score-set swap, and it is set when a list swap brings in lists
-from a scan that started after the last score-set swap or reset. A score-set
-swap waits for ``tags_clean``. Every list in use at a swap was therefore made
-by a scan that cleared the stale tags of the set about to become active.
+A flag ``tags_clean`` ties the lists to the score sets. It is 0 after reset
+and is cleared in the cycle after every score-set swap. A list swap sets it to
+1 when the lists it brings in come from a scan that started after the last
+score-set swap or reset, and to 0 otherwise. A scan that starts in the cycle
+right after a score-set swap does not count as fresh. A score-set swap waits
+for ``tags_clean``. Every list in use at a swap was therefore made by a scan
+that cleared the stale tags of the set about to become active.
 
 Packing round
 -------------
 
-A request names a direction, a mode and a tag. While idle with
-``tfb_req_ready`` high, the packer keeps entries 0 and 1 of both front lists,
-the thresholded score row of each entry 1, and the budget of each entry 0 for
-both modes. Decision 0 is therefore made in the cycle after the request is
-accepted and decision i in cycle i+1. The packer then walks the list in rank
-order, one candidate a cycle, and stops after the last entry or when the
-group is full.
+A request names a direction, a mode and a tag. While idle, the packer holds
+entries 0, 1 and 2 of both front lists, the thresholded score row of each
+entry 1, and the budgets of entries 0 and 1 for both modes. Decision 0 is
+therefore made in the cycle after the request is accepted and decision i in
+cycle i+1. The list reads of a round start with entry 3 and run two entries
+ahead of the decisions.
+
+The packer walks the whole front list in rank order, one candidate a cycle,
+and never stops early. The number of entries walked is the front list's count
+taken at the request. Whether the group is full is judged from the state
+after the last decision (OFDMA position 144, MU-MIMO eight streams). Once the
+group is full, no later candidate can fit, so the remaining entries are walked
+and rejected.
 
 .. list-table:: Round with ``tfb_desc_ready`` high and an empty output queue
    :header-rows: 1
@@ -556,20 +691,25 @@ group is full.
    * - 0
      - request accepted, list pair, score set and configuration fixed
    * - 1 to n
-     - decisions on entries 0 to n-1, where n is the number of entries walked
+     - decisions on entries 0 to n-1, where n is the front list's count
    * - i+2
-     - user descriptor of entry i, if accepted, enters the output register
+     - user descriptor of entry i, if accepted, is written to the output
        queue
    * - i+3
      - that descriptor is on ``tfb_desc_data``
+   * - n+1
+     - status descriptor formed, ``ROUND_COUNT`` incremented
    * - n+2
-     - status descriptor enters the output register queue
+     - status descriptor is written to the output queue
    * - n+3
      - status descriptor is on ``tfb_desc_data``
+   * - n+4
+     - ``tfb_req_ready`` high again when nothing is pending
 
-A full round (n = D) shows its status D+3 cycles after the request, and the
-specification limits it to D+5. The workload run measures the longest such
-round.
+A full list of 40 therefore shows its status 43 cycles after the request,
+and the specification limits it to D+5, or 45 cycles. The ``ofdma_full`` run
+checks the 43 cycles for a full list, and the ``workload`` run checks the
+limit in every round.
 
 In OFDMA a candidate is accepted when its RU fits at the next aligned position
 of the 320 MHz 802.11be RU plan, and the position then moves past it. In
@@ -596,26 +736,40 @@ A list swap, a score-set swap and a configuration access (a write of
 ``PACK_CFG`` or a duration register, or any rate-table access) all change what
 a round uses. The packer applies them only in its window, so that a round
 never mixes old and new lists, score sets or configuration. When such an item
-is pending and the packer is idle, it first lowers ``tfb_req_ready``. In a
-later idle cycle in which ready is already low, it applies the item (swaps,
-or grants the access in that cycle), marks its prefetched entries, rows and
-budgets invalid, fetches them again with ready low, and then raises ready. A
-request accepted while ready was high uses what was in place at its handshake,
-and the pending item waits for the end of the round. At the end of a round
-pending items are applied before ready rises again.
+is pending and the packer is idle, it lowers ``tfb_req_ready`` and enters the
+window. A request accepted while ready was still high uses what was in place
+at its handshake, and the pending item waits for the end of the round.
+
+In the window the packer applies one item every other cycle, a score-set swap
+first (when ``tags_clean`` is 1), then a list swap, then a configuration
+access, which ``cfg_regs`` performs in the cycle of its grant. When nothing is
+pending any more, the packer fetches entries 0 to 2 of both lists, their
+score rows and their budgets again, which takes 13 cycles, and raises ready
+one cycle later. With k items applied, ready is low for 2k + 15 cycles, or 17
+cycles for a single item. After a core reset the same fetch runs first, so
+``tfb_req_ready`` rises at the sixteenth ``clk_core`` edge after the release
+of ``rst_core_n``.
 
 Scores
 ------
 
 The sounding engine writes 64-bit words of eight scores into the shadow set.
-The low and the high half each have one 256-bit staging register, because the
-macros have no write mask, and the word with address bits 1:0 equal to 3 writes
-the staged half-row into the shadow macro of that half. The staging register,
-the read-set multiplexer and the 32 threshold compares of each half sit in the
-channel between that half's set A and set B macros. A write with
-``snd_wr_last`` ends the sounding. ``snd_wr_ready`` then stays low until the
-set swap, which happens in the packer window once ``tags_clean`` is 1, and the
-active set toggles.
+Each write is first registered. The macros have no write mask, so each half
+of a row (words 0 to 3 low, 4 to 7 high) is assembled in three 64-bit staging
+registers for words 0 to 2. A word 3 (address bits 1:0 equal to 3) writes the
+half-row into the shadow macro of that half at the row of the word 3, taking
+itself from the input register and words 0 to 2 from staging. Staged words are
+not cleared, so a word that is not written again before the next word 3 of
+that half keeps its old content. The staging registers, the read-set
+multiplexer and the 32 threshold compares of each half sit in the channel
+between that half's set A and set B macros.
+
+A write with ``snd_wr_last`` ends the sounding, whichever word it is.
+``snd_wr_ready`` falls in the next cycle and stays low until the set swap,
+which happens in the packer window once ``tags_clean`` is 1, and the active
+set toggles. A last write that is not a word 3 or 7 is only staged, so its
+half-row is not written and the staged word can be flushed by a word 3 of a
+later sounding.
 
 A station's score row and column are its sounding index, which the host
 writes into the station word together with the set the index refers to. The
@@ -628,61 +782,98 @@ matching again after two swaps.
 Output queue
 ------------
 
-The output queue keeps descriptors in request order. A register stage of four
-entries feeds the output register directly while nothing waits in the macros.
-When the port is held off, further descriptors overflow into the two
+The output queue keeps descriptors in request order. A register queue of four
+entries feeds the output register, and a descriptor goes straight to the
+output register when both are free. When the register queue is full, or
+descriptors already wait in the macros, a new descriptor goes to the two
 fakeram_256x64 macros, even positions in one and odd in the other, so a write
-and a read fit in the same cycle while the overflow drains. The queue holds
-516 descriptors in total. The macros are single-port, and without the
-register stage a round of more than D/2 users could not meet the round limit.
-A request is accepted only when at least D+1 places are free, so a round
-never stalls.
+and a read fit in the same cycle while the overflow drains. The macros refill
+the register queue one descriptor a cycle, and a write takes the macro port
+when both want the same macro. The queue holds at most 517 descriptors (512
+in the macros, four in the register queue and one in the output register).
+The macros are single-port, and without the register queue a round of more
+than D/2 users could not meet the round limit.
+
+The room flag is a register that is 1 when at most 512 - (D + 1) descriptors,
+471 at D = 40, are stored in the macros after the current cycle. The packer
+copies it into ``tfb_req_ready`` in each idle cycle, so a request is accepted
+only when the macros alone can take a whole round of D users and its status.
+No descriptor is ever dropped.
 
 Floorplan
 =========
 
-Coordinates are in um from the lower-left corner of the core (211.2 x 162.54)
-and hold for the first outline. The floorplan script places every macro by
-query from the measured outline.
+The floorplan script places every macro by query from the core outline, snaps
+it to the site and row grid and fixes it. Coordinates below are the
+lower-left corners of the run 02 database in um from the lower-left corner of
+the die, where the core starts at (2.16, 2.16).
 
 .. list-table::
    :header-rows: 1
 
-   * - Region
-     - Contents
-   * - north, centred, flush with the core edge
-     - The four score macros in one row from x 24.1 to 187.1 and y 115.74 to
-       162.54, as two facing pairs. The low pair is set A (MY, x 24.1) and
-       set B (R0, x 72.35), facing a 15 um channel at x 57.35 to 72.35. The
-       high pair is set A (MY, x 105.6) and set B (R0, x 153.85), facing the
-       channel at x 138.85 to 153.85. Each channel holds its half's staging
-       register, read-set multiplexer and 32 compares, and the ``snd_`` pins
-       sit above the channels.
-   * - below the middle two score macros (x 72.35 to 138.85)
-     - ``packer``, with the downlink list macro (MY) west of it and the
-       uplink list macro (R0) east of it, pins facing the packer. The region
-       keeps about 10% free area for the later change.
-   * - south-west corner, flush
-     - The two station banks (x 0 to 16.72 in MY and x 31.72 to 48.44 in R0,
-       y 0 to 84) as a facing pair with ``sta_bank`` logic in the 15 um
-       channel between them.
-   * - west, above the banks
-     - ``upd_arb`` and the ``qm_`` and ``mac_`` input registers, with the
-       west pins from y 86 to 160.
-   * - centre
-     - ``scan_eng``, then the downlink and uplink sorters side by side,
-       feeding the list macros.
-   * - east, flush
-     - The two output-queue macros (R0) one above the other with a gap of
-       about 30 um for the ``tfb_`` pins, and the rate table and ``budget``
-       beside them.
-   * - south, centre
-     - ``ahb_slave``, the crossing, ``cfg_regs``, and the clock, reset and
-       scan pins.
+   * - Macro
+     - Orientation
+     - Position (um)
+     - Placement
+   * - score set A, low half
+     - MY
+     - 25.596, 116.64
+     - north row, centred, pins east to the low channel
+   * - score set B, low half
+     - R0
+     - 73.872, 116.64
+     - north row, pins west to the low channel
+   * - score set A, high half
+     - MY
+     - 107.136, 116.64
+     - north row, pins east to the high channel
+   * - score set B, high half
+     - R0
+     - 155.358, 116.64
+     - north row, pins west to the high channel
+   * - downlink list
+     - MY
+     - 75.870, 72.912
+     - 10 um below the score row, pins east to the packer
+   * - uplink list
+     - R0
+     - 129.978, 72.912
+     - 10 um below the score row, pins west to the packer
+   * - station bank, even
+     - MY
+     - 2.160, 2.160
+     - south-west corner, pins east to the bank channel
+   * - station bank, odd
+     - R0
+     - 36.828, 2.160
+     - south edge, pins west to the bank channel
+   * - output queue, even
+     - R0
+     - 195.372, 79.920
+     - east edge, above the ``tfb_`` pins
+   * - output queue, odd
+     - R0
+     - 195.372, 17.856
+     - east edge, below the ``tfb_`` pins
+   * - rate table
+     - MY
+     - 163.026, 48.912
+     - 24 um west of the output queues, pins east to the budget channel
 
-Macros face their pins to the logic they serve and use R0 and MY only. Every
-macro has a halo of 2 um, and the channels between macros hold soft
-blockages except where their own logic is placed.
+The score row is 163 um wide (four macros and two channels of 15 um) and is
+centred on the north edge, 0.18 um below the top of the core where the rows
+end. The packer sits between the two list macros, below the middle two score
+macros. The floorplan check on the run 02 database found 45.6% of the
+1,722 um2 of rows between the list macros and up to 10 um above them free,
+against the 10% that the later change needs. The station banks face an
+18 um channel that holds the ``sta_bank`` logic. The two output-queue macros
+leave a gap of 20 um between them, centred at 42% of the core height, for the
+``tfb_`` pins. ``upd_arb``, ``scan_eng``, the sorters, the host front end and
+``cfg_regs`` are placed freely by the tool.
+
+Every macro has a halo of 2.16 um in which no cell is placed. Soft
+blockages fill the strip above each list macro up to the score row, which no
+unit owns. The run 02 floorplan check found no cell inside a halo.
 
 .. list-table:: Pins per edge
    :header-rows: 1
@@ -690,64 +881,71 @@ blockages except where their own logic is placed.
    * - Edge
      - Signals
      - Pins
-     - Free length (um)
+     - Range along the die edge (um)
      - Layer
    * - west
      - ``qm_``, ``mac_``
      - 116
-     - 74
+     - y 90.16 to 161.78, from 4 um above the banks to 4 um below the top
      - M4
    * - north
-     - ``snd_``
-     - 76
-     - 30 (two channels)
+     - ``snd_wr_valid``, ``snd_wr_ready``, ``snd_wr_last``, ``snd_wr_addr``,
+       ``snd_wr_data[31:0]``
+     - 44
+     - x 59.85 to 72.87, over the low channel
+     - M5
+   * - north
+     - ``snd_wr_data[63:32]``
+     - 32
+     - x 141.39 to 154.36, over the high channel
      - M5
    * - east
      - ``tfb_``
      - 76
-     - 30
+     - y 60.86 to 78.92, between the output-queue macros
      - M4
    * - south
-     - ``ahb_``, clocks, resets, ``scan_``
-     - 117
-     - 80
+     - ``clk_core``, ``clk_ahb``
+     - 2
+     - within 3 um of the middle of the edge
+     - M5
+   * - south
+     - ``ahb_``, resets, ``scan_``
+     - 115
+     - the middle half of the edge, x 53.57 to 160.70
      - M5
 
-The densest edge is the north, with about 0.39 um (eight M5 tracks) for each
-pin.
-
-The power grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps.
-The M9 straps repeat at the 9.6 um period. Every M8 strap lies over an M6
-strap and connects to it through via stacks on the block's own M7 tracks.
-The macro grids strap the SRAM supply pins on M5. The power pins are the M9
-straps.
+The densest edge is the east, with about 0.24 um (five M4 tracks) for each
+pin. The run 02 floorplan check found every signal pin on its edge.
 
 Clock tree
 ----------
 
-The clock tree is built by the project's own step on top of the flow's. The
-SRAM clock pins hang on the register tree, the tree wire has its own layer
-and a non-default rule, and the port registers are kept near the mean
-arrival. Flops and clock buffers are LVT, and SLVT cells stay under 28% of
-the cells.
+The clock tree is a later stage and has not been built. Its scripts take the
+SRAM clock pins off the tree while the flow builds it and hang them on the
+register tree afterwards, so that the macros are not clocked well before the
+registers. The tree uses BUFx12_ASAP7_75t_L buffers, its wire is estimated on
+M5, and the port registers are to be kept near the mean arrival. Flops and
+clock buffers are LVT, and SLVT cells stay under 28% of the cells. The placed
+design has 6.2% SLVT cells (run 02).
 
 MCS-spread change
 =================
 
 The MCS-spread rule is a later functional change, delivered as a second
-revision. Under it a MU-MIMO candidate is rejected when its MCS exceeds the
-lowest MCS accepted so far in the group by more than a programmable span. The
-span takes bits 15:12 of ``PACK_CFG``, which read 0 in the base revision.
-Value 0 disables the rule and is the reset value, and values 1 to 15 give a
-span of 0 to 14. Software written for the base revision writes 0 there and
-so leaves the rule off. The group minimum is a new 4-bit register that starts
-each round at 15 and takes the lower of itself and the MCS of each accepted
-candidate.
+revision. It has not been built. Under it a MU-MIMO candidate is rejected
+when its MCS exceeds the lowest MCS accepted so far in the group by more than
+a programmable span. The span takes bits 15:12 of ``PACK_CFG``, which read 0 in
+the base revision. Value 0 disables the rule and is the reset value, and
+values 1 to 15 give a span of 0 to 14. Software written for the base revision
+writes 0 there and so leaves the rule off. The group minimum is a new 4-bit
+register that starts each round at 15 and takes the lower of itself and the
+MCS of each accepted candidate.
 
 The compare lands on the packing loop, which keeps 100 ps for it. The change
 adds or moves at most 400 instances, the clock tree stays frozen, and the new
 flops join the packer's clock leaves and the chain that passes through the
-packer. The packer region keeps about 10% free area for these cells.
+packer. The packer region keeps at least 10% free area for these cells.
 
 Sign-off
 ========
@@ -756,7 +954,11 @@ The block is one level, ``mu_sched``, with the modes ``func`` and ``shift``.
 It is flat, so flat timing across a hierarchy does not apply, and the
 packing loop lies in one unit. The limits are the specification's targets and
 stand in the sign-off configuration. The workload run reports the longest
-full round and the list depth, and their difference must not exceed 5.
-Results are entered in the run records when they are measured. Until then
-every figure in this document is a planned value, and those that rest on the
-typical-only macro views are estimates.
+full round, and its difference from the list depth must not exceed 5.
+
+The block is not signed off. The early sign-off of the placed database of
+run 02 passed its lock, placement, constraint and exception checks. The clock
+tree, hold repair, scan stitching, routing and the whole sign-off, with its
+timing, IR-drop, clock-domain crossing and physical checks, are later stages.
+Until they are done, every timing, power and area figure in this document is
+either a placement result of run 02 or a planned value.

@@ -58,6 +58,43 @@ added to the sign-off configuration, and two exceptions on rst_ahb_n that no
 longer matched a path were removed. The database itself was placed with those
 two exceptions still in the constraints.
 
+Floorplan check
+===============
+
+The floorplan check (make check-floorplan) on this database, with the legality
+and supply checks that were added after it::
+
+   pass routing layers: MIN_ROUTING_LAYER M2
+   pass routing layers: MAX_ROUTING_LAYER M7
+   pass outline: 209.95 x 161.46 um, aspect 1.300
+   pass utilization: 52.9% of the core after placement (48554 cells, 6579 um2 cells, 11351 um2 macros)
+   pass macros: u_score_mem.u_set_a_lo.u_macro MY at (25.596, 116.64)
+   pass macros: u_score_mem.u_set_b_lo.u_macro R0 at (73.872, 116.64)
+   pass macros: u_score_mem.u_set_a_hi.u_macro MY at (107.136, 116.64)
+   pass macros: u_score_mem.u_set_b_hi.u_macro R0 at (155.358, 116.64)
+   pass macros: u_cand_list.u_list_dl.u_macro MY at (75.87, 72.912)
+   pass macros: u_cand_list.u_list_ul.u_macro R0 at (129.978, 72.912)
+   pass macros: u_sta_bank.u_ram_even.u_macro MY at (2.16, 2.16)
+   pass macros: u_sta_bank.u_ram_odd.u_macro R0 at (36.828, 2.16)
+   pass macros: u_desc_out.u_queue_even.u_macro R0 at (195.372, 79.92)
+   pass macros: u_desc_out.u_queue_odd.u_macro R0 at (195.372, 17.856)
+   pass macros: u_budget.u_rate.u_macro MY at (163.026, 48.912)
+   pass keep-outs: no cell inside a 2.16 um macro halo
+   pass keep-outs: 2 soft blockages in channels
+   pass packer region: 45.6% of 1722 um2 free
+   pass pins: every signal pin on its edge, on M2 to M7
+   pass M7 reservation: 1178 of 3348 tracks (35.2%) in 19 bands
+   pass M7 reservation: bands repeat every 11.52 um
+   pass M7 reservation: none of 1296 block shapes on M7 sits on a reserved track
+   pass scan: 7518 scan flops, every one enabled
+   pass legality: every instance placed
+   pass legality: 11 macros checked for grid and overlap
+   FAIL supplies: 5428 supply pins are not on VDD or VSS
+
+The supply failure was the reason for the global_connect at the end of
+detailed placement: the buffers that placement repair inserts are not joined
+to VDD and VSS by the flow itself.
+
 Not checked here
 ================
 

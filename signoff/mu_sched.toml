@@ -2,10 +2,14 @@ include = "signoff/mu_sched.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "flow"
+stage = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/mu_sched/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mu_sched/base/6_final.odb"
-gds = "build/flow/results/asap7/mu_sched/base/6_final.gds"
+synth = "build/$flow/results/asap7/mu_sched/base/1_2_yosys.v"
+odb = "build/$flow/results/asap7/mu_sched/base/$stage.odb"
+gds = "build/$flow/results/asap7/mu_sched/base/6_final.gds"
 
 [[mode]]
 name = "func"
