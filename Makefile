@@ -6,7 +6,9 @@ CONFIG := signoff/mu_sched.toml
 RTL_FILES := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
 CELL_MODELS := build/cells/asap7_seq_lvt.v
 
-.PHONY: all lint sim sim-all bench mutants coverage early ci signoff clean
+.PHONY: all lint docs sim sim-all bench mutants coverage early ci signoff clean
+
+SIGNOFF_CORES ?= 8
 
 all: signoff
 
@@ -25,13 +27,19 @@ sim-all:
 	$(MAKE) -f tb/sim.mk all
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
 
 coverage:
-	signoff run $(CONFIG) --only lock,design,bench,coverage
+	signoff run $(CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage
+
+# every document parses without a warning
+docs:
+	for file in README.md doc/*.rst runs/*.rst; do \
+	  case $$file in *.rst) python3 -m docutils --halt=warning $$file > /dev/null || exit 1;; esac; \
+	done
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -50,9 +58,9 @@ own-checks-bad:
 	@$(call expect_failure,check-placed-bad,overlaps)
 
 early:
-	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
-ci: lint mutants check-reset-x check-scan-case flow-synth flow-floorplan flow-place check-floorplan early own-checks-bad
+ci: lint docs mutants check-reset-x check-scan-case flow-synth flow-floorplan flow-place check-floorplan early own-checks-bad
 	$(MAKE) check-slvt SLVT_INPUT=$(FLOW_RESULTS)/3_place.odb
 
 signoff:

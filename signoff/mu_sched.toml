@@ -74,6 +74,30 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
+# clock-domain crossings, all in the host crossing
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through a two-stage reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_cdc.request_toggle_q", "u_host_cdc.response_toggle_q", "u_host_cdc.ahb_down_q", "u_host_cdc.core_down_q"]
+gated_by = ["u_host_cdc.ahb_down_q", "u_host_cdc.core_down_q", "u_host_cdc.u_core_reset_ahb.stage4_q"]
+reason = "request and response toggles and the restart handshake, each through two synchronizer stages; the receivers are cleared while their side of the crossing is down"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_cdc.held_write_q", "u_host_cdc.held_addr_q", "u_host_cdc.held_wdata_q", "u_host_cdc.response_rdata_q"]
+reason = "held address, data and read data, captured only after the toggle that follows them has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode bypasses the reset synchronizers and the tester holds the resets inactive"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]

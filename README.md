@@ -44,8 +44,8 @@ grid, pin plan and M7 bands, scan flop swap, placement at 1.111 ns, the early
 sign-off of the placed database, and the own checks below.
 
 Open: scan stitching, clock tree, routing, GDS and hand-off views; the whole
-sign-off run; coverage; the MCS-spread revision. Open items stand in
-`signoff/pending` and `tb/pending`.
+sign-off run; coverage; the MCS-spread revision. Once the whole
+sign-off has run, each miss stands in `signoff/pending` with its figure.
 
 ## Use
 
