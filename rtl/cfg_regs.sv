@@ -171,10 +171,6 @@ module cfg_regs
             if (!cfg_access_rate_q) begin
               state_q <= IDLE;
               host_resp_valid_q <= 1'b1;
-            end else if (rate_access_done) begin
-              state_q <= IDLE;
-              host_resp_valid_q <= 1'b1;
-              host_resp_rdata_q <= rate_write_q ? 32'd0 : rate_access_rdata;
             end else begin
               state_q <= RATE;
             end
