@@ -328,20 +328,32 @@ if {$blocked} {
   pass "M7 reservation: none of $shapes block shapes on M7 sits on a reserved track"
 }
 
-# scan: every flop but the synchronizers is a scan flop enabled by scan_en
+# scan: every flop but the synchronizers (MU_SYNC_FLOPS in the flow settings) is a scan flop
+# enabled by scan_en, and no synchronizer flop is a scan flop
+proc synchronizer {name} {
+  global settings
+  foreach pattern [dict get $settings MU_SYNC_FLOPS] {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 set plain 0
 set scan 0
 set loose 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [synchronizer $name]} {
+    fail "scan: synchronizer flop $name is a scan flop"
+  } elseif {[string match SDFH* $master]} {
     incr scan
     set enable [[$inst findITerm SE] getNet]
     if {$enable eq "NULL"} {
       incr loose
     }
-  } elseif {[string match DFFHQ* $master] && ![string match *stage1_q* $name] && ![string match *stage2_q* $name]} {
+  } elseif {[string match DFFHQ* $master] && ![synchronizer $name]} {
     incr plain
     if {$plain <= 5} {
       puts "  $name is a $master"
