@@ -44,6 +44,17 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 43,775
      - 17,930
      - `02 <02-placement.rst>`_
+   * - 03
+     - f8a62dc
+     - placement with scan chains, LIST_DEPTH 40
+     - +30.2
+     - 0
+     - -11.0
+     - -
+     - -
+     - 43,949
+     - 17,947
+     - `03 <03-placement-scan.rst>`_
 
 Cells are placed standard cells without taps and end caps. Area is the instance
 area with the macros (11,351 um2 of it).
