@@ -62,8 +62,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 20
 
 # routing and reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

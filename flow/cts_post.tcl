@@ -68,12 +68,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# SRAM clock pins onto the nearest ungated register leaf of their own clock
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name old_net
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+# SRAM clock pins onto the register tree
+# Each SRAM gets a clock buffer of its own beside its clock pins, fed from the tree two levels
+# above the nearest ungated register leaf. A clock pin of 25 fF on a leaf or trunk net would
+# slow every register below it. The fakeram inputs need about 58 ps of hold, so the SRAM is
+# clocked about one buffer delay before its registers, which also gives its read paths that time.
+set db [ord::get_db]
+set halo 2.16
+set index 0
+foreach inst_name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0}]] {
+  set inst [$block findInst $inst_name]
+  set pins {}
+  set old_net ""
+  foreach entry $::sram_clock_pins {
+    if {[lindex $entry 0] eq $inst_name} {
+      lappend pins [$inst findITerm [lindex $entry 1]]
+      set old_net [lindex $entry 2]
+    }
+  }
   set root [lindex [clock_root [$block findNet $old_net]] 0]
-  lassign [$iterm getAvgXY] - pin_x pin_y
+  lassign [[lindex $pins 0] getAvgXY] - pin_x pin_y
+
   set best NULL
   set best_distance 1e30
   dict for {name source} $leaves {
@@ -89,11 +104,41 @@ foreach entry $::sram_clock_pins {
     }
   }
   if {$best eq "NULL"} {
-    utl::error FLW 932 "No ungated leaf of $root for $inst_name/$pin_name."
+    utl::error FLW 932 "No ungated leaf of $root for $inst_name."
   }
-  $iterm connect $best
-  utl::info FLW 931 [format "%s/%s on %s, %.1f um from its buffer." $inst_name $pin_name [$best getName] [expr {$best_distance / double($dbu)}]]
+  set feed $best
+  for {set level 0} {$level < 2} {incr level} {
+    set upper $feed
+    foreach driver [$feed getITerms] {
+      if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set upper [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    set feed $upper
+  }
+
+  set master [$db findMaster BUFx12_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  set box [$inst getBBox]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - round(($halo + 0.5) * $dbu) - [$master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + round(($halo + 0.5) * $dbu)}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  utl::info FLW 931 [format "%s on clkbuf_sram_%d from %s, above %s %.1f um away." $inst_name $index \
+    [$feed getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  incr index
 }
+global_connect
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -105,24 +150,64 @@ estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 set tolerance 20e-12
 set reach [expr {round(20.0 * $dbu)}]
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_name $port] ni {scan_en scan_mode rst_core_n}} {
-    lappend inputs $port
+proc is_register {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match {*DFF*} $name] || [string match {SDF*} $name]}]
+}
+proc port_cone {start forward} {
+  set found {}
+  set seen {}
+  set level [list $start]
+  for {set depth 0} {$depth < 8 && [llength $level]} {incr depth} {
+    set next_level {}
+    foreach net $level {
+      if {$net eq "NULL" || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+          continue
+        }
+        if {[is_register $inst]} {
+          if {!$forward || [[$iterm getMTerm] getName] in {D SI}} {
+            dict set found [$inst getName] 1
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend next_level [$other getNet]
+          }
+        }
+      }
+    }
+    set level $next_level
   }
+  return [dict keys $found]
 }
 set port_registers {}
-foreach cell [concat [all_fanout -from $inputs -endpoints_only -only_cells] \
-    [all_fanin -to [all_outputs] -startpoints_only -only_cells]] {
-  dict set port_registers [get_full_name $cell] 1
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in {clk_core clk_ahb scan_en scan_mode rst_core_n} || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach name [port_cone [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]] {
+    dict set port_registers $name 1
+  }
 }
+utl::info FLW 935 "[dict size $port_registers] port registers."
 set moved 0
 foreach clock {clk_core clk_ahb} {
   lassign [::clock_arrival::measure $clock] name pins means
   set offsets {}
   set leaf_offsets {}
   dict for {pin corners} $pins {
-    set instance [get_full_name [$pin instance]]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set instance [$inst getName]
     set worst 0.0
     set signed {}
     dict for {corner time} $corners {
@@ -133,7 +218,7 @@ foreach clock {clk_core clk_ahb} {
       }
     }
     dict set offsets $instance $worst
-    set net [[[$block findInst $instance] findITerm CLK] getNet]
+    set net [[$inst findITerm CLK] getNet]
     dict lappend leaf_offsets [$net getName] $signed
   }
   set leaf_error {}
@@ -181,15 +266,18 @@ estimate_parasitics -placement
 source $::env(MU_SDC_FILE)
 estimate_parasitics -placement
 
+# The platform's *xp* pattern bars the HB delay cells along with the weak gates. Hold repair
+# may use them, since they give its delay at about half the area of a buffer chain.
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 
-# tree wires at double width and spacing, leaves aside
-# The leaves keep the default rule, so that the register clock pins stay easy to reach.
-create_ndr -name clock_tree \
-  -width {M4:0.048 M5:0.048 M6:0.064 M7:0.064} \
-  -spacing {M4:0.048 M5:0.048 M6:0.064 M7:0.064}
+# tree wires at double spacing, leaves aside
+# The leaves keep the default rule, so that the register clock pins stay easy to reach. The
+# width stays default, because every routing layer of the kit takes rectangles only, and a
+# double-width wire joined to its vias breaks that rule.
+create_ndr -name clock_tree -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set trunks 0
 set frontier [lmap port {clk_core clk_ahb} {[$block findBTerm $port] getNet}]
 while {[llength $frontier]} {
@@ -226,3 +314,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_clock_skew
+global_connect

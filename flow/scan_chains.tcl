@@ -142,7 +142,8 @@ dict set chains 8 $order
 
 # stitching
 # A port buffer may stand between a scan pin and the chain. The tie cell that held scan_out
-# low in the RTL goes once no pin uses it.
+# low in the RTL goes once no pin uses it. The chain file has a line for each scan flop, from
+# scan_in to scan_out, with the chain number and the name as the netlist escapes it.
 proc port_net {bterm} {
   set net [$bterm getNet]
   foreach iterm [$net getITerms] {
@@ -183,10 +184,18 @@ dict for {chain order} [lsort -integer -stride 2 -index 0 $chains] {
     $buffer_input disconnect
     $buffer_input connect $previous
   } else {
+    # a port buffer of its own, placed at the chain's last flop and legalized with the rest
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set tie_net $out_net
     $bterm disconnect
-    $bterm connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    $bterm connect $port_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    set last [lindex $order end]
+    $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+    $buffer setPlacementStatus PLACED
   }
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     set loads 0
@@ -206,7 +215,9 @@ dict for {chain order} [lsort -integer -stride 2 -index 0 $chains] {
     }
   }
 
-  puts $chain_file [join [lmap inst $order {$inst getName}] " "]
+  foreach inst $order {
+    puts $chain_file "$chain [string map {\\ {}} [$inst getName]]"
+  }
   lappend lengths [llength $order]
 }
 close $chain_file

@@ -3,6 +3,7 @@ set corner $::env(MU_VIEW_CORNER)
 set views $::env(MU_VIEWS_DIR)
 file mkdir $views
 
+source $::env(PLATFORM_TCL)
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }

@@ -89,7 +89,7 @@ reason = "request and response toggles and the restart handshake, each through t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_host_cdc.held_write_q", "u_host_cdc.held_addr_q", "u_host_cdc.held_wdata_q", "u_host_cdc.response_rdata_q"]
+from = ["u_host_cdc.held_write_q", "u_host_cdc.held_addr_q", "u_host_cdc.held_wdata_q", "u_host_cdc.response_rdata"]
 reason = "held address, data and read data, captured only after the toggle that follows them has passed its synchronizer"
 
 [[crossing]]
