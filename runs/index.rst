@@ -55,6 +55,17 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 43,949
      - 17,947
      - `03 <03-placement-scan.rst>`_
+   * - 04
+     - 9f9b381, RTL before 29a6ec7
+     - routed and signed off (build/flow_be)
+     - -5.1
+     - -20.4
+     - +2.3
+     - 0
+     - 0
+     - 48,755
+     - 18,415
+     - `04 <04-first-routed.rst>`_
 
 Cells are placed standard cells without taps and end caps. Area is the instance
 area with the macros (11,351 um2 of it).

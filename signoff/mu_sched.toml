@@ -129,5 +129,20 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "the slave answers every burst beat as a single transfer and gives every protection class the same access"
 
+[[allow]]
+what = "unread_input"
+names = ["qm_upd_data[12]", "qm_upd_data[13]", "qm_upd_data[14]", "qm_upd_data[15]", "qm_upd_data[40]", "qm_upd_data[41]", "qm_upd_data[42]", "qm_upd_data[43]", "qm_upd_data[44]", "qm_upd_data[45]", "qm_upd_data[46]", "qm_upd_data[47]", "qm_upd_data[48]", "qm_upd_data[49]", "qm_upd_data[50]", "qm_upd_data[51]", "qm_upd_data[52]", "qm_upd_data[53]", "qm_upd_data[54]", "qm_upd_data[55]", "qm_upd_data[56]", "qm_upd_data[57]", "qm_upd_data[58]", "qm_upd_data[59]", "qm_upd_data[60]", "qm_upd_data[61]", "qm_upd_data[62]", "qm_upd_data[63]"]
+reason = "bits 15:12 and 63:40 of a queue update are reserved in the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["mac_air_data[9]", "mac_air_data[10]", "mac_air_data[11]", "mac_air_data[12]", "mac_air_data[13]", "mac_air_data[14]", "mac_air_data[15]", "mac_air_data[36]", "mac_air_data[37]", "mac_air_data[38]", "mac_air_data[39]", "mac_air_data[40]", "mac_air_data[41]", "mac_air_data[42]", "mac_air_data[43]", "mac_air_data[44]", "mac_air_data[45]", "mac_air_data[46]", "mac_air_data[47]"]
+reason = "bits 15:9 and 47:36 of an airtime report are reserved in the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ as NONSEQ, so only bit 1 of HTRANS, which marks a transfer, is read"
+
 [power]
 workload = "test=workload"
