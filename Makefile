@@ -6,7 +6,7 @@ CONFIG := signoff/mu_sched.toml
 RTL_FILES := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
 CELL_MODELS := build/cells/asap7_seq_lvt.v
 
-.PHONY: all lint docs sim sim-all bench mutants coverage early ci signoff clean
+.PHONY: all lint docs sim sim-all bench mutants function coverage early ci signoff own-checks clean
 
 SIGNOFF_CORES ?= 8
 
@@ -31,6 +31,10 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
+
+# the function group as CI runs it since RTL freeze
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
 
 coverage:
 	signoff run $(CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage
@@ -60,11 +64,21 @@ own-checks-bad:
 early:
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
-ci: lint docs mutants check-reset-x check-scan-case flow-synth flow-floorplan flow-place check-floorplan early own-checks-bad
+ci: lint docs function check-reset-x check-scan-case flow-synth flow-floorplan flow-place check-floorplan early own-checks-bad
 	$(MAKE) check-slvt SLVT_INPUT=$(FLOW_RESULTS)/3_place.odb
 
-signoff:
-	signoff run $(CONFIG)
+# the project's own scripts on the final database, and their bad inputs
+own-checks: flow-final
+	$(MAKE) check-reset-x
+	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) check-slvt SLVT_INPUT=$(FLOW_RESULTS)/6_final.odb
+	$(MAKE) check-floorplan
+	$(MAKE) own-checks-bad
+
+# everything from a clean checkout: the flow to GDS, the hand-off views, the own scripts and the
+# whole sign-off run
+signoff: flow-final flow-views own-checks
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/mu_sched
 
 clean:
 	rm -rf build/*
