@@ -10,42 +10,46 @@ leave through an output queue to the trigger-frame builder. Configuration is
 through an AHB-Lite slave on its own clock. The block is hard, flat, in ASAP7
 at 900 MHz (SS, 0.63 V, 100 C), with 11 SRAM macros.
 
-![placed layout, cells coloured by unit](runs/images/02-placement.png)
+![routed layout, cells coloured by unit](runs/images/04-routed.png)
 
-The design is **not signed off**. The RTL, bench and placement are in place;
-the clock tree, routing, GDS and the whole sign-off run are open.
+The design is **not signed off**. The first routed database passed 23 of the
+sign-off checks (run 04) and missed setup by 5.1 ps at the slow corner; its
+other misses are listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named, on commit 34997e7 unless stated. Figures that
-rest on the SRAMs' abstract, typical-only views are estimates.
+Figures come from the runs named: run 04 is the first routed database and its
+whole sign-off run (flow of commit 9f9b381, RTL before commit c10f216). Figures
+that rest on the SRAMs' abstract, typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) | placed, ideal clocks: WNS +60.6 ps, TNS 0 | 02 (estimate) |
-| AHB clock | 400 MHz, asynchronous | met at placement | 02 |
-| Uncertainty | setup 33 ps core, 75 ps fabric; hold 8 ps | in the constraints | - |
-| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | in the constraints; early sign-off passes | 02 |
+| Core clock | 900 MHz (1.111 ns), slow corner | setup -5.1 ps (10 endpoints); typical +257.9, fast +317.0 ps | 04 |
+| Hold | no violation, 8 ps uncertainty | +2.3 ps fast, +11.8 ps slow | 04 |
+| AHB clock | 400 MHz, asynchronous | met; crossings bounded by one destination period | 04 |
+| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 43.3 ps of the mean arrival (limit 55.6) | 04 |
 | Round time | status within LIST_DEPTH + 5 cycles | 43 cycles at LIST_DEPTH 40 (D + 3) | bench workload |
-| Placed cells | about 50,000 | 43,775 before the clock tree (LIST_DEPTH 40, the top of its range) | 02 |
-| Outline | 1.3:1, 52% start | 209.95 x 161.46 um core, 1.300:1, 53% placed | 02 |
-| Pin edges | qm/mac west, snd north, tfb east, ahb/clk/rst/scan south | floorplan check passes | 02 |
-| Layers | M1 to M7, a third of M7 kept for the sample bus, M8/M9 power | floorplan check: 35.2% of M7 tracks in bands | 02 |
-| Vt mix | SLVT at most 28% | 6.2% | 02 |
-| Static IR drop | 3% per rail, 3 mW per active SRAM | not run | - |
-| Setup and hold, both modes, all corners | no violation after extraction | not run | - |
-| DRC, LVS | clean | not run | - |
+| Placed cells | about 50,000 | 48,755 with the tree and hold buffers (LIST_DEPTH 40, the top of its range) | 04 |
+| Outline | 1.3:1, 52% start | 209.95 x 161.46 um core, 1.300:1; 54.7% final | 04 |
+| Pin edges | qm/mac west, snd north, tfb east, ahb/clk/rst/scan south | floorplan check passes | 03 |
+| Layers | M1 to M7 signals, a third of M7 for the sample bus, M8/M9 power | 35.2% of M7 tracks in bands; no signal above M7 | 03, 04 |
+| Vt mix | SLVT at most 28% | 6.5% | 04 |
+| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.81% VSS (estimate) | 04 |
+| Power | (workload run) | 75.0 mW at typical, 66.0 mW of it the SRAMs (estimate) | 04 |
+| DRC, LVS | clean | 0 markers beyond the stock blocks' rules; LVS clean (SRAMs as black boxes) | 04 |
+| Scan | full scan, 9 chains | 8 x 926-927 flops on clk_core, 97 on clk_ahb; shift simulation passes | 04 |
 
 ## Closed and open
 
 Closed: full-size RTL of every unit, reference model and self-checking bench
-(12 runs), constraints for the `func` and `shift` modes, the floorplan, power
-grid, pin plan and M7 bands, scan flop swap, placement at 1.111 ns, the early
-sign-off of the placed database, and the own checks below.
+(12 runs, every mutant caught, 99.6% of lines and 98.9% of branches covered),
+constraints for the `func` and `shift` modes, the floorplan, power grid, pin
+plan and M7 bands, scan insertion and stitching, clock tree, routing to GDS
+with no DRC marker, the hand-off views, and the own checks below.
 
-Open: scan stitching, clock tree, routing, GDS and hand-off views; the whole
-sign-off run; coverage; the MCS-spread revision. Once the whole
-sign-off has run, each miss stands in `signoff/pending` with its figure.
+Open: the misses in `signoff/pending` (setup by 5.1 ps, scan_out port buffers,
+and the RTL comparison of run 04, whose fixes are in the flow and the
+configuration but not yet rerun), and the MCS-spread revision.
 
 ## Use
 
