@@ -14,13 +14,15 @@ import os
 import sys
 import time
 
+# Each stage's own inputs; a stage also depends on everything before it. Scripts that no stage
+# runs (pictures, reports, views, ECO rounds) are left out, so editing them redoes nothing.
 STAGES = [
     ("1", ["design.json", "rtl/*.sv", "flow/config.mk", "constraints/*.sdc"]),
-    ("2", ["flow/*.tcl", "flow/*.py"]),
-    ("3", []),
-    ("4", []),
+    ("2", ["flow/floorplan.tcl", "flow/macros.tcl", "flow/pdn.tcl", "flow/flow.sdc"]),
+    ("3", ["flow/pins.tcl", "flow/scan_chains.tcl", "flow/place_post.tcl"]),
+    ("4", ["flow/cts_pre.tcl", "flow/cts_post.tcl"]),
     ("5", []),
-    ("6", []),
+    ("6", ["flow/final_pre.tcl"]),
 ]
 FOLDERS = ["results", "logs", "reports", "objects"]
 
