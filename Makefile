@@ -46,6 +46,7 @@ docs:
 	done
 
 include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 
 # a bad input must fail its check with the check's own message

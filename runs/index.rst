@@ -66,6 +66,17 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 48,755
      - 18,415
      - `04 <04-first-routed.rst>`_
+   * - 05
+     - ECO round on run 04
+     - routed database repaired by ECO
+     - +7.3
+     - 0
+     - +2.8
+     - -
+     - 103
+     - 48,761
+     - -
+     - `05 <05-eco-round.rst>`_
 
 Cells are placed standard cells without taps and end caps. Area is the instance
 area with the macros (11,351 um2 of it).
