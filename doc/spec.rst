@@ -956,9 +956,17 @@ packing loop lies in one unit. The limits are the specification's targets and
 stand in the sign-off configuration. The workload run reports the longest
 full round, and its difference from the list depth must not exceed 5.
 
-The block is not signed off. The early sign-off of the placed database of
-run 02 passed its lock, placement, constraint and exception checks. The clock
-tree, hold repair, scan stitching, routing and the whole sign-off, with its
-timing, IR-drop, clock-domain crossing and physical checks, are later stages.
-Until they are done, every timing, power and area figure in this document is
-either a placement result of run 02 or a planned value.
+The block is not signed off. The first routed database (run 04) passed 23 of
+the sign-off checks, including DRC, LVS, static IR drop, gate-level
+simulation and equivalence, and missed setup at the slow corner by 5.1 ps on
+the sorter's insertion paths. The runs table gives the state of the later
+runs, and each open miss stands in the pending list with its figure.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit c10f216. The routed timing of run 04, the whole
+sign-off run and the review called for no further RTL change: the setup miss
+is closed in the flow, not in the logic. After the freeze, an RTL change needs
+a reason from a report, a review or a failing test, written in its commit and
+in a run record.

@@ -144,7 +144,9 @@ dict set chains 8 $order
 # A port buffer may stand between a scan pin and the chain. The tie cell that held scan_out
 # low in the RTL goes once no pin uses it. The chain file has a line for each scan flop, from
 # scan_in to scan_out, with the chain number and the name as the netlist escapes it.
-proc port_net {bterm} {
+# A scan_in that drives nothing yet gets a port buffer of its own at the chain's first flop.
+proc port_net {bterm first} {
+  set block [ord::get_db_block]
   set net [$bterm getNet]
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
@@ -156,13 +158,20 @@ proc port_net {bterm} {
       }
     }
   }
-  return $net
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${name}_buffer"]
+  set buffered [odb::dbNet_create $block "${name}_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation [[$first getBBox] xMin] [[$first getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffered
 }
 
 set lengths {}
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 dict for {chain order} [lsort -integer -stride 2 -index 0 $chains] {
-  set previous [port_net [$block findBTerm "scan_in\[$chain\]"]]
+  set previous [port_net [$block findBTerm "scan_in\[$chain\]"] [lindex $order 0]]
   foreach inst $order {
     set si [$inst findITerm SI]
     $si disconnect
@@ -188,11 +197,11 @@ dict for {chain order} [lsort -integer -stride 2 -index 0 $chains] {
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set tie_net $out_net
     $bterm disconnect
-    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
-    $bterm connect $port_net
+    set out_port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    $bterm connect $out_port_net
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $out_port_net
     set last [lindex $order end]
     $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
     $buffer setPlacementStatus PLACED
