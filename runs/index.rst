@@ -77,6 +77,18 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 48,761
      - -
      - `05 <05-eco-round.rst>`_
+   * - 06
+     - 9f9b381, RTL c10f216
+     - routed and signed off (build/flow)
+     - +17.2
+     - 0
+     - -6.7
+     - 0
+     - 0
+     - 48,011
+     - 18,347
+     - `06 <06-routed-margin.rst>`_
 
-Cells are placed standard cells without taps and end caps. Area is the instance
-area with the macros (11,351 um2 of it).
+Cells are placed standard cells without taps, end caps or fill. Area is the
+instance area with the macros (11,351 um2 of it). Hold is the worst of the
+fast corner before routing and of every corner after extraction.
