@@ -10,46 +10,53 @@ leave through an output queue to the trigger-frame builder. Configuration is
 through an AHB-Lite slave on its own clock. The block is hard, flat, in ASAP7
 at 900 MHz (SS, 0.63 V, 100 C), with 11 SRAM macros.
 
-![routed layout, cells coloured by unit](runs/images/04-routed.png)
+![routed layout, cells coloured by unit](runs/images/06-final.png)
 
-The design is **not signed off**. The first routed database passed 23 of the
-sign-off checks (run 04) and missed setup by 5.1 ps at the slow corner; its
-other misses are listed in `signoff/pending`.
+The design is **not signed off**. The latest routed database (run 06) passes
+25 of the sign-off checks, setup at every corner among them, and misses two:
+hold by 6.7 ps and the port-buffer check, both on scan inputs that met their
+chain's first flop unbuffered. The fix is in the flow but has not been through
+a run. Both misses stand in `signoff/pending`.
+
+The RTL is frozen at commit c10f216. An RTL change after it needs a reason
+from a report, a review or a failing test, given in its commit and run record.
 
 ## Targets and results
 
-Figures come from the runs named: run 04 is the first routed database and its
-whole sign-off run (flow of commit 9f9b381, RTL before commit c10f216). Figures
-that rest on the SRAMs' abstract, typical-only views are estimates.
+Figures come from run 06 (flow of commit 9f9b381, RTL of commit c10f216)
+unless another run is named. Figures that rest on the SRAMs' abstract,
+typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns), slow corner | setup -5.1 ps (10 endpoints); typical +257.9, fast +317.0 ps | 04 |
-| Hold | no violation, 8 ps uncertainty | +2.3 ps fast, +11.8 ps slow | 04 |
-| AHB clock | 400 MHz, asynchronous | met; crossings bounded by one destination period | 04 |
-| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 43.3 ps of the mean arrival (limit 55.6) | 04 |
+| Core clock | 900 MHz (1.111 ns), slow corner | setup +17.2 ps slow, +249.3 typical, +304.5 fast | 06 |
+| Hold | no violation, 8 ps uncertainty | -6.7 ps slow, -3.4 ps fast, one path from scan_in[7]; every other path met | 06 |
+| Shift mode | 100 MHz | setup +5.0 ns; hold as above | 06 |
+| AHB clock | 400 MHz, asynchronous | met; crossings bounded by one destination period | 06 |
+| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 36.8 ps of the mean arrival (limit 55.6) | 06 |
 | Round time | status within LIST_DEPTH + 5 cycles | 43 cycles at LIST_DEPTH 40 (D + 3) | bench workload |
-| Placed cells | about 50,000 | 48,755 with the tree and hold buffers (LIST_DEPTH 40, the top of its range) | 04 |
-| Outline | 1.3:1, 52% start | 209.95 x 161.46 um core, 1.300:1; 54.7% final | 04 |
+| Placed cells | about 50,000 | 48,011 (LIST_DEPTH 40, the top of its range) | 06 |
+| Outline | 1.3:1, 52% start | 209.95 x 161.46 um core, 1.300:1; 54.5% final | 06 |
 | Pin edges | qm/mac west, snd north, tfb east, ahb/clk/rst/scan south | floorplan check passes | 03 |
-| Layers | M1 to M7 signals, a third of M7 for the sample bus, M8/M9 power | 35.2% of M7 tracks in bands; no signal above M7 | 03, 04 |
-| Vt mix | SLVT at most 28% | 6.5% | 04 |
-| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.81% VSS (estimate) | 04 |
-| Power | (workload run) | 75.0 mW at typical, 66.0 mW of it the SRAMs (estimate) | 04 |
-| DRC, LVS | clean | 0 markers beyond the stock blocks' rules; LVS clean (SRAMs as black boxes) | 04 |
-| Scan | full scan, 9 chains | 8 x 926-927 flops on clk_core, 97 on clk_ahb; shift simulation passes | 04 |
+| Layers | M1 to M7 signals, a third of M7 for the sample bus, M8/M9 power | 35.2% of M7 tracks in bands; no signal above M7 | 03, 06 |
+| Vt mix | SLVT at most 28% | 11.6% | 06 |
+| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate) | 06 |
+| Power | (workload run) | 74.9 mW at typical, 66.0 mW of it the SRAMs (estimate) | 06 |
+| DRC, LVS | clean | 0 markers beyond the stock blocks' rules; LVS clean (SRAMs as black boxes) | 06 |
+| Scan | full scan, 9 chains | 8 x 926-927 flops on clk_core, 97 on clk_ahb; shift simulation passes | 06 |
+| Coverage, mutants | 90% lines and branches; mutant bars | 100% lines, 99.6% branches; every mutant caught | 06 |
 
 ## Closed and open
 
 Closed: full-size RTL of every unit, reference model and self-checking bench
-(12 runs, every mutant caught, 99.6% of lines and 98.9% of branches covered),
-constraints for the `func` and `shift` modes, the floorplan, power grid, pin
-plan and M7 bands, scan insertion and stitching, clock tree, routing to GDS
-with no DRC marker, the hand-off views, and the own checks below.
+(12 runs), constraints for the `func` and `shift` modes, the floorplan, power
+grid, pin plan and M7 bands, scan insertion and stitching, clock tree, routing
+to GDS with no DRC marker, the hand-off views (`make flow-views`), the own
+checks below, and coverage and mutants in CI.
 
-Open: the misses in `signoff/pending` (setup by 5.1 ps, scan_out port buffers,
-and the RTL comparison of run 04, whose fixes are in the flow and the
-configuration but not yet rerun), and the MCS-spread revision.
+Open: the two scan-input misses in `signoff/pending`; the scripted ECO round
+(`make flow-eco`), which closed timing on run 04 but left 103 router
+violations (run 05); and the MCS-spread revision.
 
 ## Use
 
@@ -59,12 +66,13 @@ Python 3 with docutils.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, bench and mutants, own checks, flow through placement, floorplan check and early sign-off |
+| `make ci` | the test command: lint, documents, bench with mutants and coverage, own checks, flow through placement, floorplan check and early sign-off |
 | `make sim TEST=workload` | one bench run in Verilator |
 | `make bench` | `signoff run` on lock, design and bench |
 | `make flow-synth flow-floorplan flow-place` | the flow stage by stage, in `build/flow/` |
 | `make check-reset-x check-slvt check-scan` | own checks; `make own-checks-bad` shows each failing on a bad input |
-| `make signoff` | the whole sign-off run |
+| `make flow-cts flow-route flow-final flow-views` | clock tree, routing, GDS and the hand-off views |
+| `make signoff` | the flow to GDS, the views, the own checks and the whole sign-off run |
 
 `build/` is a local folder (a link to a cache folder works) and is never
 committed. A flow stage whose inputs are unchanged in content is kept, whatever
