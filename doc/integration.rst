@@ -32,8 +32,8 @@ Clocks
 The block is timed with 33 ps of setup uncertainty on ``clk_core``, 75 ps on
 ``clk_ahb`` and 8 ps of hold uncertainty on both. Apart from the crossing,
 which is bounded by a maximum delay of one destination period, no path between
-the two clocks is timed. The sign-off also runs a clock-domain crossing check,
-which is a later stage. No port is on a divided clock. The crossing's restart
+the two clocks is timed. The clock-domain crossing check of the sign-off passes
+(run 06). No port is on a divided clock. The crossing's restart
 after a core reset relies on ``clk_core`` being the faster clock, as it is at
 the specified frequencies.
 
@@ -157,19 +157,22 @@ The static IR drop inside the block is limited to 3% of 0.7 V (21 mV) on
 each rail, from the M9 pins to every cell and macro. The chip's own drop down
 to those pins adds to it and is the chip's budget. The block's figure assumes
 3 mW for each active SRAM, with all 11 active at once, and the standard-cell
-power of the sustained workload. It has not been measured yet.
+power of the sustained workload. In run 06 it is 74.9 mW at the typical
+corner, 66.0 mW of it in the SRAMs, an estimate that rests on their abstract
+views.
 
 Scan
 ====
 
 The block has full scan with nine chains. Chains 0 to 7 are on ``clk_core``
 and balanced, and chain 8 is on ``clk_ahb``. The chains are stitched after
-placement, which is a later stage. In shift, ``scan_mode`` is 1, ``scan_en``
+global placement; in run 06 chains 0 to 7 hold 926 or 927 flops and chain 8
+holds 97. In shift, ``scan_mode`` is 1, ``scan_en``
 selects shift, both clocks run at 100 MHz, and the resets are held inactive
 by the tester. ``scan_mode`` bypasses the reset synchronizers, so the
 reset pins drive the block's resets directly in test. Clock gates pass the
 clock while ``scan_en`` is 1. Each chain has one clock, so no lock-up latch is
-needed inside the block. The chain lengths are given with the delivered
+needed inside the block. The chain order is written beside the delivered
 netlist.
 
 Hand-off views
@@ -194,7 +197,8 @@ Hand-off views
    * - SDC
      - constraints for ``func`` and ``shift``
 
-The Makefile builds every view from the repository once the block is routed.
+make flow-views writes every view from the routed database, one corner a
+session for the Liberty files. Run 06's views were written this way.
 Two revisions are to be delivered, the base and the MCS-spread change, each
 with its own views. The change keeps the clock tree, the pins and the outline
 of the base revision, and it has not been built yet.

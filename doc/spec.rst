@@ -20,12 +20,10 @@ The block is implemented flat in ASAP7 at 900 MHz at the slow corner
 registers, with the data formats, is specified in the mu_sched interface.
 
 This document is the plan of the block with its floorplan and clocking, and
-it describes the design as built through placement. A figure that was
-measured names its run record (run 01 or run 02). Every other figure is a
-planned value derived here, and those that rest on the typical-only SRAM
-views are estimates. The block is not signed off. The clock tree, hold
-repair, scan stitching, routing and the whole sign-off are later stages, so
-no figure in this document covers them.
+it describes the design as built. A figure that was measured names its run
+record (runs 01 to 06). Every other figure is a planned value derived here,
+and those that rest on the typical-only SRAM views are estimates. The block is
+not signed off: the open misses of the latest run stand in the pending list.
 
 Sizes and margins
 =================
@@ -921,13 +919,15 @@ pin. The run 02 floorplan check found every signal pin on its edge.
 Clock tree
 ----------
 
-The clock tree is a later stage and has not been built. Its scripts take the
-SRAM clock pins off the tree while the flow builds it and hang them on the
-register tree afterwards, so that the macros are not clocked well before the
-registers. The tree uses BUFx12_ASAP7_75t_L buffers, its wire is estimated on
-M5, and the port registers are to be kept near the mean arrival. Flops and
-clock buffers are LVT, and SLVT cells stay under 28% of the cells. The placed
-design has 6.2% SLVT cells (run 02).
+The tree takes the SRAM clock pins off while the flow builds it and hangs
+each SRAM on a BUFx12_ASAP7_75t_L of its own, fed from the register tree two
+levels above the nearest ungated leaf, so that the macros are not clocked well
+before the registers. The tree uses BUFx12_ASAP7_75t_L buffers, its wire is
+estimated on M5, its trunk nets keep double spacing, and the port registers
+are moved to leaves near the mean arrival. Flops and clock buffers are LVT.
+In run 06 the clock slew at the registers is 50.5 ps at the typical corner,
+the port registers of clk_core lie within 36.8 ps of the mean arrival, and
+SLVT cells are 11.6% of the cells.
 
 MCS-spread change
 =================
