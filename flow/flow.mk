@@ -1,11 +1,12 @@
 # OpenROAD-flow-scripts stages, each restarting from the database of the stage before
 FLOW_NAME ?= flow
+FLOW_CORES ?= 8
 FLOW_WORK = $(CURDIR)/build/$(FLOW_NAME)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mu_sched/base
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-  NUM_CORES=8 DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # a stage whose inputs are unchanged in content keeps its results, whatever the dates
 FLOW_STAGE = python3 scripts/stage_stamps.py check $(FLOW_WORK) && $(FLOW_MAKE) $(1) && \

@@ -68,6 +68,10 @@ module cfg_regs
   logic command_write;
   logic [31:0] read_data;
 
+  // kept through synthesis as join points of the MCS-spread change
+  (* keep *) logic threshold_load;
+  (* keep *) logic pack_cfg_selected;
+
   logic scan_enable_q;
   logic scan_once_q;
   logic [7:0] threshold_q;
@@ -90,6 +94,9 @@ module cfg_regs
   assign rate_space = (address[9:8] == 2'b01);
   assign window_write = host_req_write & ((address == REG_PACK_CFG) | (address == REG_DURATION_DL) | (address == REG_DURATION_UL));
   assign command_write = host_req_write & (address == REG_STA_CMD) & (host_req_wdata[1:0] != 2'd0);
+
+  assign threshold_load = (state_q == WINDOW) & cfg_access_grant & ~cfg_access_rate_q & (target_q == TARGET_PACK_CFG);
+  assign pack_cfg_selected = ~rst & (state_q == IDLE) & host_req_valid & (address == REG_PACK_CFG);
 
   // read data
   always_comb begin
@@ -221,8 +228,12 @@ module cfg_regs
         case (target_q)
           TARGET_DURATION_DL: duration_dl_q <= held_wdata_q[15:0];
           TARGET_DURATION_UL: duration_ul_q <= held_wdata_q[15:0];
-          default: threshold_q <= held_wdata_q[7:0];
+          default: begin
+          end
         endcase
+      end
+      if (threshold_load) begin
+        threshold_q <= held_wdata_q[7:0];
       end
     end
   end

@@ -69,7 +69,8 @@ module packer
   logic ready_q;
   logic [3:0] step_q;
   logic gap_q;
-  logic start;
+  // kept through synthesis as join points of the MCS-spread change
+  (* keep *) logic start;
   logic score_swap_due;
   logic pending_any;
   logic apply;
@@ -122,7 +123,7 @@ module packer
   logic sounded;
   logic [3:0] stream_sum;
   logic streams_fit;
-  logic mimo_accept;
+  (* keep *) logic mimo_accept;
   logic ofdma_accept;
   logic accept;
   logic take;
