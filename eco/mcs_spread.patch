@@ -92,8 +92,8 @@
 +  logic [3:0] span_q;
 +  logic [3:0] group_min_q;
 +  logic [4:0] spread_limit;
-+  logic spread_reject;
-+  logic spread_accept;
++  (* keep *) logic spread_reject;
++  (* keep *) logic spread_accept;
    logic ofdma_accept;
    logic accept;
    logic take;
