@@ -16,16 +16,16 @@
    logic [15:0] duration_dl_q;
    logic [15:0] duration_ul_q;
    logic [8:0] station_q;
-@@ -103,7 +105,7 @@
-     case (address)
-       REG_CTRL: read_data = {31'd0, scan_enable_q};
-       REG_STATUS: read_data = {27'd0, round_busy, active_set, score_swap_pending, lists_valid, scan_busy};
--      REG_PACK_CFG: read_data = {24'd0, threshold_q};
-+      REG_PACK_CFG: read_data = {16'd0, span_field_q, 4'd0, threshold_q};
-       REG_DURATION_DL: read_data = {16'd0, duration_dl_q};
-       REG_DURATION_UL: read_data = {16'd0, duration_ul_q};
-       REG_STA_NUM: read_data = {23'd0, station_q};
-@@ -200,6 +202,7 @@
+@@ -147,7 +149,7 @@
+       case (state_q)
+         IDLE: begin
+           if (host_req_valid) begin
+-            host_resp_rdata_q <= pack_cfg_selected ? {24'd0, threshold_q} : read_data;
++            host_resp_rdata_q <= pack_cfg_selected ? {16'd0, span_field_q, 4'd0, threshold_q} : read_data;
+             if (rate_space) begin
+               state_q <= WINDOW;
+               cfg_access_valid_q <= 1'b1;
+@@ -199,6 +201,7 @@
        scan_enable_q <= 1'b0;
        scan_once_q <= 1'b0;
        threshold_q <= THRESHOLD_RESET;
@@ -33,7 +33,7 @@
        duration_dl_q <= 16'd0;
        duration_ul_q <= 16'd0;
        station_q <= 9'd0;
-@@ -234,6 +237,7 @@
+@@ -233,6 +236,7 @@
        end
        if (threshold_load) begin
          threshold_q <= held_wdata_q[7:0];
@@ -41,7 +41,7 @@
        end
      end
    end
-@@ -244,6 +248,7 @@
+@@ -243,6 +247,7 @@
    assign scan_enable = scan_enable_q;
    assign scan_once = scan_once_q;
    assign score_threshold = threshold_q;

@@ -103,7 +103,6 @@ module cfg_regs
     case (address)
       REG_CTRL: read_data = {31'd0, scan_enable_q};
       REG_STATUS: read_data = {27'd0, round_busy, active_set, score_swap_pending, lists_valid, scan_busy};
-      REG_PACK_CFG: read_data = {24'd0, threshold_q};
       REG_DURATION_DL: read_data = {16'd0, duration_dl_q};
       REG_DURATION_UL: read_data = {16'd0, duration_ul_q};
       REG_STA_NUM: read_data = {23'd0, station_q};
@@ -148,7 +147,7 @@ module cfg_regs
       case (state_q)
         IDLE: begin
           if (host_req_valid) begin
-            host_resp_rdata_q <= read_data;
+            host_resp_rdata_q <= pack_cfg_selected ? {24'd0, threshold_q} : read_data;
             if (rate_space) begin
               state_q <= WINDOW;
               cfg_access_valid_q <= 1'b1;
