@@ -61,6 +61,7 @@ own-checks-bad:
 	@$(call expect_failure,check-floorplan-bad,FAIL)
 	@$(call expect_failure,check-placed-bad,FAIL supplies)
 	@$(call expect_failure,check-placed-bad,overlaps)
+	@$(call expect_failure,check-join-bad,JOIN NETS FAIL)
 
 early:
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
@@ -74,6 +75,7 @@ own-checks: flow-final
 	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) check-slvt SLVT_INPUT=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) check-floorplan
+	$(MAKE) check-join
 	$(MAKE) own-checks-bad
 
 # everything from a clean checkout: the flow to GDS, the hand-off views, the own scripts and the

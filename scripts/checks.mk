@@ -91,3 +91,16 @@ check-scan-bad-order: $(CHECKS_GATES)
 	cp tests/cases/scan_good.v $(CHECKS_DIR)/scan_swap_case/scan_swap.v
 	patch -d $(CHECKS_DIR)/scan_swap_case scan_swap.v < tests/cases/scan_swap.patch
 	$(call scan_shift,$(CHECKS_DIR)/scan_swap_case/scan_swap.v,tests/cases/scan_good.chains,$(CHECKS_DIR)/scan_swap)
+
+# join nets of the MCS-spread change, in the synthesized netlist and the final database
+.PHONY: check-join check-join-bad
+JOIN_INPUTS ?= $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.odb
+
+check-join:
+	for input in $(JOIN_INPUTS); do \
+	  JOIN_INPUT=$$input openroad -no_splash -exit scripts/check_join_nets.tcl || exit 1; \
+	done
+
+check-join-bad:
+	JOIN_INPUT=$(FLOW_RESULTS)/1_2_yosys.v CHECK_CASE=tests/cases/join_nets_bad.tcl \
+	  openroad -no_splash -exit scripts/check_join_nets.tcl
