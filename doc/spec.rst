@@ -947,6 +947,38 @@ adds or moves at most 400 instances, the clock tree stays frozen, and the new
 flops join the packer's clock leaves and the chain that passes through the
 packer. The packer region keeps at least 10% free area for these cells.
 
+The change joins the base at four nets, which the base keeps through
+synthesis with a keep attribute, so that the revision adds its logic beside
+them and does not replace the placed and repaired cones of the loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Meaning in the base
+     - Use in the revision
+   * - ``u_packer.mimo_accept``
+     - MU-MIMO accept term, before its fanout into the group state and the
+       descriptor
+     - its loads move to the accept term gated by the spread compare
+   * - ``u_packer.start``
+     - a round starts this cycle
+     - loads the packer's copy of the span and sets the group minimum to 15
+   * - ``u_cfg_regs.threshold_load``
+     - the held ``PACK_CFG`` write is applied in the packer's idle window
+     - loads the span field with the threshold
+   * - ``u_cfg_regs.pack_cfg_selected``
+     - the response register takes ``PACK_CFG`` read data this cycle
+     - puts the span field on bits 15:12 of the response
+
+A keep attribute holds a net's name, not its place in the logic, so
+``make check-join`` checks each net once, with one driver and with loads, in
+the synthesized netlist and in the final database. A net that carries only a
+constant has no loads after synthesis and is removed at the floorplan, which
+is why the read path joins at the response register's select rather than at
+the constant bits 15:12 of the read multiplexer. The flow puts no dont-touch
+on these nets, so repair can still buffer them.
+
 Sign-off
 ========
 
@@ -970,3 +1002,10 @@ sign-off run and the review called for no further RTL change: the setup miss
 is closed in the flow, not in the logic. After the freeze, an RTL change needs
 a reason from a report, a review or a failing test, written in its commit and
 in a run record.
+
+One change was made after the freeze. The review of the late change (design
+review, finding ER1) showed that the revision could not join the base
+through copies of whole register cones within 400 instances, so the base
+keeps the four join nets listed under the MCS-spread change, and the
+``PACK_CFG`` response is taken under its own select. The cycle behaviour is
+unchanged and the whole bench passes on it. Run 08 is the first run with it.
