@@ -266,6 +266,10 @@ estimate_parasitics -placement
 source $::env(MU_SDC_FILE)
 estimate_parasitics -placement
 
+# scan chains by clock leaf
+source [file join [file dirname [info script]] scan_restitch.tcl]
+estimate_parasitics -placement
+
 # The platform's *xp* pattern bars the HB delay cells along with the weak gates. Hold repair
 # may use them, since they give its delay at about half the area of a buffer chain.
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
