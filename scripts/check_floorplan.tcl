@@ -1,5 +1,6 @@
 # usage: FLOW_RESULTS=<results folder> openroad -no_splash -exit scripts/check_floorplan.tcl
-# CHECK_CASE names a Tcl file that alters the database before the checks (tests/cases).
+# CHECK_DB names another database than the placed one, and CHECK_CASE a Tcl file that alters the
+# database before the checks (tests/cases).
 
 set failures 0
 proc fail {message} {
@@ -30,7 +31,11 @@ foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
 set halo [dict get $settings MACRO_ROWS_HALO_X]
 
 # placed database
-read_db $::env(FLOW_RESULTS)/3_place.odb
+if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
+  read_db $::env(CHECK_DB)
+} else {
+  read_db $::env(FLOW_RESULTS)/3_place.odb
+}
 if {[info exists ::env(CHECK_CASE)]} {
   source $::env(CHECK_CASE)
 }
@@ -366,6 +371,149 @@ if {$plain} {
   fail "scan: $loose scan flops have no enable"
 } else {
   pass "scan: $scan scan flops, every one enabled"
+}
+
+# scan chains
+# Nine chains run from scan_in to scan_out with a port buffer at each end. Chains 0 to 7 are on
+# clk_core and hold within 16 flops of each other, and chain 8 is on clk_ahb alone.
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[is_buffer $driver] || [string match INV* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+proc next_stages {net} {
+  set found {}
+  set level [list $net]
+  while {[llength $level]} {
+    set next_level {}
+    foreach net $level {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend found [list flop $inst]
+        } elseif {[is_buffer $inst]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal]} {
+              lappend next_level [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set level $next_level
+  }
+  return $found
+}
+set chain_lengths {}
+set chained {}
+for {set chain 0} {$chain < 9} {incr chain} {
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  if {$in_port eq "NULL" || $out_port eq "NULL"} {
+    fail "scan chains: chain $chain has no scan_in or scan_out port"
+    continue
+  }
+  set buffered 1
+  foreach iterm [[$in_port getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} {
+      set buffered 0
+    }
+  }
+  set driver NULL
+  foreach iterm [[$out_port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {!$buffered || $driver eq "NULL" || ![is_buffer $driver]} {
+    fail "scan chains: chain $chain lacks a port buffer at scan_in or scan_out"
+  }
+  set expected_clock [expr {$chain == 8 ? "clk_ahb" : "clk_core"}]
+  set length 0
+  set net [$in_port getNet]
+  set end ""
+  while {1} {
+    set found [next_stages $net]
+    if {[llength $found] != 1} {
+      set end "[llength $found] stages after flop $length"
+      break
+    }
+    lassign [lindex $found 0] kind stage
+    if {$kind eq "port"} {
+      set end $stage
+      break
+    }
+    if {[dict exists $chained [$stage getName]]} {
+      set end "flop [$stage getName] a second time"
+      break
+    }
+    dict set chained [$stage getName] $chain
+    incr length
+    set name [$stage getName]
+    if {[synchronizer $name]} {
+      fail "scan chains: synchronizer flop $name is on chain $chain"
+    }
+    set clock [clock_port $stage]
+    if {$clock ne $expected_clock} {
+      fail "scan chains: $name on chain $chain is clocked from '$clock', not $expected_clock"
+    }
+    set net [[$stage findITerm QN] getNet]
+  }
+  if {$end ne "scan_out\[$chain\]"} {
+    fail "scan chains: chain $chain ends at $end"
+  }
+  lappend chain_lengths $length
+}
+if {[llength $chain_lengths] == 9} {
+  set core_lengths [lrange $chain_lengths 0 7]
+  set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+  if {$spread > 16} {
+    fail "scan chains: chains 0 to 7 hold $core_lengths flops, $spread apart, more than 16"
+  } else {
+    pass "scan chains: chains 0 to 7 hold $core_lengths flops, $spread apart, at most 16"
+  }
+}
+if {[dict size $chained] != $scan} {
+  fail "scan chains: [dict size $chained] of $scan scan flops are on a chain"
+} else {
+  pass "scan chains: every scan flop on one chain, chain 8 holds [lindex $chain_lengths 8]"
 }
 
 # legality: every instance placed, macros on the manufacturing grid and apart

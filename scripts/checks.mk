@@ -6,7 +6,7 @@ CHECKS_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 FLOW_RESULTS ?= build/flow/results/asap7/mu_sched/base
 
 .PHONY: checks check-reset-x check-reset-x-bad check-slvt check-slvt-bad
-.PHONY: check-scan check-scan-case check-scan-bad check-scan-bad-order
+.PHONY: check-scan check-scan-case check-scan-bad check-scan-bad-order check-chains-bad
 
 checks: check-reset-x check-slvt check-scan
 
@@ -91,3 +91,8 @@ check-scan-bad-order: $(CHECKS_GATES)
 	cp tests/cases/scan_good.v $(CHECKS_DIR)/scan_swap_case/scan_swap.v
 	patch -d $(CHECKS_DIR)/scan_swap_case scan_swap.v < tests/cases/scan_swap.patch
 	$(call scan_shift,$(CHECKS_DIR)/scan_swap_case/scan_swap.v,tests/cases/scan_good.chains,$(CHECKS_DIR)/scan_swap)
+
+# chain balance, on the placed database with chains 0 to 7 moved 17 flops apart
+check-chains-bad:
+	FLOW_RESULTS=$(FLOW_RESULTS) CHECK_CASE=tests/cases/chains_bad.tcl \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
