@@ -166,8 +166,8 @@ Scan
 
 The block has full scan with nine chains. Chains 0 to 7 are on ``clk_core``
 and balanced, and chain 8 is on ``clk_ahb``. The chains are stitched after
-global placement; in run 06 chains 0 to 7 hold 926 or 927 flops and chain 8
-holds 97. In shift, ``scan_mode`` is 1, ``scan_en``
+global placement and again by clock leaf after the clock tree. In run 06
+chains 0 to 7 hold 926 or 927 flops and chain 8 holds 97. In shift, ``scan_mode`` is 1, ``scan_en``
 selects shift, both clocks run at 100 MHz, and the resets are held inactive
 by the tester. ``scan_mode`` bypasses the reset synchronizers, so the
 reset pins drive the block's resets directly in test. Clock gates pass the

@@ -514,14 +514,27 @@ functional data and are constrained like the other ports of their clock
 
 Full scan uses the kit's scan flops, which have only an inverted output.
 The flops are swapped for scan flops before placement, 7,518 of them in the
-run 02 database. Chains 0 to 7 are on ``clk_core`` and balanced to within one
-flop, and chain 8 is on ``clk_ahb``. The chains are stitched after placement.
-The flops of the reset synchronizers and every synchronizing stage of the
-crossing are plain flops and stay off the chains. Clock gates
-(ICGx1_ASAP7_75t_L behind a wrapper) pass the clock when ``scan_en`` is 1.
-The registers behind a gate hold data and have no reset, except the packer's
-group mask, which is cleared through its gate during the prefetch that
-follows every reset.
+run 02 database. Chains 0 to 7 are on ``clk_core`` and must hold within 16
+flops of each other, which leaves room for a later change to add flops to
+nearby chains. Chain 8 is on ``clk_ahb``. Each chain has a port buffer behind
+its ``scan_in`` and ahead of its ``scan_out``.
+
+The chains are first stitched by location at global placement, in eight
+upright strips. Once the clock tree is built, and before hold repair, they are
+stitched again with each chain's flops grouped by clock leaf (the net on their
+clock pins, driven by a clock buffer or a clock gate). The groups follow the
+strip up its west half and down its east half. Among nearby groups the next is
+preferably one whose leaf is no later than the current one, because a
+capturing leaf later than the launching one needs hold delay. Shift paths
+inside a leaf need none. On run 07's placed database this took the hold
+buffers of the clock tree stage from 2,529 to 1,713, and those on shift paths
+from 1,127 to 115, for 7.6 mm more chain wire. The chain order file is written
+again at this step. The flops of the reset synchronizers and every
+synchronizing stage of the crossing are plain flops and stay off the chains.
+Clock gates (ICGx1_ASAP7_75t_L behind a wrapper) pass the clock when
+``scan_en`` is 1. The registers behind a gate hold data and have no reset,
+except the packer's group mask, which is cleared through its gate during the
+prefetch that follows every reset.
 
 Units and pipeline
 ==================
