@@ -62,6 +62,7 @@ own-checks-bad:
 	@$(call expect_failure,check-placed-bad,FAIL supplies)
 	@$(call expect_failure,check-placed-bad,overlaps)
 	@$(call expect_failure,check-join-bad,JOIN NETS FAIL)
+	@$(call expect_failure,check-chains-bad,FAIL scan chains: chains 0 to 7 .* 17 apart)
 
 early:
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
@@ -75,6 +76,7 @@ own-checks: flow-final
 	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) check-slvt SLVT_INPUT=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan CHECK_DB=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) check-join
 	$(MAKE) own-checks-bad
 

@@ -6,7 +6,7 @@ CHECKS_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 FLOW_RESULTS ?= build/flow/results/asap7/mu_sched/base
 
 .PHONY: checks check-reset-x check-reset-x-bad check-slvt check-slvt-bad
-.PHONY: check-scan check-scan-case check-scan-bad check-scan-bad-order
+.PHONY: check-scan check-scan-case check-scan-bad check-scan-bad-order check-chains-bad
 
 checks: check-reset-x check-slvt check-scan
 
@@ -104,3 +104,8 @@ check-join:
 check-join-bad:
 	JOIN_INPUT=$(FLOW_RESULTS)/1_2_yosys.v CHECK_CASE=tests/cases/join_nets_bad.tcl \
 	  openroad -no_splash -exit scripts/check_join_nets.tcl
+
+# chain balance, on the placed database with chains 0 to 7 moved 17 flops apart
+check-chains-bad:
+	FLOW_RESULTS=$(FLOW_RESULTS) CHECK_CASE=tests/cases/chains_bad.tcl \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
