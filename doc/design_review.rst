@@ -111,8 +111,9 @@ planned at 32 when the plan was reviewed and built at 40.
      - medium
      - Field value 0 is off and is the reset value, and 1 to 15 give a span
        of 0 to 14.
-     - ``registers`` on the MCS-spread revision, which is not built yet (a
-       write with 0 in bits 15:12 is to leave the rule off)
+     - ``mcs_spread`` on the MCS-spread revision (a write with 0 in bits
+       15:12 after spans of 0, 14 and 1 leaves the rule off, and the field
+       reads 0 after reset and after a core reset)
    * - DR10
      - The crossing bound used ``set_max_delay -datapath_only``, which
        OpenSTA does not have, so the constraints fail to read in the flow
@@ -212,3 +213,73 @@ planned at 32 when the plan was reviewed and built at 40.
      - The word holds four uplink counts as well as four downlink counts, 9
        bits each, in units of 256 bytes rounded up.
      - ``registers`` (the four uplink counts set and cleared one by one)
+
+MCS-spread revision
+===================
+
+The plan's MCS-spread revision was reviewed in the same way, together with the
+loop budget, scan, clock and sign-off parts that it relies on. DR9 above also
+belongs to this change. The revision's bench runs come from the function
+sign-off of the patched sources, where ``mcs_spread`` follows ``registers`` in
+one run. "Run pending" marks a run on the revision's layout that has not been
+made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - ER1
+     - The rule adds a term to the MU-MIMO accept, so every register that
+       depends on an accept (group mask, user and stream counts, descriptor
+       queue entries, the room count behind ``tfb_req_ready``) has a new
+       next-state cone. Copying those cones from the new netlist brings about
+       320 to 560 cells before buffering and repair, against 400 instances
+       added or moved, and replaces the repaired loop.
+     - high
+     - The base keeps named nets at the join points through synthesis
+       (``mimo_accept``, ``start``, ``threshold_load`` and
+       ``pack_cfg_selected``). The ECO builds only the new logic, about 60
+       instances, and joins it to the base there.
+     - instance goal and equivalence of the revision's layout (run pending)
+   * - ER2
+     - A MU-MIMO round starts with the field at 0, and entries 0 to 2 have
+       MCS 4, 9 and 8. A write of field 1 (span 0) lands after decision 1, so
+       4 and 9 are accepted and 8 is rejected. The group {4, 9} is one that
+       neither setting gives.
+     - high
+     - The field is loaded with the threshold in the packer window, and the
+       packer takes its own copy at the start of each round. A write during
+       a round takes effect at the next round.
+     - ``mcs_spread`` (a 40-entry list with members of MCS 4, 9, 8, 6, 7, 8,
+       5 and 10 at ranks 0, 1, 5, 10, 15, 20, 25 and 30 and unsounded entries
+       between, and a write of field 1 issued after decision 1. The round
+       keeps all eight members and the next round accepts rank 0 only, both
+       checked against the model.)
+   * - ER3
+     - The field flops are placed on the nearest packer leaf, behind a gate
+       that runs only while the packer is busy. The host writes 0x3080 with
+       the packer idle, the threshold loads and the field stays 0, so the
+       rule stays off and equivalence fails on those flops.
+     - medium
+     - Each new flop is connected to a leaf driven by the same clock gate,
+       or the same ungated branch, that clocks it in the new netlist. The
+       field flops go beside ``cfg_regs``.
+     - ``mcs_spread`` (every field value, then 0x3080, written and read back
+       with the packer idle, and the next round uses a span of 2), and
+       equivalence of the revision's layout (run pending)
+   * - ER4
+     - About 12 new flops land in the packer region. If all join the nearest
+       chain, its length grows by 12 and the chain check fails. The shift
+       simulation had been planned on the synthesized netlist, which has no
+       chains, so the new scan links were never simulated.
+     - medium
+     - Chain lengths are held within 16 flops of each other, the new flops
+       are spread over the chains that pass nearby, and the shift simulation
+       runs on the revision's final netlist.
+     - chain check and scan shift simulation on the revision's final
+       netlist (run pending)
