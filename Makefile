@@ -62,6 +62,7 @@ own-checks-bad:
 	@$(call expect_failure,check-floorplan-bad,FAIL)
 	@$(call expect_failure,check-placed-bad,FAIL supplies)
 	@$(call expect_failure,check-placed-bad,overlaps)
+	@$(call expect_failure,eco-src-bad,FAILED)
 
 early:
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early

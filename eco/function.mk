@@ -21,6 +21,11 @@ $(ECO_DESIGN): $(ECO_PATCH) eco/revision_design.py design.json $(shell find $(EC
 	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch --reject-file=- -d $(ECO_SRC) < $(ECO_PATCH)
 	python3 eco/revision_design.py $(ECO_SRC) $@
 
+# a hunk whose first context line has changed in the base applies with fuzz only, so it must fail
+.PHONY: eco-src-bad
+eco-src-bad:
+	$(MAKE) --no-print-directory eco-src ECO_PATCH=tests/cases/mcs_spread_stale.patch ECO_DIR=build/checks/eco_src_bad
+
 # one run of the bench on the patched copy, built from its own design.json and sim.mk
 eco-sim: $(ECO_DESIGN)
 	$(MAKE) -C $(ECO_SRC) -f tb/sim.mk sim TEST=$(TEST) BUILD_DIR=$(ECO_SIM_DIR) THREADS=$(ECO_THREADS)
