@@ -27,10 +27,12 @@ eco-src-bad:
 	$(MAKE) --no-print-directory eco-src ECO_PATCH=tests/cases/mcs_spread_stale.patch ECO_DIR=build/checks/eco_src_bad
 
 # one run of the bench on the patched copy, built from its own design.json and sim.mk
+ECO_TEST = $(or $(TEST),mcs_spread)
+
 eco-sim: $(ECO_DESIGN)
-	$(MAKE) -C $(ECO_SRC) -f tb/sim.mk sim TEST=$(TEST) BUILD_DIR=$(ECO_SIM_DIR) THREADS=$(ECO_THREADS)
-	grep -qx 'BENCH PASS' $(ECO_SIM_DIR)/$(TEST).log
-	! grep -q 'BENCH FAIL' $(ECO_SIM_DIR)/$(TEST).log
+	$(MAKE) -C $(ECO_SRC) -f tb/sim.mk sim TEST=$(ECO_TEST) BUILD_DIR=$(ECO_SIM_DIR) THREADS=$(ECO_THREADS)
+	grep -qx 'BENCH PASS' $(ECO_SIM_DIR)/$(ECO_TEST).log
+	! grep -q 'BENCH FAIL' $(ECO_SIM_DIR)/$(ECO_TEST).log
 
 eco-sim-all: $(ECO_DESIGN)
 	$(MAKE) -C $(ECO_SRC) -f tb/sim.mk all BUILD_DIR=$(ECO_SIM_DIR) THREADS=$(ECO_THREADS)
