@@ -47,6 +47,7 @@ docs:
 
 include flow/flow.mk
 include flow/eco.mk
+include eco/function.mk
 include scripts/checks.mk
 
 # a bad input must fail its check with the check's own message
@@ -63,6 +64,7 @@ own-checks-bad:
 	@$(call expect_failure,check-placed-bad,overlaps)
 	@$(call expect_failure,check-join-bad,JOIN NETS FAIL)
 	@$(call expect_failure,check-chains-bad,FAIL scan chains: chains 0 to 7 .* 17 apart)
+	@$(call expect_failure,eco-src-bad,FAILED)
 
 early:
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
