@@ -179,7 +179,8 @@ planned at 32 when the plan was reviewed and built at 40.
        reset always arrives first. The held address and data are not
        cleared.
      - ``reset_core``, ``reset_ahb`` (resets in mid-traffic and after odd and
-       even transfer counts, no repeated access, registers unchanged)
+       even transfer counts, no repeated access, registers unchanged), each
+       with ``clk_ahb`` at 2.5 ns, 1.0 ns and 10 ns
    * - DR16
      - The packer is idle with ``tfb_req_ready`` high and new lists are
        waiting. A request is transferred and the halves swap on the same

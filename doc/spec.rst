@@ -497,9 +497,13 @@ two clocks. Accesses that wait for the packer window or a station command take
 longer.
 
 The restart after a core reset relies on the core side seeing the fabric side
-down before the fabric side comes up, which the ``clk_core`` to ``clk_ahb``
-ratio of 2.25 gives with margin. Both clocks must keep their specified
-frequencies.
+down before the fabric side comes up. After ``rst_core_n`` rises the fabric
+side stays down for more than four ``clk_ahb`` periods, and the core side
+first samples it within three ``clk_core`` periods, so four ``clk_ahb``
+periods must exceed three ``clk_core`` periods by more than a setup time. The
+specified clocks give 10 ns against 3.3 ns. With a faster ``clk_ahb`` the core
+side can miss the down state and stay down, and every later access then waits
+with ``ahb_hreadyout`` low. A slower ``clk_ahb`` only lengthens the restart.
 
 Modes and scan
 --------------
