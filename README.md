@@ -54,7 +54,10 @@ grid, pin plan and M7 bands, scan insertion and stitching, clock tree, routing
 to GDS with no DRC marker, the hand-off views (`make flow-views`), the own
 checks below, and coverage and mutants in CI.
 
-Open: the two scan-input misses in `signoff/pending`; the scripted ECO round
+Open: the two scan-input misses in `signoff/pending`; a transfer that a core
+port completes at the first `clk_core` edge of a core reset, which fails two of
+the reset runs and keeps coverage and mutants from running (also in
+`signoff/pending`); the scripted ECO round
 (`make flow-eco`), which closed timing on run 04 but left 103 router
 violations (run 05); and the MCS-spread revision.
 
@@ -67,7 +70,7 @@ Python 3 with docutils.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lint, documents, bench with mutants and coverage, own checks, flow through placement, floorplan check and early sign-off |
-| `make sim TEST=workload` | one bench run in Verilator |
+| `make sim TEST=workload` | one bench run in Verilator (`AHB_PERIOD_NS=10` for another fabric clock) |
 | `make bench` | `signoff run` on lock, design and bench |
 | `make flow-synth flow-floorplan flow-place` | the flow stage by stage, in `build/flow/` |
 | `make check-reset-x check-slvt check-scan` | own checks; `make own-checks-bad` shows each failing on a bad input |
