@@ -431,8 +431,12 @@ Resets of one domain
 --------------------
 
 A reset of one domain leaves the other domain working. No port accepts a
-transfer while the logic behind it is in reset, because the ready output of
-every valid/ready port is a register that resets to 0.
+transfer while the logic behind it is in reset. The ready of every core
+valid/ready input and the valid of the descriptor output are registers that
+reset to 0, and each is also gated by the core reset synchronizer's output,
+which is asserted with ``rst_core_n`` itself. Without the gate, a register
+would still show 1 at the first clock edge of the reset, and a transfer at
+that edge would be lost.
 
 A core reset alone clears every core register. The scan stops, the sorters
 and both list pairs become empty, the share and the charged airtime return to
@@ -1020,9 +1024,16 @@ is closed in the flow, not in the logic. After the freeze, an RTL change needs
 a reason from a report, a review or a failing test, written in its commit and
 in a run record.
 
-One change was made after the freeze. The review of the late change (design
-review, finding ER1) showed that the revision could not join the base
-through copies of whole register cones within 400 instances, so the base
-keeps the four join nets listed under the MCS-spread change, and the
-``PACK_CFG`` response is taken under its own select. The cycle behaviour is
-unchanged and the whole bench passes on it. Run 08 is the first run with it.
+Two changes were made after the freeze.
+
+* The review of the late change (design review, finding ER1) showed that the
+  revision could not join the base through copies of whole register cones
+  within 400 instances. The base therefore keeps the four join nets listed
+  under the MCS-spread change, and the ``PACK_CFG`` response is taken under
+  its own select. The cycle behaviour is unchanged.
+* The bench runs of a core reset in mid-traffic, extended to fabric clocks
+  of 1.0 and 10 ns, failed: a descriptor and an airtime report were
+  transferred at the first ``clk_core`` edge after ``rst_core_n`` fell,
+  because the port registers reset only at that edge. The core handshakes are
+  now gated by the core reset synchronizer's output (see Resets of one
+  domain).

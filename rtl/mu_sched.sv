@@ -153,6 +153,11 @@ module mu_sched
   logic desc_room;
   logic round_busy;
   logic [31:0] round_count;
+  logic upd_ready;
+  logic air_ready;
+  logic score_write_ready;
+  logic request_ready;
+  logic descriptor_valid;
 
   // core reset
   reset_sync u_core_reset (
@@ -163,6 +168,14 @@ module mu_sched
   );
 
   assign core_rst = ~core_rst_n;
+
+  // The handshakes drop as the core reset is asserted. Their registers reset only at the next
+  // clock edge, and a transfer at that edge would be lost.
+  assign qm_upd_ready = upd_ready & core_rst_n;
+  assign mac_air_ready = air_ready & core_rst_n;
+  assign snd_wr_ready = score_write_ready & core_rst_n;
+  assign tfb_req_ready = request_ready & core_rst_n;
+  assign tfb_desc_valid = descriptor_valid & core_rst_n;
 
   // chains are stitched after synthesis
   assign scan_out = '0;
@@ -257,11 +270,11 @@ module mu_sched
     .clk(clk_core),
     .rst(core_rst),
     .qm_upd_valid(qm_upd_valid),
-    .qm_upd_ready(qm_upd_ready),
+    .qm_upd_ready(upd_ready),
     .qm_upd_data(qm_upd_data),
     .mac_air_data(mac_air_data),
     .mac_air_valid(mac_air_valid),
-    .mac_air_ready(mac_air_ready),
+    .mac_air_ready(air_ready),
     .sta_cmd_valid(sta_cmd_valid),
     .sta_cmd_op(sta_cmd_op),
     .sta_cmd_station(sta_cmd_station),
@@ -387,7 +400,7 @@ module mu_sched
     .rst(core_rst),
     .scan_en(scan_en),
     .snd_wr_valid(snd_wr_valid),
-    .snd_wr_ready(snd_wr_ready),
+    .snd_wr_ready(score_write_ready),
     .snd_wr_addr(snd_wr_addr),
     .snd_wr_data(snd_wr_data),
     .snd_wr_last(snd_wr_last),
@@ -405,7 +418,7 @@ module mu_sched
     .rst(core_rst),
     .scan_en(scan_en),
     .tfb_req_valid(tfb_req_valid),
-    .tfb_req_ready(tfb_req_ready),
+    .tfb_req_ready(request_ready),
     .tfb_req_data(tfb_req_data),
     .list_read(list_read),
     .list_read_dir(list_read_dir),
@@ -462,7 +475,7 @@ module mu_sched
     .desc_write(desc_write),
     .desc_data(desc_data),
     .desc_room(desc_room),
-    .tfb_desc_valid(tfb_desc_valid),
+    .tfb_desc_valid(descriptor_valid),
     .tfb_desc_ready(tfb_desc_ready),
     .tfb_desc_data(tfb_desc_data)
   );
