@@ -229,6 +229,47 @@ revision must keep at least 100 ps of slack on the loop at the slow corner,
 because the MCS-spread rule adds a 4-bit compare to it. In the placed design
 the loop is not among the five worst endpoint groups (run 02).
 
+``make check-loop`` times the routed database with its extracted parasitics,
+the slow Liberty files of the flow and the functional constraints, which
+carry the 5% derates. It reports the worst setup path into each group of loop
+registers, and fails below 100 ps.
+
+.. list-table:: Packing loop, worst setup slack at the slow corner (run 06)
+   :header-rows: 1
+
+   * - Registers
+     - Slack (ps)
+     - Start of the worst path
+     - Slack from inside the packer (ps)
+   * - group mask (``group_mask_q``)
+     - 280.6
+     - ``row_ul_q``, the score row select
+     - 280.6
+   * - stream count (``group_streams_q``)
+     - 409.7
+     - ``row_ul_q``
+     - 409.7
+   * - RU position (``subchannel_q``, ``offset_q``)
+     - 389.8
+     - ``row_ul_q``
+     - 389.8
+   * - user count (``users_q``)
+     - 374.8
+     - ``row_ul_q``
+     - 374.8
+   * - list pointer (``decide_index_q``, ``fetch_index_q``, ``decide_valid_q``, ``last_decided_q``)
+     - 190.4
+     - ``tfb_req_data[0]``
+     - 551.3
+   * - accept fanout (``desc_q``, ``desc_valid_q``)
+     - 57.0
+     - ``u_budget.rate_q[3]``
+     - 405.0
+
+The miss is on the 24 budget bits of ``desc_q``, whose path is the budget
+splitter's rate-by-airtime multiply and not the decision, so the MCS-spread
+compare does not lengthen it. It is listed in ``signoff/pending``.
+
 Power and IR drop
 -----------------
 

@@ -91,3 +91,24 @@ check-scan-bad-order: $(CHECKS_GATES)
 	cp tests/cases/scan_good.v $(CHECKS_DIR)/scan_swap_case/scan_swap.v
 	patch -d $(CHECKS_DIR)/scan_swap_case scan_swap.v < tests/cases/scan_swap.patch
 	$(call scan_shift,$(CHECKS_DIR)/scan_swap_case/scan_swap.v,tests/cases/scan_good.chains,$(CHECKS_DIR)/scan_swap)
+
+# packing-loop slack at the slow corner, on the routed database with its extracted parasitics
+# The Liberty files are the flow's own list for the slow corner, macros included.
+LOOP_ODB ?= $(FLOW_RESULTS)/6_final.odb
+LOOP_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+LOOP_SDC ?= constraints/mu_sched.func.sdc
+LOOP_RUN = libs="$$($(FLOW_MAKE) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
+  test -n "$$libs" || { echo "FAIL loop: the flow gives no SLOW_LIB_FILES"; exit 1; }; \
+  LOOP_ODB=$(LOOP_ODB) LOOP_SPEF=$(LOOP_SPEF) LOOP_LIBS="$$libs" LOOP_SDC="$(LOOP_SDC)" $(1) \
+  openroad -no_splash -threads 4 -exit scripts/check_loop.tcl
+
+.PHONY: check-loop check-loop-bad check-loop-bad-names
+
+check-loop:
+	$(call LOOP_RUN)
+
+check-loop-bad:
+	$(call LOOP_RUN,LOOP_EXTRA_SDC=tests/cases/loop_tight_clock.sdc)
+
+check-loop-bad-names:
+	$(call LOOP_RUN,LOOP_CASE=tests/cases/loop_renamed.tcl)

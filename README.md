@@ -39,6 +39,7 @@ typical-only views are estimates.
 | Outline | 1.3:1, 52% start | 209.95 x 161.46 um core, 1.300:1; 54.5% final | 06 |
 | Pin edges | qm/mac west, snd north, tfb east, ahb/clk/rst/scan south | floorplan check passes | 03 |
 | Layers | M1 to M7 signals, a third of M7 for the sample bus, M8/M9 power | 35.2% of M7 tracks in bands; no signal above M7 | 03, 06 |
+| Packing loop | 100 ps setup slack, slow corner | 57.0 ps into the descriptor's budget bits, from the budget multiply; mask, counters, RU position and list pointer 190.4 ps or more (`make check-loop`) | 06 |
 | Vt mix | SLVT at most 28% | 11.6% | 06 |
 | Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate) | 06 |
 | Power | (workload run) | 74.9 mW at typical, 66.0 mW of it the SRAMs (estimate) | 06 |
@@ -54,7 +55,7 @@ grid, pin plan and M7 bands, scan insertion and stitching, clock tree, routing
 to GDS with no DRC marker, the hand-off views (`make flow-views`), the own
 checks below, and coverage and mutants in CI.
 
-Open: the two scan-input misses in `signoff/pending`; the scripted ECO round
+Open: the two scan-input misses and the packing-loop slack in `signoff/pending`; the scripted ECO round
 (`make flow-eco`), which closed timing on run 04 but left 103 router
 violations (run 05); and the MCS-spread revision.
 
@@ -70,7 +71,7 @@ Python 3 with docutils.
 | `make sim TEST=workload` | one bench run in Verilator |
 | `make bench` | `signoff run` on lock, design and bench |
 | `make flow-synth flow-floorplan flow-place` | the flow stage by stage, in `build/flow/` |
-| `make check-reset-x check-slvt check-scan` | own checks; `make own-checks-bad` shows each failing on a bad input |
+| `make check-reset-x check-slvt check-scan check-loop` | own checks; `make own-checks-bad` shows each failing on a bad input |
 | `make flow-cts flow-route flow-final flow-views` | clock tree, routing, GDS and the hand-off views |
 | `make signoff` | the flow to GDS, the views, the own checks and the whole sign-off run |
 
