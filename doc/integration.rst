@@ -155,11 +155,34 @@ straps at the same pitch, so the chip places no M8 shape over the block.
 
 The static IR drop inside the block is limited to 3% of 0.7 V (21 mV) on
 each rail, from the M9 pins to every cell and macro. The chip's own drop down
-to those pins adds to it and is the chip's budget. The block's figure assumes
-3 mW for each active SRAM, with all 11 active at once, and the standard-cell
-power of the sustained workload. In run 06 it is 74.9 mW at the typical
-corner, 66.0 mW of it in the SRAMs, an estimate that rests on their abstract
-views.
+to those pins adds to it and is the chip's budget.
+
+The drop is measured by the sign-off power and IR checks, fed from the M9
+pins at the typical corner, and the flow's final report runs no drop analysis
+of its own. In run 06 it is 1.82% (12.7 mV) on ``VDD`` and 1.80% (12.6 mV) on
+``VSS``, at the power below. Each SRAM carries its Liberty power, which
+its clock pin draws on every cycle, and the specification's 3 mW on top, so
+the macros draw twice the 33 mW that the specification assumes. The figure is
+an estimate, because the SRAM power rests on their abstract views.
+
+.. list-table:: Power behind the IR-drop figure (run 06, typical corner, 0.7 V)
+   :header-rows: 1
+
+   * - Part
+     - Assumption
+     - mW
+   * - standard cells
+     - activity of the sustained workload
+     - 8.9
+   * - SRAMs, Liberty
+     - their Liberty power at the same activity, 2.5 to 5.0 mW each
+     - 33.0
+   * - SRAMs, allowance
+     - 3 mW for each of the 11, all active at once
+     - 33.0
+   * - total
+     -
+     - 74.9
 
 Scan
 ====

@@ -295,7 +295,8 @@ shared out over the grid as follows, and the sign-off measures the total.
 
 The block is one level, so no share of the limit is kept for a level below
 it. The drop of the chip's own grid above the M9 pins is not part of this
-budget. No IR-drop figure has been measured yet.
+budget. The measured drop and the power behind it are given in the
+integration notes, section Power.
 
 M7 reservation
 --------------
