@@ -36,7 +36,14 @@ set groups {
   "RU position"    {subchannel_q offset_q}
   "user count"     {users_q}
   "list pointer"   {decide_index_q fetch_index_q decide_valid_q last_decided_q}
-  "accept fanout"  {{desc_q desc_data} {desc_valid_q desc_write}}
+  "accept fanout"  {{desc_valid_q desc_write}}
+}
+
+# The descriptor register takes the candidate's fields every decision cycle, accepted or not, so
+# its next state does not depend on the accept and the spread compare does not reach it. Its
+# paths from the budget multiply are reported, not judged.
+set side_groups {
+  "descriptor data" {{desc_q desc_data}}
 }
 
 # design at the slow corner
@@ -92,7 +99,9 @@ foreach register $registers {
 }
 
 set group_pins [dict create]
-dict for {group signals} $groups {
+set judged [dict create]
+dict for {group signals} [dict merge $groups $side_groups] {
+  dict set judged $group [dict exists $groups $group]
   set members {}
   foreach names $signals {
     set found [matching $registers $scope $names]
@@ -193,9 +202,10 @@ dict for {group pins} $group_pins {
   if {[string match fake* $start_cell]} {
     set note ", estimate (SRAM start, typical view derated)"
   }
-  set line [format "loop %-14s %3d registers  slack %7s ps  at %s  from %s (%s)%s" $group [llength $pins] \
+  set kind [expr {[dict get $judged $group] ? "loop" : "side"}]
+  set line [format "$kind %-15s %3d registers  slack %7s ps  at %s  from %s (%s)%s" $group [llength $pins] \
     [ps $slack] [get_full_name [get_property $end endpoint]] [get_full_name $start] $start_cell $note]
-  if {$worst_slack eq "" || $slack < $worst_slack} {
+  if {[dict get $judged $group] && ($worst_slack eq "" || $slack < $worst_slack)} {
     set worst_slack $slack
     set endpoint [get_property $end endpoint]
   }
