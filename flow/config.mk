@@ -63,6 +63,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 5
+# run 07 left ten data pins up to 4 ps over the 320 ps slew limit after extraction
+export SLEW_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
 
 # routing and reports

@@ -21,3 +21,11 @@ set_multicycle_path 4 -setup -from [get_ports scan_en] -to [get_clocks clk_core]
 set_multicycle_path 3 -hold -from [get_ports scan_en] -to [get_clocks clk_core]
 set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_clocks clk_ahb]
 set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_clocks clk_ahb]
+
+# scan inputs
+# Sign-off hangs the port budgets on a register near the mean clock arrival of its own choosing,
+# which in runs 07 and 08 was up to 40 ps earlier than the one the flow found. A scan input meets
+# its chain's first flop through one buffer, so the flow gives it 50 ps less hold time than the
+# constraints do, and its hold repair adds the delay that covers the difference.
+set_input_delay {*}$core_outside -min -50 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$ahb_outside -min -50 [get_ports {scan_in[8]}]
