@@ -44,6 +44,7 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MU_SYNC_FLOPS = u_core_reset.* u_host_cdc.u_*_sync.* u_host_cdc.u_core_reset_ahb.* u_host_cdc.*stage[34]_q*
+export MU_JOIN_NETS = u_packer.mimo_accept u_packer.start u_cfg_regs.threshold_load u_cfg_regs.pack_cfg_selected
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -70,3 +70,5 @@ for {set start [expr {[$die xMin] + $m7_offset}]} {$start <= [$die xMax]} {incr 
   incr bands
 }
 utl::info FLW 902 "Reserved $bands bands of $band_tracks M7 tracks every [expr {$band_period / double($dbu)}] um."
+
+source [file join [file dirname [info script]] join_nets.tcl]
