@@ -42,6 +42,7 @@ export CORE_AREA = 2.160 2.160 212.112 163.620
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/join_keep.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MU_SYNC_FLOPS = u_core_reset.* u_host_cdc.u_*_sync.* u_host_cdc.u_core_reset_ahb.* u_host_cdc.*stage[34]_q*
 export MU_JOIN_NETS = u_packer.mimo_accept u_packer.start u_cfg_regs.threshold_load u_cfg_regs.pack_cfg_selected

@@ -18,7 +18,7 @@ import time
 # runs (pictures, reports, views, ECO rounds) are left out, so editing them redoes nothing.
 STAGES = [
     ("1", ["design.json", "rtl/*.sv", "flow/config.mk", "constraints/*.sdc"]),
-    ("2", ["flow/floorplan.tcl", "flow/join_nets.tcl", "flow/macros.tcl", "flow/pdn.tcl", "flow/flow.sdc"]),
+    ("2", ["flow/floorplan.tcl", "flow/join_nets.tcl", "flow/join_keep.tcl", "flow/macros.tcl", "flow/pdn.tcl", "flow/flow.sdc"]),
     ("3", ["flow/pins.tcl", "flow/scan_chains.tcl", "flow/place_post.tcl"]),
     ("4", ["flow/cts_pre.tcl", "flow/cts_post.tcl", "flow/scan_restitch.tcl"]),
     ("5", []),
