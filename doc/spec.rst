@@ -1039,8 +1039,12 @@ A keep attribute holds a net's name, not its place in the logic, so
 the synthesized netlist and in the final database. A net that carries only a
 constant has no loads after synthesis and is removed at the floorplan, which
 is why the read path joins at the response register's select rather than at
-the constant bits 15:12 of the read multiplexer. The flow puts no dont-touch
-on these nets, so repair can still buffer them.
+the constant bits 15:12 of the read multiplexer. Synthesis does not always use
+a kept net for its loads: it may join it to a net of the same value by a
+buffer, or leave it with no loads. The floorplan hook therefore removes such a
+buffer and gives the merged net the kept name, and marks the driver of a join
+net without loads dont-touch, so that dead-logic removal keeps it. A join net
+with loads carries no dont-touch, so repair can still buffer it.
 
 Sign-off
 ========
