@@ -1,6 +1,7 @@
 # join nets of the MCS-spread change that synthesis left without loads
 # The revision reads such a net, but the floorplan's dead-logic removal would delete it and its
-# cone. Its driver is kept by a dont-touch; a join net with loads stays free for repair.
+# cone. Its driver carries a dont-touch through that step only, because the power grid's global
+# connection passes over dont-touch cells; join_nets.tcl takes it off again.
 set block [ord::get_db_block]
 foreach name $::env(MU_JOIN_NETS) {
   set net [$block findNet $name]

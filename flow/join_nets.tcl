@@ -12,6 +12,7 @@ foreach name $::env(MU_JOIN_NETS) {
   if {$driver eq "NULL"} {
     error "join net $name has no driver"
   }
+  [$driver getInst] setDoNotTouch 0
   set buffer [$driver getInst]
   if {![string match BUF* [[$buffer getMaster] getName]]} {
     continue
