@@ -59,7 +59,7 @@
    logic [15:0] duration_dl;
    logic [15:0] duration_ul;
    logic sta_cmd_valid;
-@@ -226,6 +227,7 @@
+@@ -239,6 +240,7 @@
      .scan_enable(scan_enable),
      .scan_once(scan_once),
      .score_threshold(score_threshold),
@@ -67,7 +67,7 @@
      .duration_dl(duration_dl),
      .duration_ul(duration_ul),
      .sta_cmd_valid(sta_cmd_valid),
-@@ -422,6 +424,7 @@
+@@ -435,6 +437,7 @@
      .score_read(score_read),
      .score_read_row(score_read_row),
      .score_over(score_over),
@@ -247,7 +247,7 @@
          12'h014: station_number = data[8:0];
 --- a/tb/mu_sched_tb.sv
 +++ b/tb/mu_sched_tb.sv
-@@ -2064,9 +2064,9 @@
+@@ -2233,9 +2233,9 @@
  
      // fields and widths
      ahb_write(REG_PACK_CFG, 32'hFFFF_FFFF);
@@ -259,7 +259,7 @@
      ahb_write(REG_PACK_CFG, 32'h0000_0040);
      ahb_write(REG_DURATION_DL, 32'hFFFF_FFFF);
      ahb_check(REG_DURATION_DL, 32'h0000_FFFF, "all ones");
-@@ -2229,6 +2229,199 @@
+@@ -2398,6 +2398,199 @@
      ahb_check_model(REG_ROUND_COUNT);
    endtask
  
@@ -459,49 +459,22 @@
    // workload traffic
    bit traffic_on = 0;
    int retag_base = 0;
-@@ -2347,11 +2540,23 @@
+@@ -2542,6 +2735,7 @@
        "reset_ahb": test_reset_ahb();
        "backpressure": test_backpressure();
        "registers": test_registers();
 +      "mcs_spread": test_mcs_spread();
        "workload": test_workload();
-       default: fail($sformatf("unknown test %s", test_name));
+       default: fail($sformatf("unknown test %s", name));
      endcase
-     wait_idle_ports();
-     wait_rounds();
-+
-+    // A bench has at most twelve runs, so the revision's MCS-spread test follows another
-+    // test in the same run, from a fresh reset and a fresh model.
-+    if ($value$plusargs("then=%s", test_name)) begin
-+      if (test_name != "mcs_spread") fail($sformatf("unknown test %s after the first", test_name));
-+      model = new(LIST_DEPTH);
-+      $display("test %s", test_name);
-+      test_mcs_spread();
-+      wait_idle_ports();
-+      wait_rounds();
-+    end
-     finish_run();
-   end
- 
---- a/tb/sim.mk
-+++ b/tb/sim.mk
-@@ -8,7 +8,7 @@
- SEED ?= 1
- CORE_PERIOD_NS ?= 1.111
- 
--TESTS := workload ofdma_full mu_mimo config_race budget fairness scan_lists reset_core reset_ahb backpressure registers scores
-+TESTS := workload ofdma_full mu_mimo config_race budget fairness scan_lists reset_core reset_ahb backpressure registers scores mcs_spread
- 
- RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
- MACRO_FILES := $(wildcard macros/*.v)
 --- a/design.json
 +++ b/design.json
 @@ -52,7 +52,7 @@
        "sync": true
      }
    ],
--  "bench": {"top": "mu_sched_tb", "files": ["model/mu_sched_model.sv", "tb/mu_sched_tb_pkg.sv", "tb/mu_sched_tb.sv"], "inc": [], "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=ofdma_full", "+test=mu_mimo", "+test=config_race", "+test=budget", "+test=fairness", "+test=scan_lists", "+test=reset_core", "+test=reset_ahb", "+test=backpressure", "+test=registers", "+test=scores"]},
-+  "bench": {"top": "mu_sched_tb", "files": ["model/mu_sched_model.sv", "tb/mu_sched_tb_pkg.sv", "tb/mu_sched_tb.sv"], "inc": [], "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=ofdma_full", "+test=mu_mimo", "+test=config_race", "+test=budget", "+test=fairness", "+test=scan_lists", "+test=reset_core", "+test=reset_ahb", "+test=backpressure", "+test=registers +then=mcs_spread", "+test=scores"]},
+-  "bench": {"top": "mu_sched_tb", "files": ["model/mu_sched_model.sv", "tb/mu_sched_tb_pkg.sv", "tb/mu_sched_tb.sv"], "inc": [], "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=ofdma_full", "+test=mu_mimo", "+test=config_race", "+test=budget,scores", "+test=fairness", "+test=scan_lists", "+test=reset_core,reset_ahb", "+test=reset_core,reset_ahb +ahb_period_ns=1.0", "+test=reset_core,reset_ahb +ahb_period_ns=10", "+test=backpressure", "+test=registers"]},
++  "bench": {"top": "mu_sched_tb", "files": ["model/mu_sched_model.sv", "tb/mu_sched_tb_pkg.sv", "tb/mu_sched_tb.sv"], "inc": [], "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=ofdma_full", "+test=mu_mimo", "+test=config_race", "+test=budget,scores", "+test=fairness", "+test=scan_lists", "+test=reset_core,reset_ahb", "+test=reset_core,reset_ahb +ahb_period_ns=1.0", "+test=reset_core,reset_ahb +ahb_period_ns=10", "+test=backpressure", "+test=registers,mcs_spread"]},
    "spec": "doc/spec.rst",
    "model": "model/mu_sched_model.sv",
    "macros": [
