@@ -47,6 +47,7 @@ docs:
 
 include flow/flow.mk
 include flow/eco.mk
+include eco/layout.mk
 include scripts/checks.mk
 
 # a bad input must fail its check with the check's own message

@@ -1,0 +1,52 @@
+# MCS-spread revision: reference netlist and layout patch on the base's routed database
+ECO_WORK = $(CURDIR)/build/eco
+ECO_SRC ?= $(ECO_WORK)/src
+ECO_BASE ?= $(CURDIR)/build/flow/results/asap7/mu_sched/base/6_final.odb
+ECO_CORES ?= 4
+ECO_FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) \
+  NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# reference netlist
+# The base's synthesis settings with only the Verilog files replaced by the patched copy.
+ECO_SYNTH_RESULTS = $(ECO_WORK)/results/asap7/mu_sched/synth
+ECO_NETLIST = $(ECO_SYNTH_RESULTS)/1_2_yosys.v
+
+.PHONY: eco-synth eco-layout eco-timing
+eco-synth: eco-src
+	rm -f $(ECO_NETLIST)
+	$(ECO_FLOW_MAKE) FLOW_VARIANT=synth MU_VERILOG_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" \
+	  do-yosys-canonicalize do-yosys
+	test -s $(ECO_NETLIST)
+
+# layout patch
+# The patch script writes the filled database of its own variant, and the flow's final
+# report and GDS steps make the final views from it.
+ECO_VARIANT = mcs_spread
+ECO_RESULTS = $(ECO_WORK)/results/asap7/mu_sched/$(ECO_VARIANT)
+
+eco-layout:
+	test -s $(ECO_BASE)
+	test -s $(ECO_NETLIST)
+	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/scan_chains.txt
+	$(ECO_FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/mcs_spread.tcl \
+	  RUN_LOG_NAME_STEM=5_eco MU_ECO_BASE=$(ECO_BASE) MU_ECO_NETLIST=$(ECO_NETLIST)
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	test -s $(ECO_RESULTS)/scan_chains.txt
+	$(ECO_FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	test -s $(ECO_RESULTS)/6_final.odb
+	test -s $(ECO_RESULTS)/6_final.v
+	test -s $(ECO_RESULTS)/6_final.gds
+
+# setup and hold of the revision in each mode, on the final report's parasitics
+ECO_LOGS = $(ECO_WORK)/logs/asap7/mu_sched/$(ECO_VARIANT)
+
+eco-timing:
+	test -s $(ECO_RESULTS)/6_final.spef
+	for mode in func shift; do \
+	  $(ECO_FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/timing.tcl \
+	    RUN_LOG_NAME_STEM=eco_timing_$$mode MU_TIMING_MODE=$$mode \
+	    MU_TIMING_SDC=$(CURDIR)/constraints/mu_sched.$$mode.sdc \
+	    MU_TIMING_ODB=$(ECO_RESULTS)/6_final.odb MU_TIMING_SPEF=$(ECO_RESULTS)/6_final.spef; \
+	  grep -q 'FLW-0981' $(ECO_LOGS)/eco_timing_$$mode.log || exit 1; \
+	done

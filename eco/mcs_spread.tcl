@@ -1,0 +1,821 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file dirname [info script]]/netlist.tcl
+read_db $::env(MU_ECO_BASE)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# joins of the change
+# spread_accept takes the accept fanout in place of mimo_accept. The field reads back at
+# bits 15:12 of the PACK_CFG response, whose D pins then take old D | (select & field).
+set accept_net u_packer.mimo_accept
+set spread_net u_packer.spread_accept
+set response_register u_cfg_regs.host_resp_rdata
+set response_select u_cfg_regs.pack_cfg_selected
+set field_register u_cfg_regs.mcs_span
+set field_lsb 12
+set field_width 4
+set prefix mcs_spread
+
+# nets that the base keeps for the join; the reference netlist has a few kept nets of its own
+set join_nets {u_packer.mimo_accept u_packer.start u_cfg_regs.threshold_load u_cfg_regs.pack_cfg_selected}
+
+proc sequential {master_name} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|fake)} $master_name]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc fail {message} {
+  utl::error FLW 960 $message
+}
+
+# pin directions, from the kit's masters
+set directions {}
+proc is_output {master_name pin} {
+  global directions db
+  if {![dict exists $directions $master_name $pin]} {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL" || [$master findMTerm $pin] eq "NULL"} {
+      fail "The reference netlist's $master_name/$pin is not in the kit."
+    }
+    dict set directions $master_name $pin [expr {[[$master findMTerm $pin] getIoType] eq "OUTPUT"}]
+  }
+  return [dict get $directions $master_name $pin]
+}
+
+# base as read
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+set registers {}
+foreach inst [$block getInsts] {
+  if {[sequential [[$inst getMaster] getName]]} {
+    dict set registers [lindex [split [plain [$inst getName]] \$] 0] $inst
+  }
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# reference netlist
+set reference [read_netlist $::env(MU_ECO_NETLIST)]
+set ref_cells [dict get $reference cells]
+set ref_pins [dict get $reference pins]
+set ref_kept [dict get $reference kept]
+set ref_driver {}
+dict for {cell master_name} $ref_cells {
+  foreach {pin net} [dict get $ref_pins $cell] {
+    if {[is_output $master_name $pin]} {
+      dict set ref_driver $net [list $cell $pin]
+    }
+  }
+}
+utl::info FLW 961 "Read [dict size $ref_cells] cells of the reference netlist."
+
+# new registers
+# A register whose name Yosys made up (_123_) can't be matched by name, so only named ones
+# count as new.
+set new_registers {}
+dict for {cell master_name} $ref_cells {
+  if {[sequential $master_name] && ![regexp {^_[0-9]+_$} $cell] && [$block findInst $cell] eq "NULL"} {
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(S?L)$} $master_name]} {
+      fail "New register $cell is a $master_name, which has no scan twin here."
+    }
+    lappend new_registers $cell
+  }
+}
+utl::info FLW 962 "[llength $new_registers] new registers: [join [lmap cell $new_registers {plain $cell}] {, }]."
+
+# fan-in cones
+# The cones of the new registers and of the new kept nets are walked back to registers, kept
+# nets of the base and input ports. Buffers are passed through.
+set seeds {}
+foreach cell $new_registers {
+  foreach {pin net} [dict get $ref_pins $cell] {
+    if {$pin ni {CLK QN}} {
+      lappend seeds $net
+    }
+  }
+}
+foreach net $ref_kept {
+  if {[$block findNet $net] eq "NULL"} {
+    lappend seeds $net
+  }
+}
+set copied {}
+set alias {}
+set boundary {}
+set seen {}
+while {[llength $seeds]} {
+  set seeds [lassign $seeds net]
+  if {[dict exists $seen $net]} {
+    continue
+  }
+  dict set seen $net 1
+  if {$net in $ref_kept && [$block findNet $net] ne "NULL"} {
+    dict set boundary $net [$block findNet $net]
+    continue
+  }
+  if {![dict exists $ref_driver $net]} {
+    set bterm [$block findBTerm $net]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+      fail "Net $net of the reference netlist has no driver and is no input of the base."
+    }
+    # an input's port buffer stands for the port
+    set base_net [$bterm getNet]
+    set loads [lmap iterm [$base_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set port_buffer [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match BUF* [[$port_buffer getMaster] getName]]} {
+      foreach iterm [$port_buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set base_net [$iterm getNet]
+        }
+      }
+    }
+    dict set boundary $net $base_net
+    continue
+  }
+  lassign [dict get $ref_driver $net] cell pin
+  set master_name [dict get $ref_cells $cell]
+  if {[sequential $master_name]} {
+    if {$cell in $new_registers} {
+      continue
+    }
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+      fail "Register $cell of the reference netlist is not in the base."
+    }
+    set base_net [[$inst findITerm $pin] getNet]
+    if {$base_net eq "NULL"} {
+      fail "Pin $cell/$pin of the base is not connected."
+    }
+    dict set boundary $net $base_net
+    continue
+  }
+  if {[string match BUF* $master_name] && $net ni $ref_kept} {
+    set input [dict get [dict get $ref_pins $cell] A]
+    dict set alias $net $input
+    lappend seeds $input
+    continue
+  }
+  dict set copied $cell $master_name
+  foreach {pin input} [dict get $ref_pins $cell] {
+    if {![is_output $master_name $pin]} {
+      lappend seeds $input
+    }
+  }
+}
+foreach net $join_nets {
+  if {[$block findNet $net] eq "NULL"} {
+    utl::warn FLW 976 "Join net $net is not in the base, so the patch rebuilds it from registers and ports."
+  }
+}
+utl::info FLW 963 "Cones: [dict size $copied] gates to copy, [dict size $boundary] nets joined to the base."
+
+# new nets and cells
+proc new_name {name} {
+  global prefix
+  return ${prefix}_[string trim [regsub -all {[^A-Za-z0-9]+} [plain $name] _] _]
+}
+proc resolve {net} {
+  global alias
+  while {[dict exists $alias $net]} {
+    set net [dict get $alias $net]
+  }
+  return $net
+}
+set new_nets {}
+proc mapped {net} {
+  global boundary new_nets block ref_kept
+  set net [resolve $net]
+  if {[dict exists $boundary $net]} {
+    return [dict get $boundary $net]
+  }
+  if {![dict exists $new_nets $net]} {
+    set name [expr {$net in $ref_kept ? $net : [new_name $net]}]
+    if {[$block findNet $name] ne "NULL"} {
+      fail "Net $name is in the base already."
+    }
+    dict set new_nets $net [odb::dbNet_create $block $name]
+  }
+  return [dict get $new_nets $net]
+}
+
+set new_insts {}
+dict for {cell master_name} $copied {
+  set name [new_name $cell]
+  if {[$block findInst $name] ne "NULL"} {
+    fail "Instance $name is in the base already."
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  foreach {pin net} [dict get $ref_pins $cell] {
+    [$inst findITerm $pin] connect [mapped $net]
+  }
+  lappend new_insts $inst
+}
+
+# new registers as scan flops, as the base's swap makes them
+set new_flops {}
+foreach cell $new_registers {
+  regexp {^DFFHQNx([0-9])_ASAP7_75t_(S?L)$} [dict get $ref_cells $cell] -> drive vt
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $cell]
+  foreach {pin net} [dict get $ref_pins $cell] {
+    if {$pin ne "CLK"} {
+      [$inst findITerm $pin] connect [mapped $net]
+    }
+  }
+  lappend new_insts $inst
+  lappend new_flops $inst
+}
+
+# accept join
+set accept [$block findNet $accept_net]
+set spread [$block findNet $spread_net]
+if {$accept eq "NULL" || $spread eq "NULL"} {
+  fail "No $accept_net in the base or no $spread_net in the patch."
+}
+set moved_loads 0
+foreach iterm [$accept getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ni $new_insts} {
+    $iterm disconnect
+    $iterm connect $spread
+    incr moved_loads
+  }
+}
+utl::info FLW 964 "Moved $moved_loads loads from $accept_net to $spread_net."
+
+# read join
+set select [$block findNet $response_select]
+if {$select eq "NULL"} {
+  fail "No $response_select in the base."
+}
+set response_drivers {}
+for {set bit 0} {$bit < $field_width} {incr bit} {
+  set response_bit "$response_register\[[expr {$field_lsb + $bit}]\]"
+  set field_bit "$field_register\[$bit\]"
+  if {![dict exists $registers $response_bit]} {
+    fail "No register $response_bit in the base."
+  }
+  set field ""
+  foreach inst $new_flops {
+    if {[string first "$field_bit\$" [plain [$inst getName]]] == 0} {
+      set field $inst
+    }
+  }
+  if {$field eq ""} {
+    fail "No new register $field_bit."
+  }
+  set response [dict get $registers $response_bit]
+  set data [[$response findITerm D] getNet]
+  lappend response_drivers [driver_of $data]
+  set tag [new_name "$response_bit read"]
+  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] ${tag}_field]
+  set gate [odb::dbInst_create $block [$db findMaster AO21x1_ASAP7_75t_L] ${tag}_or]
+  set true_field [odb::dbNet_create $block ${tag}_field]
+  set joined [odb::dbNet_create $block ${tag}_data]
+  [$inverter findITerm A] connect [[$field findITerm QN] getNet]
+  [$inverter findITerm Y] connect $true_field
+  [$gate findITerm A1] connect $select
+  [$gate findITerm A2] connect $true_field
+  [$gate findITerm B] connect $data
+  [$gate findITerm Y] connect $joined
+  [$response findITerm D] disconnect
+  [$response findITerm D] connect $joined
+  lappend new_insts $inverter $gate
+}
+
+# dead gates
+# Only the new cells and the drivers of nets that lost loads can have become dead.
+set candidates [concat $new_insts [driver_of $accept] $response_drivers]
+set removed {}
+while {[llength $candidates]} {
+  set candidates [lassign $candidates inst]
+  if {$inst eq "NULL" || [sequential [[$inst getMaster] getName]]} {
+    continue
+  }
+  set used 0
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1 || [$net getName] in $ref_kept} {
+        set used 1
+      }
+    } else {
+      lappend inputs $net
+    }
+  }
+  if {$used} {
+    continue
+  }
+  lappend removed [$inst getName]
+  set new_insts [lsearch -all -inline -not -exact $new_insts $inst]
+  set candidates [lsearch -all -inline -not -exact $candidates $inst]
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    lappend candidates [driver_of $net]
+  }
+}
+utl::info FLW 965 "Swept [llength $removed] dead gates[expr {[llength $removed] ? ": [join $removed {, }]" : ""}]."
+set new_set {}
+foreach inst $new_insts {
+  dict set new_set $inst 1
+}
+
+# placement near the logic
+# Each new cell goes to the mean place of the cells that it connects to, over a few passes,
+# since new cells also pull on each other. Nets of more than 24 pins are left out.
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set position {}
+for {set pass 0} {$pass < 20} {incr pass} {
+  foreach inst $new_insts {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 24} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[dict exists $new_set $other_inst]} {
+          if {![dict exists $position $other_inst]} {
+            continue
+          }
+          lassign [dict get $position $other_inst] x y
+        } else {
+          lassign [center $other_inst] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set position $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+foreach inst $new_insts {
+  if {![dict exists $position $inst]} {
+    fail "New cell [$inst getName] connects to no placed cell."
+  }
+  lassign [dict get $position $inst] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# fill
+# The fill cells go for legalization and come back afterwards where no new cell stands, so
+# the rest of the layout keeps its cells and names.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+  }
+}
+remove_fillers
+
+# legalization of the new cells alone
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_set $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 1 2] ne [$inst getLocation]} {
+    lappend moved $inst
+  }
+}
+set displacement 0
+foreach inst $new_insts {
+  lassign [dict get $position $inst] x y
+  lassign [center $inst] placed_x placed_y
+  set displacement [expr {max($displacement, abs($placed_x - $x) + abs($placed_y - $y))}]
+}
+utl::info FLW 966 [format "Placed %d new cells, at most %.1f um from their logic; %d base cells moved." \
+  [llength $new_insts] [expr {$displacement / double($dbu)}] [llength $moved]]
+
+# clock leaves
+# A new flop joins the leaf of the nearest base flop that hangs on the same clock gate, or on
+# the same ungated branch, as the new flop in the reference netlist. The tree is left as built.
+proc base_clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port [$bterm getName]"
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      return "gate [$driver getName]"
+    }
+    if {![string match BUF* $master_name]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+proc reference_clock_source {net} {
+  global ref_driver ref_cells ref_pins reference
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {![dict exists $ref_driver $net]} {
+      return [expr {[dict exists $reference ports $net] ? "port $net" : ""}]
+    }
+    lassign [dict get $ref_driver $net] cell pin
+    set master_name [dict get $ref_cells $cell]
+    if {[string match ICG* $master_name]} {
+      return "gate $cell"
+    }
+    if {![string match BUF* $master_name]} {
+      return ""
+    }
+    set net [dict get [dict get $ref_pins $cell] A]
+  }
+  return ""
+}
+set leaf_source {}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_set $inst] || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $leaf_source $net]} {
+    dict set leaf_source $net [base_clock_source $net]
+  }
+  lappend leaves [list $inst $net [dict get $leaf_source $net]]
+}
+set clock_nets {}
+foreach inst $new_flops {
+  set source [reference_clock_source [dict get [dict get $ref_pins [$inst getName]] CLK]]
+  if {$source eq ""} {
+    fail "The clock of [$inst getName] in the reference netlist has no gate or port."
+  }
+  lassign [center $inst] x y
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign $leaf other net other_source
+    if {$other_source ne $source} {
+      continue
+    }
+    lassign [center $other] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    fail "No leaf of the base hangs on $source for [$inst getName]."
+  }
+  [$inst findITerm CLK] connect $best
+  dict set clock_nets [$best getName] 1
+}
+utl::info FLW 967 "New flops joined [dict size $clock_nets] clock leaves: [join [dict keys $clock_nets] {, }]."
+
+# scan chains as stitched
+# Each chain is traced from its scan_in through buffers to an SI pin, and on from each QN.
+proc scan_next {net} {
+  set flops {}
+  set out 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        set out 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|HB)} $master_name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $flops $out]
+}
+set chains {}
+for {set chain 0} {$chain < 9} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL"} {
+    fail "No port scan_in\[$chain\]."
+  }
+  set net [$bterm getNet]
+  set order {}
+  while {1} {
+    lassign [scan_next $net] flops out
+    if {[llength $flops] > 1 || ([llength $flops] == 1) == $out} {
+      fail "Chain $chain forks or ends twice after [llength $order] flops."
+    }
+    if {$out} {
+      break
+    }
+    set inst [lindex $flops 0]
+    if {$inst in $order} {
+      fail "Chain $chain loops at [$inst getName]."
+    }
+    lappend order $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  dict set chains $chain $order
+}
+
+# new flops into the core chains
+# Each flop goes between the two neighbours that lengthen a chain least. Of the chains that
+# pass within 20 um of the best place, the shortest takes it, and no core chain may end up
+# more than 16 flops longer than another.
+proc distance {a b} {
+  lassign [center $a] ax ay
+  lassign [center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+proc core_spread {chains grown} {
+  set lengths {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    lappend lengths [expr {[llength [dict get $chains $chain]] + ($chain == $grown)}]
+  }
+  return [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+}
+set added_to {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  dict set added_to $chain 0
+}
+set reach [expr {20 * $dbu}]
+foreach inst $new_flops {
+  set options {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    if {[core_spread $chains $chain] > 16} {
+      continue
+    }
+    set order [dict get $chains $chain]
+    set best_cost inf
+    set best_index -1
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      set before [lindex $order [expr {$index - 1}]]
+      set after [lindex $order $index]
+      set cost [expr {[distance $before $inst] + [distance $inst $after] - [distance $before $after]}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best_index $index
+      }
+    }
+    lappend options [list $chain $best_cost $best_index [llength $order]]
+  }
+  if {![llength $options]} {
+    fail "No core chain can take [$inst getName] within the balance of 16 flops."
+  }
+  set options [lsort -real -index 1 $options]
+  set least [lindex $options 0 1]
+  set choice [lindex $options 0]
+  foreach option $options {
+    lassign $option chain cost index length
+    if {$cost <= $least + $reach && $length < [lindex $choice 3]} {
+      set choice $option
+    }
+  }
+  lassign $choice chain cost index
+  set order [dict get $chains $chain]
+  set after [lindex $order $index]
+  set scan_input [[$after findITerm SI] getNet]
+  [$after findITerm SI] disconnect
+  [$inst findITerm SI] connect $scan_input
+  [$after findITerm SI] connect [[$inst findITerm QN] getNet]
+  [$inst findITerm SE] connect [[$after findITerm SE] getNet]
+  dict set chains $chain [linsert $order $index $inst]
+  dict incr added_to $chain
+}
+set lengths [lmap chain [dict keys $chains] {llength [dict get $chains $chain]}]
+utl::info FLW 968 "Chains of [join $lengths {, }] flops; new flops by chain: [join [dict values $added_to] {, }]."
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+dict for {chain order} $chains {
+  foreach inst $order {
+    puts $chain_file "$chain [plain [$inst getName]]"
+  }
+}
+close $chain_file
+
+# fill back where no new cell stands
+set new_boxes [lmap inst $new_insts {$inst getBBox}]
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master_name orient x y
+  set master [$db findMaster $master_name]
+  set x_max [expr {$x + [$master getWidth]}]
+  set y_max [expr {$y + [$master getHeight]}]
+  set free 1
+  foreach box $new_boxes {
+    if {$x < [$box xMax] && [$box xMin] < $x_max && $y < [$box yMax] && [$box yMin] < $y_max} {
+      set free 0
+      break
+    }
+  }
+  if {$free} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+check_placement
+utl::info FLW 969 "[expr {[llength $fillers] - $restored}] fill cells gave way to new cells."
+
+# nets to reroute
+# Wires go on every net whose pins changed, and on every net that crosses a new or moved
+# cell on M1 to M3, where the router would otherwise find the old wire on a new pin.
+set dirty {}
+set changed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set dirty $name $net
+    incr changed_nets
+  }
+}
+set boxes [lmap inst [concat $new_insts $moved] {$inst getBBox}]
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set crossing 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || [dict exists $dirty [$net getName]]} {
+    continue
+  }
+  set hit 0
+  $path_iterator begin $wire
+  while {!$hit && [$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set level [[[$shape getTechVia] getBottomLayer] getRoutingLevel]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+      }
+      if {$level > 3} {
+        continue
+      }
+      foreach box $boxes {
+        if {[$shape xMin] < [$box xMax] && [$box xMin] < [$shape xMax] &&
+            [$shape yMin] < [$box yMax] && [$box yMin] < [$shape yMax]} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+  }
+  if {$hit} {
+    dict set dirty [$net getName] $net
+    incr crossing
+  }
+}
+set rerouted_clock 0
+dict for {name net} $dirty {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    incr rerouted_clock
+  }
+}
+utl::info FLW 970 "[dict size $dirty] nets rerouted: $changed_nets with changed pins, $crossing crossing new cells ($rerouted_clock clock nets)."
+global_route -end_incremental
+
+# detailed route
+# On a routed database the router can stop with DRT-1231 on a pin of an untouched net, which
+# then lacks an access point. The wires of that net are destroyed and the route run again.
+# The pins are read from this session's log, because the error itself carries no name.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend route_args $flag $::env($variable)
+  }
+}
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+proc route {} {
+  global route_args log_file block
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return [drt::detailed_route_num_drvs]
+    }
+    set log [open $log_file]
+    set text [read $log]
+    close $log
+    set blocked {}
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        lappend blocked [$iterm getNet]
+      }
+    }
+    if {$attempt >= 4 || ![llength $blocked]} {
+      error $message
+    }
+    foreach net [lsort -unique $blocked] {
+      utl::warn FLW 971 "Rerouting [$net getName] after DRT-1231."
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set violations [route]
+utl::info FLW 972 "Detailed route left $violations violations."
+
+# antennas
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  set violations [route]
+  utl::info FLW 973 "Antenna round $round: $violations router violations."
+}
+if {$violations} {
+  utl::warn FLW 974 "The router left $violations violations."
+}
+global_connect
+
+# summary
+set added [llength $new_insts]
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+utl::info FLW 975 "ECO: $added instances added, [llength $moved] moved, $resized resized, [llength $removed] removed, [dict size $dirty] nets rerouted, $violations router violations."
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force [file rootname $::env(MU_ECO_BASE)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force [file rootname $::env(MU_ECO_BASE)].sdc $::env(RESULTS_DIR)/6_final.sdc
