@@ -662,31 +662,62 @@ dict for {chain order} $chains {
 close $chain_file
 
 # fill back where no new cell stands
+# The placer's own fill would renumber every fill cell, so the old ones come back and the
+# gaps beside the new cells get fill cells of their own.
+set fill_masters [lsort -integer -decreasing -index 0 [lmap name $::env(FILL_CELLS) {
+  set master [$db findMaster $name]
+  list [$master getWidth] $master
+}]]
 set new_boxes [lmap inst $new_insts {$inst getBBox}]
 set restored 0
+set gap_fill 0
 foreach filler $fillers {
   lassign $filler name master_name orient x y
   set master [$db findMaster $master_name]
   set x_max [expr {$x + [$master getWidth]}]
   set y_max [expr {$y + [$master getHeight]}]
-  set free 1
+  set taken {}
   foreach box $new_boxes {
     if {$x < [$box xMax] && [$box xMin] < $x_max && $y < [$box yMax] && [$box yMin] < $y_max} {
-      set free 0
-      break
+      lappend taken [list [$box xMin] [$box xMax]]
     }
   }
-  if {$free} {
+  if {![llength $taken]} {
     set inst [odb::dbInst_create $block $master $name]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr restored
+    continue
+  }
+  set free_from $x
+  foreach span [concat [lsort -integer -index 0 $taken] [list [list $x_max $x_max]]] {
+    lassign $span taken_from taken_to
+    set left [expr {min($taken_from, $x_max) - $free_from}]
+    while {$left > 0} {
+      set fitted 0
+      foreach entry $fill_masters {
+        lassign $entry width fill_master
+        if {$width <= $left} {
+          set inst [odb::dbInst_create $block $fill_master ECO_FILLER_[incr gap_fill]]
+          $inst setOrient $orient
+          $inst setLocation $free_from $y
+          $inst setPlacementStatus PLACED
+          set free_from [expr {$free_from + $width}]
+          set left [expr {$left - $width}]
+          set fitted 1
+          break
+        }
+      }
+      if {!$fitted} {
+        fail "A gap of $left units at ($free_from, $y) takes no fill cell."
+      }
+    }
+    set free_from [expr {max($free_from, $taken_to)}]
   }
 }
-filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 check_placement
-utl::info FLW 969 "[expr {[llength $fillers] - $restored}] fill cells gave way to new cells."
+utl::info FLW 969 "[expr {[llength $fillers] - $restored}] fill cells gave way to new cells, $gap_fill fill cells added beside them."
 
 # nets to reroute
 # Wires go on every net whose pins changed, and on every net that crosses a new or moved
