@@ -47,6 +47,7 @@ docs:
 
 include flow/flow.mk
 include flow/eco.mk
+include eco/function.mk
 include eco/layout.mk
 include scripts/checks.mk
 
@@ -62,6 +63,9 @@ own-checks-bad:
 	@$(call expect_failure,check-floorplan-bad,FAIL)
 	@$(call expect_failure,check-placed-bad,FAIL supplies)
 	@$(call expect_failure,check-placed-bad,overlaps)
+	@$(call expect_failure,check-join-bad,JOIN NETS FAIL)
+	@$(call expect_failure,check-chains-bad,FAIL scan chains: chains 0 to 7 .* 17 apart)
+	@$(call expect_failure,eco-src-bad,FAILED)
 
 early:
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
@@ -75,6 +79,8 @@ own-checks: flow-final
 	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) check-slvt SLVT_INPUT=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan CHECK_DB=$(FLOW_RESULTS)/6_final.odb
+	$(MAKE) check-join
 	$(MAKE) own-checks-bad
 
 # everything from a clean checkout: the flow to GDS, the hand-off views, the own scripts and the
