@@ -1,6 +1,5 @@
 # MCS-spread revision: reference netlist and layout patch on the base's routed database
 ECO_WORK = $(CURDIR)/build/eco
-ECO_SRC ?= $(ECO_WORK)/src
 ECO_BASE ?= $(CURDIR)/build/flow/results/asap7/mu_sched/base/6_final.odb
 ECO_CORES ?= 4
 ECO_FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -8,14 +7,16 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # reference netlist
-# The base's synthesis settings with only the Verilog files replaced by the patched copy.
+# The base's synthesis settings with only the Verilog files replaced by those of the
+# revision's design file.
+ECO_REVISION_FILES = python3 -c 'import json, os; print(" ".join(os.path.abspath(name) for name in json.load(open("$(ECO_WORK)/design.json"))["files"]))'
 ECO_SYNTH_RESULTS = $(ECO_WORK)/results/asap7/mu_sched/synth
 ECO_NETLIST = $(ECO_SYNTH_RESULTS)/1_2_yosys.v
 
 .PHONY: eco-synth eco-layout eco-timing
 eco-synth: eco-src
 	rm -f $(ECO_NETLIST)
-	$(ECO_FLOW_MAKE) FLOW_VARIANT=synth MU_VERILOG_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" \
+	$(ECO_FLOW_MAKE) FLOW_VARIANT=synth MU_VERILOG_FILES="$$($(ECO_REVISION_FILES))" \
 	  do-yosys-canonicalize do-yosys
 	test -s $(ECO_NETLIST)
 
