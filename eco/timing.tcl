@@ -22,10 +22,16 @@ utl::info FLW 981 [format "%s: %d setup and %d hold endpoints violated." $::env(
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 
-# paths through the change
+# paths through the join and the new flops
+foreach name {u_packer.mimo_accept u_packer.spread_accept u_packer.spread_reject} {
+  set net [get_nets -quiet $name]
+  if {[llength $net]} {
+    report_checks -path_delay max -scenes slow -through $net -fields {fanout cap slew}
+  }
+}
 set new_flops [get_cells -quiet {u_cfg_regs.mcs_span* u_packer.span_q* u_packer.group_min_q*}]
-report_checks -path_delay max -scenes slow -through [get_nets u_packer.spread_accept] -fields {fanout cap slew}
-report_checks -path_delay max -scenes slow -through [get_nets u_packer.spread_reject]
-report_checks -path_delay max -scenes slow -to $new_flops -group_path_count 12 -format end
-report_checks -path_delay min -scenes fast -to $new_flops -group_path_count 12 -format end
-report_checks -path_delay min -scenes fast -from $new_flops -group_path_count 12 -format end
+if {[llength $new_flops]} {
+  report_checks -path_delay max -scenes slow -to $new_flops -group_path_count 12 -format end
+  report_checks -path_delay min -scenes fast -to $new_flops -group_path_count 12 -format end
+  report_checks -path_delay min -scenes fast -from $new_flops -group_path_count 12 -format end
+}
