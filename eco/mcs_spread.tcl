@@ -197,9 +197,9 @@ foreach net $join_nets {
 utl::info FLW 963 "Cones: [dict size $copied] gates to copy, [dict size $boundary] nets joined to the base."
 
 # new nets and cells
-proc new_name {name} {
+proc new_name {name {kind ""}} {
   global prefix
-  return ${prefix}_[string trim [regsub -all {[^A-Za-z0-9]+} [plain $name] _] _]
+  return ${prefix}_${kind}[string trim [regsub -all {[^A-Za-z0-9]+} [plain $name] _] _]
 }
 proc resolve {net} {
   global alias
@@ -216,7 +216,7 @@ proc mapped {net} {
     return [dict get $boundary $net]
   }
   if {![dict exists $new_nets $net]} {
-    set name [expr {$net in $ref_kept ? $net : [new_name $net]}]
+    set name [expr {$net in $ref_kept ? $net : [new_name $net net_]}]
     if {[$block findNet $name] ne "NULL"} {
       fail "Net $name is in the base already."
     }
@@ -293,10 +293,10 @@ for {set bit 0} {$bit < $field_width} {incr bit} {
   set data [[$response findITerm D] getNet]
   lappend response_drivers [driver_of $data]
   set tag [new_name "$response_bit read"]
-  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] ${tag}_field]
-  set gate [odb::dbInst_create $block [$db findMaster AO21x1_ASAP7_75t_L] ${tag}_or]
-  set true_field [odb::dbNet_create $block ${tag}_field]
-  set joined [odb::dbNet_create $block ${tag}_data]
+  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] ${tag}_inverter]
+  set gate [odb::dbInst_create $block [$db findMaster AO21x1_ASAP7_75t_L] ${tag}_gate]
+  set true_field [odb::dbNet_create $block [new_name "$response_bit field" net_]]
+  set joined [odb::dbNet_create $block [new_name "$response_bit data" net_]]
   [$inverter findITerm A] connect [[$field findITerm QN] getNet]
   [$inverter findITerm Y] connect $true_field
   [$gate findITerm A1] connect $select
@@ -445,90 +445,6 @@ foreach inst $new_insts {
 utl::info FLW 966 [format "Placed %d new cells, at most %.1f um from their logic; %d base cells moved." \
   [llength $new_insts] [expr {$displacement / double($dbu)}] [llength $moved]]
 
-# clock leaves
-# A new flop joins the leaf of the nearest base flop that hangs on the same clock gate, or on
-# the same ungated branch, as the new flop in the reference netlist. The tree is left as built.
-proc base_clock_source {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return "port [$bterm getName]"
-      }
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set master_name [[$driver getMaster] getName]
-    if {[string match ICG* $master_name]} {
-      return "gate [$driver getName]"
-    }
-    if {![string match BUF* $master_name]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-proc reference_clock_source {net} {
-  global ref_driver ref_cells ref_pins reference
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {![dict exists $ref_driver $net]} {
-      return [expr {[dict exists $reference ports $net] ? "port $net" : ""}]
-    }
-    lassign [dict get $ref_driver $net] cell pin
-    set master_name [dict get $ref_cells $cell]
-    if {[string match ICG* $master_name]} {
-      return "gate $cell"
-    }
-    if {![string match BUF* $master_name]} {
-      return ""
-    }
-    set net [dict get [dict get $ref_pins $cell] A]
-  }
-  return ""
-}
-set leaf_source {}
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[dict exists $new_set $inst] || ![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if {![dict exists $leaf_source $net]} {
-    dict set leaf_source $net [base_clock_source $net]
-  }
-  lappend leaves [list $inst $net [dict get $leaf_source $net]]
-}
-set clock_nets {}
-foreach inst $new_flops {
-  set source [reference_clock_source [dict get [dict get $ref_pins [$inst getName]] CLK]]
-  if {$source eq ""} {
-    fail "The clock of [$inst getName] in the reference netlist has no gate or port."
-  }
-  lassign [center $inst] x y
-  set best ""
-  set best_distance inf
-  foreach leaf $leaves {
-    lassign $leaf other net other_source
-    if {$other_source ne $source} {
-      continue
-    }
-    lassign [center $other] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    fail "No leaf of the base hangs on $source for [$inst getName]."
-  }
-  [$inst findITerm CLK] connect $best
-  dict set clock_nets [$best getName] 1
-}
-utl::info FLW 967 "New flops joined [dict size $clock_nets] clock leaves: [join [dict keys $clock_nets] {, }]."
-
 # scan chains as stitched
 # Each chain is traced from its scan_in through buffers to an SI pin, and on from each QN.
 proc scan_next {net} {
@@ -604,6 +520,7 @@ proc core_spread {chains grown} {
   return [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 }
 set added_to {}
+set scan_after {}
 for {set chain 0} {$chain < 8} {incr chain} {
   dict set added_to $chain 0
 }
@@ -649,6 +566,7 @@ foreach inst $new_flops {
   [$after findITerm SI] connect [[$inst findITerm QN] getNet]
   [$inst findITerm SE] connect [[$after findITerm SE] getNet]
   dict set chains $chain [linsert $order $index $inst]
+  dict set scan_after $inst $after
   dict incr added_to $chain
 }
 set lengths [lmap chain [dict keys $chains] {llength [dict get $chains $chain]}]
@@ -660,6 +578,97 @@ dict for {chain order} $chains {
   }
 }
 close $chain_file
+
+# clock leaves
+# A new flop joins the leaf of its chain successor when that leaf hangs on the same clock gate,
+# or the same ungated branch, as the new flop in the reference netlist. Its shift path into the
+# successor then sees no skew, and the path from its predecessor keeps the hold buffers and
+# skew that it had into the successor. Otherwise it takes the leaf of the nearest base flop on
+# that gate or branch. The tree is left as built.
+proc base_clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port [$bterm getName]"
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      return "gate [$driver getName]"
+    }
+    if {![string match BUF* $master_name]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+proc reference_clock_source {net} {
+  global ref_driver ref_cells ref_pins reference
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {![dict exists $ref_driver $net]} {
+      return [expr {[dict exists $reference ports $net] ? "port $net" : ""}]
+    }
+    lassign [dict get $ref_driver $net] cell pin
+    set master_name [dict get $ref_cells $cell]
+    if {[string match ICG* $master_name]} {
+      return "gate $cell"
+    }
+    if {![string match BUF* $master_name]} {
+      return ""
+    }
+    set net [dict get [dict get $ref_pins $cell] A]
+  }
+  return ""
+}
+set leaf_source {}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_set $inst] || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $leaf_source $net]} {
+    dict set leaf_source $net [base_clock_source $net]
+  }
+  lappend leaves [list $inst $net [dict get $leaf_source $net]]
+}
+set clock_nets {}
+foreach inst $new_flops {
+  set source [reference_clock_source [dict get [dict get $ref_pins [$inst getName]] CLK]]
+  if {$source eq ""} {
+    fail "The clock of [$inst getName] in the reference netlist has no gate or port."
+  }
+  set best ""
+  set after_net [[[dict get $scan_after $inst] findITerm CLK] getNet]
+  if {$after_net ne "NULL" && [base_clock_source $after_net] eq $source} {
+    set best $after_net
+  }
+  lassign [center $inst] x y
+  set best_distance [expr {$best eq "" ? inf : 0}]
+  foreach leaf $leaves {
+    lassign $leaf other net other_source
+    if {$other_source ne $source} {
+      continue
+    }
+    lassign [center $other] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    fail "No leaf of the base hangs on $source for [$inst getName]."
+  }
+  [$inst findITerm CLK] connect $best
+  dict set clock_nets [$best getName] 1
+}
+utl::info FLW 967 "New flops joined [dict size $clock_nets] clock leaves: [join [dict keys $clock_nets] {, }]."
 
 # fill back where no new cell stands
 # The placer's own fill would renumber every fill cell, so the old ones come back and the

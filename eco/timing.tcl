@@ -22,6 +22,9 @@ utl::info FLW 981 [format "%s: %d setup and %d hold endpoints violated." $::env(
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 
+# every hold miss, by endpoint
+report_checks -path_delay min -scenes fast -slack_max 0 -group_path_count 100 -endpoint_path_count 1 -format end
+
 # paths through the join and the new flops
 foreach name {u_packer.mimo_accept u_packer.spread_accept u_packer.spread_reject} {
   set net [get_nets -quiet $name]
