@@ -9,12 +9,10 @@ set dbu [$block getDbUnitsPerMicron]
 
 # joins of the change
 # spread_accept takes the accept fanout in place of mimo_accept. The field reads back at
-# bits 15:12 of the PACK_CFG response, whose D pins then take old D | (select & field).
+# bits 15:12 of the PACK_CFG response, whose next-state cones come from the reference.
 set accept_net u_packer.mimo_accept
 set spread_net u_packer.spread_accept
 set response_register u_cfg_regs.host_resp_rdata
-set response_select u_cfg_regs.pack_cfg_selected
-set field_register u_cfg_regs.mcs_span
 set field_lsb 12
 set field_width 4
 set prefix mcs_spread
@@ -125,6 +123,25 @@ foreach net $ref_kept {
   if {[$block findNet $net] eq "NULL"} {
     lappend seeds $net
   }
+}
+
+# The response bits take their whole next-state cones from the reference. An OR of the field
+# under pack_cfg_selected is right in every reachable state, but the two syntheses decode the
+# host state register apart on its unused codes, where the register-by-register proof then
+# finds the OR different.
+set rebuilt {}
+for {set bit $field_lsb} {$bit < $field_lsb + $field_width} {incr bit} {
+  set found ""
+  dict for {cell master_name} $ref_cells {
+    if {[string first "$response_register\[$bit\]\$" [plain $cell]] == 0} {
+      set found $cell
+    }
+  }
+  if {$found eq "" || [$block findInst $found] eq "NULL"} {
+    fail "No register $response_register\[$bit\] in the reference netlist and the base."
+  }
+  lappend rebuilt $found
+  lappend seeds [dict get [dict get $ref_pins $found] D]
 }
 set copied {}
 set alias {}
@@ -268,44 +285,13 @@ foreach iterm [$accept getITerms] {
 }
 utl::info FLW 964 "Moved $moved_loads loads from $accept_net to $spread_net."
 
-# read join
-set select [$block findNet $response_select]
-if {$select eq "NULL"} {
-  fail "No $response_select in the base."
-}
+# response bits
 set response_drivers {}
-for {set bit 0} {$bit < $field_width} {incr bit} {
-  set response_bit "$response_register\[[expr {$field_lsb + $bit}]\]"
-  set field_bit "$field_register\[$bit\]"
-  if {![dict exists $registers $response_bit]} {
-    fail "No register $response_bit in the base."
-  }
-  set field ""
-  foreach inst $new_flops {
-    if {[string first "$field_bit\$" [plain [$inst getName]]] == 0} {
-      set field $inst
-    }
-  }
-  if {$field eq ""} {
-    fail "No new register $field_bit."
-  }
-  set response [dict get $registers $response_bit]
-  set data [[$response findITerm D] getNet]
-  lappend response_drivers [driver_of $data]
-  set tag [new_name "$response_bit read"]
-  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] ${tag}_inverter]
-  set gate [odb::dbInst_create $block [$db findMaster AO21x1_ASAP7_75t_L] ${tag}_gate]
-  set true_field [odb::dbNet_create $block [new_name "$response_bit field" net_]]
-  set joined [odb::dbNet_create $block [new_name "$response_bit data" net_]]
-  [$inverter findITerm A] connect [[$field findITerm QN] getNet]
-  [$inverter findITerm Y] connect $true_field
-  [$gate findITerm A1] connect $select
-  [$gate findITerm A2] connect $true_field
-  [$gate findITerm B] connect $data
-  [$gate findITerm Y] connect $joined
+foreach cell $rebuilt {
+  set response [$block findInst $cell]
+  lappend response_drivers [driver_of [[$response findITerm D] getNet]]
   [$response findITerm D] disconnect
-  [$response findITerm D] connect $joined
-  lappend new_insts $inverter $gate
+  [$response findITerm D] connect [mapped [dict get [dict get $ref_pins $cell] D]]
 }
 
 # dead gates
@@ -445,6 +431,58 @@ foreach inst $new_insts {
 utl::info FLW 966 [format "Placed %d new cells, at most %.1f um from their logic; %d base cells moved." \
   [llength $new_insts] [expr {$displacement / double($dbu)}] [llength $moved]]
 
+# clock sources: the first clock gate above a clock pin, or the port
+proc base_clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port [$bterm getName]"
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      return "gate [$driver getName]"
+    }
+    if {![string match BUF* $master_name]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+proc reference_clock_source {net} {
+  global ref_driver ref_cells ref_pins reference
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {![dict exists $ref_driver $net]} {
+      return [expr {[dict exists $reference ports $net] ? "port $net" : ""}]
+    }
+    lassign [dict get $ref_driver $net] cell pin
+    set master_name [dict get $ref_cells $cell]
+    if {[string match ICG* $master_name]} {
+      return "gate $cell"
+    }
+    if {![string match BUF* $master_name]} {
+      return ""
+    }
+    set net [dict get [dict get $ref_pins $cell] A]
+  }
+  return ""
+}
+set leaf_source {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_set $inst] || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $leaf_source $net]} {
+    dict set leaf_source $net [base_clock_source $net]
+  }
+}
+
 # scan chains as stitched
 # Each chain is traced from its scan_in through buffers to an SI pin, and on from each QN.
 proc scan_next {net} {
@@ -504,9 +542,10 @@ for {set chain 0} {$chain < 9} {incr chain} {
 }
 
 # new flops into the core chains
-# Each flop goes between the two neighbours that lengthen a chain least. Of the chains that
-# pass within 20 um of the best place, the shortest takes it, and no core chain may end up
-# more than 16 flops longer than another.
+# Each flop goes between the two neighbours that lengthen a chain least, where the second is
+# clocked from the same clock gate, or the same ungated branch, as the flop in the reference
+# netlist. Of the chains that pass within 20 um of the best place, the shortest takes it, and
+# no core chain may end up more than 16 flops longer than another.
 proc distance {a b} {
   lassign [center $a] ax ay
   lassign [center $b] bx by
@@ -526,6 +565,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set reach [expr {20 * $dbu}]
 foreach inst $new_flops {
+  set source [reference_clock_source [dict get [dict get $ref_pins [$inst getName]] CLK]]
+  if {$source eq ""} {
+    fail "The clock of [$inst getName] in the reference netlist has no gate or port."
+  }
   set options {}
   for {set chain 0} {$chain < 8} {incr chain} {
     if {[core_spread $chains $chain] > 16} {
@@ -537,13 +580,19 @@ foreach inst $new_flops {
     for {set index 1} {$index < [llength $order]} {incr index} {
       set before [lindex $order [expr {$index - 1}]]
       set after [lindex $order $index]
+      set after_clock [[$after findITerm CLK] getNet]
+      if {![dict exists $leaf_source $after_clock] || [dict get $leaf_source $after_clock] ne $source} {
+        continue
+      }
       set cost [expr {[distance $before $inst] + [distance $inst $after] - [distance $before $after]}]
       if {$cost < $best_cost} {
         set best_cost $cost
         set best_index $index
       }
     }
-    lappend options [list $chain $best_cost $best_index [llength $order]]
+    if {$best_index > 0} {
+      lappend options [list $chain $best_cost $best_index [llength $order]]
+    }
   }
   if {![llength $options]} {
     fail "No core chain can take [$inst getName] within the balance of 16 flops."
@@ -580,93 +629,15 @@ dict for {chain order} $chains {
 close $chain_file
 
 # clock leaves
-# A new flop joins the leaf of its chain successor when that leaf hangs on the same clock gate,
-# or the same ungated branch, as the new flop in the reference netlist. Its shift path into the
+# A new flop joins the leaf of its chain successor, which hangs on the same clock gate, or the
+# same ungated branch, as the new flop in the reference netlist. Its shift path into the
 # successor then sees no skew, and the path from its predecessor keeps the hold buffers and
-# skew that it had into the successor. Otherwise it takes the leaf of the nearest base flop on
-# that gate or branch. The tree is left as built.
-proc base_clock_source {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return "port [$bterm getName]"
-      }
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set master_name [[$driver getMaster] getName]
-    if {[string match ICG* $master_name]} {
-      return "gate [$driver getName]"
-    }
-    if {![string match BUF* $master_name]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-proc reference_clock_source {net} {
-  global ref_driver ref_cells ref_pins reference
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {![dict exists $ref_driver $net]} {
-      return [expr {[dict exists $reference ports $net] ? "port $net" : ""}]
-    }
-    lassign [dict get $ref_driver $net] cell pin
-    set master_name [dict get $ref_cells $cell]
-    if {[string match ICG* $master_name]} {
-      return "gate $cell"
-    }
-    if {![string match BUF* $master_name]} {
-      return ""
-    }
-    set net [dict get [dict get $ref_pins $cell] A]
-  }
-  return ""
-}
-set leaf_source {}
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[dict exists $new_set $inst] || ![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if {![dict exists $leaf_source $net]} {
-    dict set leaf_source $net [base_clock_source $net]
-  }
-  lappend leaves [list $inst $net [dict get $leaf_source $net]]
-}
+# skew that it had into the successor. The tree is left as built.
 set clock_nets {}
 foreach inst $new_flops {
-  set source [reference_clock_source [dict get [dict get $ref_pins [$inst getName]] CLK]]
-  if {$source eq ""} {
-    fail "The clock of [$inst getName] in the reference netlist has no gate or port."
-  }
-  set best ""
-  set after_net [[[dict get $scan_after $inst] findITerm CLK] getNet]
-  if {$after_net ne "NULL" && [base_clock_source $after_net] eq $source} {
-    set best $after_net
-  }
-  lassign [center $inst] x y
-  set best_distance [expr {$best eq "" ? inf : 0}]
-  foreach leaf $leaves {
-    lassign $leaf other net other_source
-    if {$other_source ne $source} {
-      continue
-    }
-    lassign [center $other] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    fail "No leaf of the base hangs on $source for [$inst getName]."
-  }
-  [$inst findITerm CLK] connect $best
-  dict set clock_nets [$best getName] 1
+  set leaf [[[dict get $scan_after $inst] findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $leaf
+  dict set clock_nets [$leaf getName] 1
 }
 utl::info FLW 967 "New flops joined [dict size $clock_nets] clock leaves: [join [dict keys $clock_nets] {, }]."
 
