@@ -6,7 +6,7 @@ CONFIG := signoff/mu_sched.toml
 RTL_FILES := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
 CELL_MODELS := build/cells/asap7_seq_lvt.v
 
-.PHONY: all lint docs sim sim-all bench mutants function coverage early ci signoff own-checks clean
+.PHONY: all lint docs sim sim-all bench mutants function coverage early ci signoff signoff-base own-checks clean
 
 SIGNOFF_CORES ?= 8
 
@@ -95,9 +95,13 @@ own-checks: flow-final
 	@$(call listed_miss,check-loop,FAIL loop: worst slack)
 	$(MAKE) own-checks-bad
 
-# everything from a clean checkout: the flow to GDS, the hand-off views, the own scripts and the
-# whole sign-off run
-signoff: flow-final flow-views own-checks
+# everything from a clean checkout: the base's flow to GDS, its hand-off views, the own scripts and
+# its whole sign-off run, then the MCS-spread revision by ECO on the base's final database
+signoff: signoff-base
+	$(MAKE) eco-signoff
+
+# the base revision alone
+signoff-base: flow-final flow-views own-checks
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/mu_sched
 
 clean:

@@ -51,3 +51,29 @@ eco-timing:
 	    MU_TIMING_ODB=$(ECO_RESULTS)/6_final.odb MU_TIMING_SPEF=$(ECO_RESULTS)/6_final.spef; \
 	  grep -q 'FLW-0981' $(ECO_LOGS)/eco_timing_$$mode.log || exit 1; \
 	done
+
+# hand-off views of the revision, one session a corner as for the base
+ECO_VIEWS = $(ECO_WORK)/views
+.PHONY: eco-views eco-signoff
+eco-views:
+	test -s $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(ECO_VIEWS)
+	for corner in slow typical fast; do \
+	  $(ECO_FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner MU_VIEW_CORNER=$$corner \
+	    MU_VIEWS_DIR=$(ECO_VIEWS) || exit 1; \
+	  test -s $(ECO_VIEWS)/mu_sched_$$corner.lib || exit 1; \
+	done
+	test -s $(ECO_VIEWS)/mu_sched.lef
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/mu_sched.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_VIEWS)/mu_sched.v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_VIEWS)/mu_sched.spef
+	cp constraints/mu_sched.func.sdc constraints/mu_sched.shift.sdc $(ECO_VIEWS)/
+
+# the revision from the base's final database: reference synthesis, layout patch, timing
+# report, views and the whole sign-off run of the revision
+eco-signoff: eco-synth
+	$(MAKE) eco-layout
+	$(MAKE) eco-timing
+	$(MAKE) eco-views
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/mu_sched_eco

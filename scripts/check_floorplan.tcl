@@ -185,7 +185,9 @@ foreach row [$block getRows] {
 }
 set used_area 0.0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  # fill and decap cells of a routed database stand in free space, so they count as free
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
     continue
   }
   set box [$inst getBBox]
