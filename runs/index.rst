@@ -88,6 +88,28 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 48,011
      - 18,347
      - `06 <06-routed-margin.rst>`_
+   * - 07
+     - eb95f87
+     - routed and signed off from an empty build folder
+     - +34.8
+     - 0
+     - -3.4
+     - 0
+     - 0
+     - 48,124
+     - -
+     - `07 <07-clean-signoff.rst>`_
+   * - 08
+     - a7d6b09
+     - routed; slack, clocks and electrical checks only (build/keep)
+     - +26.8
+     - 0
+     - -13.1
+     - 0
+     - 0
+     - 41,600
+     - -
+     - `08 <08-restitch-join.rst>`_
 
 Cells are placed standard cells without taps, end caps or fill. Area is the
 instance area with the macros (11,351 um2 of it). Hold is the worst of the
