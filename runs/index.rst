@@ -97,7 +97,7 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 0
      - 0
      - 48,124
-     - -
+     - 18,359
      - `07 <07-clean-signoff.rst>`_
    * - 08
      - a7d6b09
@@ -108,7 +108,7 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 0
      - 0
      - 41,600
-     - -
+     - 17,837
      - `08 <08-restitch-join.rst>`_
 
 Cells are placed standard cells without taps, end caps or fill. Area is the
