@@ -110,6 +110,17 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 41,600
      - 17,837
      - `08 <08-restitch-join.rst>`_
+   * - 10
+     - fbabdcd, own checks a8c54ce
+     - routed and signed off: SIGNOFF PASS
+     - +33.8
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 44,094
+     - 17,969
+     - `10 <10-base-signoff.rst>`_
 
 Cells are placed standard cells without taps, end caps or fill. Area is the
 instance area with the macros (11,351 um2 of it). Hold is the worst of the

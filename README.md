@@ -10,15 +10,19 @@ leave through an output queue to the trigger-frame builder. Configuration is
 through an AHB-Lite slave on its own clock. The block is hard, flat, in ASAP7
 at 900 MHz (SS, 0.63 V, 100 C), with 11 SRAM macros.
 
-![routed layout, cells coloured by unit](runs/images/07-final.png)
+![routed layout, cells coloured by unit](runs/images/10-final.png)
 
-The design is **not signed off**. The latest whole sign-off run (run 07, a
-clean `make signoff` of commit eb95f87) passes 26 checks, setup at every corner
-among them, and misses three: clock slew (65.3 ps at 23 pins, limit 60), data
-slew (10 pins up to 0.324 ns, limit 0.32) and hold on one scan input
-(-3.4 ps). The flow changes for the last two, the re-stitching of the scan
-chains by clock leaf and the join nets of the MCS-spread change are in the
-current commit; their whole sign-off run has not yet given a verdict.
+The base revision is **signed off**: run 10, `make signoff` of commit fbabdcd
+from an empty build folder, resumed as `make signoff-base` at commit a8c54ce
+after an own check's fault, gives SIGNOFF PASS for `mu_sched` (28 checks
+pass; frozen, antenna, rebuilt, levels and faults do not apply, and record
+was written rather than compared), and every own
+check passes on its final database. `runs/signoff.csv` is recorded from that
+run and `signoff/pending` holds no row.
+
+The MCS-spread revision is **not signed off**: its patch, model, bench run
+and function sign-off pass (`make eco-function`); its layout by ECO on the
+signed-off base has not yet passed sign-off.
 
 The RTL was frozen at commit c10f216. Two changes came after it, each with
 its reason in the specification ("RTL freeze"): the core handshakes gated by
@@ -27,47 +31,50 @@ the MCS-spread change.
 
 ## Targets and results
 
-Figures come from run 07 (commit eb95f87) unless another run is named.
-Figures that rest on the SRAMs' abstract, typical-only views are estimates.
+Figures come from run 10 (base flow, constraints and RTL of commit fbabdcd;
+own checks of commit a8c54ce) unless another run is named. Figures that rest
+on the SRAMs' abstract, typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns), slow corner | setup +34.8 ps slow | 07 |
-| Hold | no violation, 8 ps uncertainty | -3.4 ps fast, one path from scan_in[6]; every other path met | 07 |
-| Hold buffers | (fewest that meet hold) | 2,665 (run 07); 1,426 with the chains stitched by clock leaf (run 08) | 07, 08 |
-| AHB clock | 400 MHz, asynchronous | met; crossings pass | 07 |
+| Core clock | 900 MHz (1.111 ns), slow corner | setup +33.8 ps SS, +223.0 TT, +294.4 FF | 10 |
+| Hold | no violation, 8 ps uncertainty | +3.3 ps FF, +9.4 TT, +13.6 SS, both modes | 10 |
+| Hold buffers | (fewest that meet hold) | 1,324 (2,665 in run 07, before the chains were stitched by clock leaf) | 10 |
+| Shift mode | 100 MHz | setup +4.88 ns | 10 |
+| AHB clock | 400 MHz, asynchronous | met; crossings pass | 10 |
+| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 29.7 ps of the mean arrival (limit 55.6) | 10 |
 | Round time | status within LIST_DEPTH + 5 cycles | 43 cycles at LIST_DEPTH 40 (D + 3) | bench workload |
-| Placed cells | about 50,000 | 48,124 (LIST_DEPTH 40, the top of its range) | 07 |
-| Die area | 35,000 to 35,600 um2 | 214.272 x 165.780 um = 35,522 um2 | 07 |
-| Packing loop | 100 ps setup slack, slow corner | 195.2 ps into the loop state (list pointer from tfb_req_data[0]); descriptor data beside it 57.7 ps, reported, not judged (`make check-loop`) | 07 |
-| Vt mix | SLVT at most 28% | 11.7% | 07 |
-| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate); the flow reports no drop figure of its own | 06 |
-| Power | (workload run) | 74.9 mW at typical, 66.0 mW of it the SRAMs (estimate) | 06 |
-| Clock slew | 60 ps | 65.3 ps at 23 pins on two leaf nets; under 60 in run 08 | 07, 08 |
-| DRC, LVS | clean | DRC 0, LVS clean (SRAMs as black boxes) | 07 |
-| Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 8 x 926-927 flops on clk_core, 97 on clk_ahb; shift simulation passes | 07 |
-| Coverage, mutants | 90% lines and branches; mutant bars | 100% lines, 99.6% branches; every mutant caught | 07 |
+| Placed cells | about 50,000 | 44,094 (LIST_DEPTH 40, the top of its range; 42,274 after synthesis), below the plan, neither padded nor cut | 10 |
+| Die area | 35,000 to 35,600 um2 | 214.272 x 165.780 um = 35,522 um2 | 10 |
+| Packing loop | 100 ps setup slack, slow corner | 211.4 ps into the loop state (list pointer, from tfb_req_valid); descriptor data beside it 56.4 ps, reported, not judged (`make check-loop`) | 10 |
+| Vt mix | SLVT at most 28% | 7.75% | 10 |
+| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate); the flow reports no drop figure of its own | 10 |
+| Power | (workload run) | 74.7 mW (estimate) | 10 |
+| Clock slew | 60 ps | 42.9 ps | 10 |
+| DRC, LVS | clean | pass; LVS with the SRAMs as black boxes | 10 |
+| Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 926 or 927 flops on chains 0 to 7, 97 on clk_ahb; shift simulation passes | 10 |
+| Coverage, mutants | 90% lines and branches; mutant bars | pass | 10 |
 
 ## Closed and open
 
-Closed: full-size RTL of every unit, reference model and self-checking bench
-(with runs at fabric clocks of 1.0, 2.5 and 10 ns and a reset of each domain
-alone), constraints for the `func` and `shift` modes, the floorplan, power
-grid, pin plan and M7 bands, scan insertion and the stitching by clock leaf,
-clock tree, routing to GDS with no DRC marker, the hand-off views
-(`make flow-views`), the own checks below, coverage and mutants in CI, and the
-MCS-spread revision's patch, model, bench run and function sign-off
-(`make eco-function`).
+Closed: the base revision, signed off (run 10): full-size RTL of every unit,
+reference model and self-checking bench (with runs at fabric clocks of 1.0,
+2.5 and 10 ns and a reset of each domain alone), constraints for the `func`
+and `shift` modes, floorplan, power grid, pin plan and M7 bands, scan chains
+stitched by clock leaf, clock tree, routing to GDS, the hand-off views
+(`make flow-views`, one session a corner), the own checks below, coverage and
+mutants in CI. The MCS-spread revision's patch, model, bench run and function
+sign-off (`make eco-function`).
 
-Open: SIGNOFF PASS of the base (the three misses of run 07 above); the
-MCS-spread revision's layout by ECO on the signed-off base
+Open: the MCS-spread revision's layout by ECO on the signed-off base
 (`make eco-signoff`), its views and sign-off; release 1.0.
 
 Known weaknesses: the packer's copy of the span is functionally redundant with
-the register field (an equivalent mutant was seen in extra draws); the
-synthesized cell count before the tree is about 41,600, below the planned
-50,000, reported as is; the clock slew miss of run 07 was taken as a routing
-outcome, with no flow change.
+the register field (an equivalent mutant was seen in extra draws); the cell
+count is below the planned 50,000; the clock slew miss of run 07 (65.3 ps on
+two leaf nets) was taken as a routing outcome with no flow change, and did
+not recur in runs 08 and 10; the signed-off run was resumed after an own
+check's fault rather than run again whole from an empty folder.
 
 ## Use
 
