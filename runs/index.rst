@@ -121,6 +121,17 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 44,094
      - 17,969
      - `10 <10-base-signoff.rst>`_
+   * - 11
+     - ECO on run 10, a8c54ce
+     - MCS-spread revision by ECO; router left 225 violations
+     - -
+     - -
+     - -
+     - -
+     - 225
+     - -
+     - -
+     - `11 <11-eco-trial.rst>`_
 
 Cells are placed standard cells without taps, end caps or fill. Area is the
 instance area with the macros (11,351 um2 of it). Hold is the worst of the

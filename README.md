@@ -20,9 +20,10 @@ was written rather than compared), and every own
 check passes on its final database. `runs/signoff.csv` is recorded from that
 run and `signoff/pending` holds no row.
 
-The MCS-spread revision is **not signed off**: its patch, model, bench run
-and function sign-off pass (`make eco-function`); its layout by ECO on the
-signed-off base has not yet passed sign-off.
+The MCS-spread revision is **not signed off**. Its patch, model, bench run
+and function sign-off pass (`make eco-function`). Its first layout by ECO on
+run 10's base (run 11) added 285 instances and moved none, but the router left
+225 violations after a DRT-1231 restart. No sign-off run was made on it.
 
 The RTL was frozen at commit c10f216. Two changes came after it, each with
 its reason in the specification ("RTL freeze"): the core handshakes gated by
@@ -67,7 +68,8 @@ mutants in CI. The MCS-spread revision's patch, model, bench run and function
 sign-off (`make eco-function`).
 
 Open: the MCS-spread revision's layout by ECO on the signed-off base
-(`make eco-signoff`), its views and sign-off; release 1.0.
+(`make eco-signoff`): the 225 router violations of run 11 (cause not found;
+next trials in its record), then its views and its sign-off; release 1.0.
 
 Known weaknesses: the packer's copy of the span is functionally redundant with
 the register field (an equivalent mutant was seen in extra draws); the cell
