@@ -77,3 +77,10 @@ eco-signoff: eco-synth
 	$(MAKE) eco-timing
 	$(MAKE) eco-views
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/mu_sched_eco
+
+# the revision's filled database routed again in a session of its own (run 11's trial)
+eco-route-again:
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/route_again.tcl \
+	  RUN_LOG_NAME_STEM=5_route_again MU_ROUTE_INPUT=6_1_fill.odb
+	grep 'FLW-0976' $(ECO_LOGS)/5_route_again.log
