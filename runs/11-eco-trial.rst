@@ -65,12 +65,15 @@ They lie on M2 to M4 over much of the core, not only beside the new cells.
 137 of them are between two signal nets, 50 on one net, 31 against a supply
 rail and 9 against a clock net.
 
-The cause was not found in this run. Iterations that change nothing suggest
-that the violations lie outside what the router rips up in the second run
-of the same session, after the error; this was not tested. The next trials, in order:
+Iterations that changed nothing suggested that the router's second run in
+the same session, after the error, did not rip up where the violations lay.
+``make eco-route-again`` (commit ea3043e, 8 threads) tested that: it loads the
+filled database that the ECO wrote, in a new session, and runs the detailed
+route again. Its first iteration found 4 violations, and it ended with 0::
 
-1. write the database after the DRT-1231 and route it again in a new session;
-2. destroy every signal wire and keep the guides, which is slower but starts
-   the router from a clean state.
+   [INFO FLW-0976] Route in a new session left 0 violations.
 
-Neither was run.
+So the ECO's route after DRT-1231 should go on in a new session, not in the
+same one. The script has not yet been changed to do that. The rerouted
+database has had no antenna check, final report, GDS or sign-off run, and its
+timing has not been read.

@@ -23,7 +23,9 @@ run and `signoff/pending` holds no row.
 The MCS-spread revision is **not signed off**. Its patch, model, bench run
 and function sign-off pass (`make eco-function`). Its first layout by ECO on
 run 10's base (run 11) added 285 instances and moved none, but the router left
-225 violations after a DRT-1231 restart. No sign-off run was made on it.
+225 violations after a DRT-1231 restart. Routing the same database again in
+a session of its own (`make eco-route-again`) ended with 0 violations. No
+sign-off run has been made on it.
 
 The RTL was frozen at commit c10f216. Two changes came after it, each with
 its reason in the specification ("RTL freeze"): the core handshakes gated by
@@ -68,8 +70,9 @@ mutants in CI. The MCS-spread revision's patch, model, bench run and function
 sign-off (`make eco-function`).
 
 Open: the MCS-spread revision's layout by ECO on the signed-off base
-(`make eco-signoff`): the 225 router violations of run 11 (cause not found;
-next trials in its record), then its views and its sign-off; release 1.0.
+(`make eco-signoff`): the ECO's route to go on in a new session after
+DRT-1231 (run 11), then the revision's timing, views and sign-off; release
+1.0.
 
 Known weaknesses: the packer's copy of the span is functionally redundant with
 the register field (an equivalent mutant was seen in extra draws); the cell
