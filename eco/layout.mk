@@ -1,7 +1,7 @@
 # MCS-spread revision: reference netlist and layout patch on the base's routed database
 ECO_WORK = $(CURDIR)/build/eco
 ECO_BASE ?= $(CURDIR)/build/flow/results/asap7/mu_sched/base/6_final.odb
-ECO_CORES ?= 4
+ECO_CORES ?= 8
 ECO_FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) \
   NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
@@ -21,26 +21,45 @@ eco-synth: eco-src
 	test -s $(ECO_NETLIST)
 
 # layout patch
-# The patch script writes the filled database of its own variant, and the flow's final
-# report and GDS steps make the final views from it.
+# The patch script writes the patched database with the changed nets unrouted; the route
+# script routes it in a session of its own and writes the filled database, from which the
+# flow's final report and GDS steps make the final views. After DRT-1231 the route goes on
+# in a new session, at most four times.
 ECO_VARIANT = mcs_spread
 ECO_RESULTS = $(ECO_WORK)/results/asap7/mu_sched/$(ECO_VARIANT)
+ECO_LOGS = $(ECO_WORK)/logs/asap7/mu_sched/$(ECO_VARIANT)
 
-eco-layout:
+.PHONY: eco-place eco-route
+eco-layout: eco-place
+	$(MAKE) eco-route
+
+eco-place:
 	test -s $(ECO_BASE)
 	test -s $(ECO_NETLIST)
-	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/scan_chains.txt
+	rm -f $(ECO_RESULTS)/5_eco_* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/scan_chains.txt
 	$(ECO_FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/mcs_spread.tcl \
 	  RUN_LOG_NAME_STEM=5_eco MU_ECO_BASE=$(ECO_BASE) MU_ECO_NETLIST=$(ECO_NETLIST)
-	test -s $(ECO_RESULTS)/6_1_fill.odb
+	test -s $(ECO_RESULTS)/5_eco_patched.odb
 	test -s $(ECO_RESULTS)/scan_chains.txt
+
+eco-route:
+	test -s $(ECO_RESULTS)/5_eco_patched.odb
+	rm -f $(ECO_RESULTS)/5_eco_retry.odb $(ECO_RESULTS)/6_*
+	input=5_eco_patched.odb; \
+	for session in 1 2 3 4; do \
+	  $(ECO_FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl \
+	    RUN_LOG_NAME_STEM=5_eco_route_$$session MU_ROUTE_INPUT=$$input || exit 1; \
+	  if grep -q 'FLW-0976' $(ECO_LOGS)/5_eco_route_$$session.log; then break; fi; \
+	  grep -q 'FLW-0977' $(ECO_LOGS)/5_eco_route_$$session.log || exit 1; \
+	  input=5_eco_retry.odb; \
+	done
+	test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	test -s $(ECO_RESULTS)/6_final.odb
 	test -s $(ECO_RESULTS)/6_final.v
 	test -s $(ECO_RESULTS)/6_final.gds
 
 # setup and hold of the revision in each mode, on the final report's parasitics
-ECO_LOGS = $(ECO_WORK)/logs/asap7/mu_sched/$(ECO_VARIANT)
 
 eco-timing:
 	test -s $(ECO_RESULTS)/6_final.spef
@@ -70,17 +89,23 @@ eco-views:
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_VIEWS)/mu_sched.spef
 	cp constraints/mu_sched.func.sdc constraints/mu_sched.shift.sdc $(ECO_VIEWS)/
 
+# the project's own scripts on the revision's final database, as on the base's
+# The join-net check is the base's alone: it keeps the nets at which the revision joins.
+ECO_OWN = $(MAKE) --no-print-directory FLOW_RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(CURDIR)/build/checks_eco
+.PHONY: eco-own-checks
+eco-own-checks:
+	test -s $(ECO_RESULTS)/6_final.odb
+	$(ECO_OWN) check-reset-x CHECKS_RTL="$$($(ECO_REVISION_FILES))"
+	$(ECO_OWN) check-scan SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_ORDER=$(ECO_RESULTS)/scan_chains.txt
+	$(ECO_OWN) check-slvt SLVT_INPUT=$(ECO_RESULTS)/6_final.odb
+	$(ECO_OWN) check-floorplan CHECK_DB=$(ECO_RESULTS)/6_final.odb
+	$(ECO_OWN) check-loop LOOP_ODB=$(ECO_RESULTS)/6_final.odb LOOP_SPEF=$(ECO_RESULTS)/6_final.spef
+
 # the revision from the base's final database: reference synthesis, layout patch, timing
 # report, views and the whole sign-off run of the revision
 eco-signoff: eco-synth
 	$(MAKE) eco-layout
 	$(MAKE) eco-timing
 	$(MAKE) eco-views
+	$(MAKE) eco-own-checks
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/mu_sched_eco
-
-# the revision's filled database routed again in a session of its own (run 11's trial)
-eco-route-again:
-	test -s $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/route_again.tcl \
-	  RUN_LOG_NAME_STEM=5_route_again MU_ROUTE_INPUT=6_1_fill.odb
-	grep 'FLW-0976' $(ECO_LOGS)/5_route_again.log

@@ -766,56 +766,6 @@ dict for {name net} $dirty {
 utl::info FLW 970 "[dict size $dirty] nets rerouted: $changed_nets with changed pins, $crossing crossing new cells ($rerouted_clock clock nets)."
 global_route -end_incremental
 
-# detailed route
-# On a routed database the router can stop with DRT-1231 on a pin of an untouched net, which
-# then lacks an access point. The wires of that net are destroyed and the route run again.
-# The pins are read from this session's log, because the error itself carries no name.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
-foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-    lappend route_args $flag $::env($variable)
-  }
-}
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-proc route {} {
-  global route_args log_file block
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
-      return [drt::detailed_route_num_drvs]
-    }
-    set log [open $log_file]
-    set text [read $log]
-    close $log
-    set blocked {}
-    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        lappend blocked [$iterm getNet]
-      }
-    }
-    if {$attempt >= 4 || ![llength $blocked]} {
-      error $message
-    }
-    foreach net [lsort -unique $blocked] {
-      utl::warn FLW 971 "Rerouting [$net getName] after DRT-1231."
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-set violations [route]
-utl::info FLW 972 "Detailed route left $violations violations."
-
-# antennas
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  set violations [route]
-  utl::info FLW 973 "Antenna round $round: $violations router violations."
-}
-if {$violations} {
-  utl::warn FLW 974 "The router left $violations violations."
-}
-global_connect
-
 # summary
 set added [llength $new_insts]
 set resized 0
@@ -825,8 +775,10 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-utl::info FLW 975 "ECO: $added instances added, [llength $moved] moved, $resized resized, [llength $removed] removed, [dict size $dirty] nets rerouted, $violations router violations."
+utl::info FLW 975 "ECO: $added instances added, [llength $moved] moved, $resized resized, [llength $removed] removed, [dict size $dirty] nets rerouted."
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force [file rootname $::env(MU_ECO_BASE)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force [file rootname $::env(MU_ECO_BASE)].sdc $::env(RESULTS_DIR)/6_final.sdc
+# The detailed route runs in a session of its own (eco/route.tcl): in run 11 a route run again
+# in this session after DRT-1231 stayed at 225 violations, and the same database routed in a
+# new session ended at 0.
+write_db $::env(RESULTS_DIR)/5_eco_patched.odb
+file copy -force [file rootname $::env(MU_ECO_BASE)].sdc $::env(RESULTS_DIR)/5_eco_patched.sdc

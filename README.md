@@ -23,9 +23,11 @@ run and `signoff/pending` holds no row.
 The MCS-spread revision is **not signed off**. Its patch, model, bench run
 and function sign-off pass (`make eco-function`). Its first layout by ECO on
 run 10's base (run 11) added 285 instances and moved none, but the router left
-225 violations after a DRT-1231 restart. Routing the same database again in
-a session of its own (`make eco-route-again`) ended with 0 violations. No
-sign-off run has been made on it.
+225 violations after a DRT-1231 restart in the same session; the same
+database routed again in a session of its own ended with 0 violations. The
+ECO now places and joins in one session (`make eco-place`) and routes in
+another (`make eco-route`), which goes on in a new session after DRT-1231.
+No sign-off run has been made on the revision yet.
 
 The RTL was frozen at commit c10f216. Two changes came after it, each with
 its reason in the specification ("RTL freeze"): the core handshakes gated by
@@ -70,9 +72,8 @@ mutants in CI. The MCS-spread revision's patch, model, bench run and function
 sign-off (`make eco-function`).
 
 Open: the MCS-spread revision's layout by ECO on the signed-off base
-(`make eco-signoff`): the ECO's route to go on in a new session after
-DRT-1231 (run 11), then the revision's timing, views and sign-off; release
-1.0.
+(`make eco-signoff`) with the route in sessions of its own, its timing,
+views, own checks and sign-off; release 1.0.
 
 Known weaknesses: the packer's copy of the span is functionally redundant with
 the register field (an equivalent mutant was seen in extra draws); the cell
@@ -97,7 +98,7 @@ Python 3 with docutils.
 | `make flow-cts flow-route flow-final flow-views` | clock tree, routing, GDS and the hand-off views |
 | `make signoff-base` | the base's flow to GDS, its views, the own checks and its whole sign-off run |
 | `make eco-function` | the MCS-spread revision's patched sources, bench, mutants and coverage |
-| `make signoff` | `signoff-base`, then the MCS-spread revision by ECO on the base (`make eco-signoff`: reference synthesis, layout patch, timing report, views, sign-off run) |
+| `make signoff` | `signoff-base`, then the MCS-spread revision by ECO on the base (`make eco-signoff`: reference synthesis, layout patch, route, timing report, views, own checks, sign-off run) |
 
 `build/` is a local folder (a link to a cache folder works) and is never
 committed. A flow stage whose inputs are unchanged in content is kept, whatever
