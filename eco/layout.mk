@@ -87,6 +87,7 @@ eco-views:
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/mu_sched.gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_VIEWS)/mu_sched.v
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_VIEWS)/mu_sched.spef
+	cp $(ECO_RESULTS)/scan_chains.txt $(ECO_VIEWS)/mu_sched.scan_chains.txt
 	cp constraints/mu_sched.func.sdc constraints/mu_sched.shift.sdc $(ECO_VIEWS)/
 
 # the project's own scripts on the revision's final database, as on the base's

@@ -46,6 +46,7 @@ flow-views: flow-final
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/mu_sched.gds
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/mu_sched.v
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/mu_sched.spef
+	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_VIEWS)/mu_sched.scan_chains.txt
 	cp constraints/mu_sched.func.sdc constraints/mu_sched.shift.sdc $(FLOW_VIEWS)/
 
 # the outline that the current synthesis asks for
