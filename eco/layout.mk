@@ -59,16 +59,18 @@ eco-route:
 	test -s $(ECO_RESULTS)/6_final.v
 	test -s $(ECO_RESULTS)/6_final.gds
 
-# setup and hold of the revision in each mode, on the final report's parasitics
+# setup and hold of the revision in each mode and corner, on the final report's parasitics
 
 eco-timing:
 	test -s $(ECO_RESULTS)/6_final.spef
 	for mode in func shift; do \
-	  $(ECO_FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/timing.tcl \
-	    RUN_LOG_NAME_STEM=eco_timing_$$mode MU_TIMING_MODE=$$mode \
-	    MU_TIMING_SDC=$(CURDIR)/constraints/mu_sched.$$mode.sdc \
-	    MU_TIMING_ODB=$(ECO_RESULTS)/6_final.odb MU_TIMING_SPEF=$(ECO_RESULTS)/6_final.spef; \
-	  grep -q 'FLW-0981' $(ECO_LOGS)/eco_timing_$$mode.log || exit 1; \
+	  for corner in slow fast; do \
+	    $(ECO_FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/timing.tcl \
+	      RUN_LOG_NAME_STEM=eco_timing_$${mode}_$$corner CORNERS=$$corner MU_TIMING_CORNER=$$corner \
+	      MU_TIMING_MODE=$$mode MU_TIMING_SDC=$(CURDIR)/constraints/mu_sched.$$mode.sdc \
+	      MU_TIMING_ODB=$(ECO_RESULTS)/6_final.odb MU_TIMING_SPEF=$(ECO_RESULTS)/6_final.spef; \
+	    grep -q 'FLW-0981' $(ECO_LOGS)/eco_timing_$${mode}_$$corner.log || exit 1; \
+	  done; \
 	done
 
 # hand-off views of the revision, one session a corner as for the base
