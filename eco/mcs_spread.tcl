@@ -386,6 +386,55 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
+# slew and load on the joined nets
+# The reference netlist reads some base registers straight from their outputs, so a joined
+# net can take many new loads that the base's repair never saw: in run 12 the three row
+# registers of the packer each drove 64 new gates from one output (691 ps of slew, 25 ps of
+# setup miss at the slow corner). The flow's repair of slew and capacitance runs here, with
+# placement parasitics, on the nets whose pins changed and on the new cells alone: every
+# other net and every base cell is held by dont-touch for it, so base cells keep their
+# sizes. The buffers that it adds are new cells from here on.
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_sdc [file rootname $::env(MU_ECO_BASE)].sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_set $inst] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+estimate_parasitics -placement
+repair_design_helper
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+set repair_buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]] && ![dict exists $new_set $inst]} {
+    lappend new_insts $inst
+    dict set new_set $inst 1
+    dict set position $inst [center $inst]
+    incr repair_buffers
+  }
+}
+utl::info FLW 959 "Repair of the joined nets added $repair_buffers cells."
+
 # fill
 # The fill cells go for legalization and come back afterwards where no new cell stands, so
 # the rest of the layout keeps its cells and names.
