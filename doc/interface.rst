@@ -641,7 +641,11 @@ handshake and do not change during the round.
 In the MCS-spread revision, while ``PACK_CFG[15:12]`` is not 0, a candidate is
 also rejected when its ``mcs`` exceeds the group minimum by more than
 ``PACK_CFG[15:12]`` - 1. The group minimum is 15 at the start of a round and
-takes the lower of itself and the ``mcs`` of each accepted candidate.
+takes the lower of itself and the ``mcs`` of each accepted candidate. The span
+field is loaded with the threshold, in the packer window between rounds while
+``tfb_req_ready`` is 0, and the packer takes its own copy when a round
+starts, so a write of the field during a round takes effect at the next
+round. OFDMA rounds do not use it.
 
 Budget
 ------

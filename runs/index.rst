@@ -132,6 +132,18 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - -
      - -
      - `11 <11-eco-trial.rst>`_
+   * - 12
+     - fcb6fe4 (base), ECO 950fe53
+     - base rebuilt and signed off as run 10; revision routed with 0
+       violations, setup missed
+     - -24.9
+     - -285.7
+     - +3.2
+     - 0
+     - 0
+     - 44,343
+     - 18,001
+     - `12 <12-rebuild-eco-route.rst>`_
 
 Cells are placed standard cells without taps, end caps or fill. Area is the
 instance area with the macros (11,351 um2 of it). Hold is the worst of the
