@@ -222,8 +222,8 @@ The plan's MCS-spread revision was reviewed in the same way, together with the
 loop budget, scan, clock and sign-off parts that it relies on. DR9 above also
 belongs to this change. The revision's bench runs come from the function
 sign-off of the patched sources, where ``mcs_spread`` follows ``registers`` in
-one run. "Run pending" marks a run on the revision's layout that has not been
-made yet.
+one run. The layout-side runs are those of run 13, the revision by ECO on
+the base's routed database, with its own checks and its sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -244,9 +244,16 @@ made yet.
      - high
      - The base keeps named nets at the join points through synthesis
        (``mimo_accept``, ``start``, ``threshold_load`` and
-       ``pack_cfg_selected``). The ECO builds only the new logic, about 60
-       instances, and joins it to the base there.
-     - instance goal and equivalence of the revision's layout (run pending)
+       ``pack_cfg_selected``). The ECO builds only the new logic and joins it
+       to the base there. The plan expected about 60 instances; the ECO adds
+       304 and moves none, because the cones of the read-back bits, and
+       of the new logic that reads the packer's row registers, come whole
+       from the reference netlist, and the
+       repair of the three row-register nets that those cones load adds 19
+       buffers (run 13).
+     - instance goal (304 added plus moved, at most 400) and
+       equivalence of the revision's final netlist with its synthesized
+       netlist and with its RTL (run 13)
    * - ER2
      - A MU-MIMO round starts with the field at 0, and entries 0 to 2 have
        MCS 4, 9 and 8. A write of field 1 (span 0) lands after decision 1, so
@@ -272,7 +279,7 @@ made yet.
        field flops go beside ``cfg_regs``.
      - ``mcs_spread`` (every field value, then 0x3080, written and read back
        with the packer idle, and the next round uses a span of 2), and
-       equivalence of the revision's layout (run pending)
+       equivalence of the revision's layout, which passes in run 13
    * - ER4
      - About 12 new flops land in the packer region. If all join the nearest
        chain, its length grows by 12 and the chain check fails. The shift
@@ -282,5 +289,6 @@ made yet.
      - Chain lengths are held within 16 flops of each other, the new flops
        are spread over the chains that pass nearby, and the shift simulation
        runs on the revision's final netlist.
-     - chain check and scan shift simulation on the revision's final
-       netlist (run pending)
+     - chain check (chains 0 to 7 of 926, 927, 926, 928, 928, 928, 931 and 930 flops, at most 16 apart)
+       and scan shift simulation through every chain of the revision's final
+       netlist (run 13)

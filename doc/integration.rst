@@ -3,12 +3,67 @@ mu_sched integration notes
 ============================
 
 ``mu_sched`` is a hard block, placed once per radio. It is delivered flat as
-one level with its routed database, GDS and the views listed under
+one level, in two revisions: the base, and the MCS-spread revision built from
+it by ECO. Each comes with its routed database, GDS and the views listed under
 `Hand-off views`_. The die is 214.272 x 165.780 um, with the core inset by
-2.16 um on every side. The outline was derived from the synthesized area at
-a list depth of 40 and holds for the placed database of run 02. The block
-has been built through placement and is not signed off, so no view has been
-delivered yet, and the delivered LEF will be the reference.
+2.16 um on every side, in both revisions. The figures below are from run 10
+(the base, signed off) unless another run is named; runs 12 and 13 rebuilt the base
+from an empty build folder, run 13 from a clean checkout, and gave the same
+figures. `Two revisions`_ gives
+what differs between them and how far each is signed off.
+
+Two revisions
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base (``mu_sched``)
+     - MCS-spread (``mu_sched_eco``)
+   * - ``PACK_CFG[15:12]``
+     - reads 0, writes ignored
+     - ``mcs_span``: 0 (reset) disables the rule, 1 to 15 give a span of 0 to
+       14; a write takes effect at the packer's next round
+   * - MU-MIMO accept
+     - score under the threshold
+     - also MCS within the span of the group's lowest accepted MCS
+   * - registers
+     - 7,527
+     - 7,539 (four field flops beside ``cfg_regs``, and the packer's
+       copy of the span and the 4-bit group minimum)
+   * - placed cells
+     - 44,094
+     - 44,362 (304 added, 36 removed)
+   * - setup slack, slow corner
+     - +33.8 ps
+     - +33.5 ps
+   * - hold slack, fast corner
+     - +3.3 ps
+     - +3.3 ps
+   * - packing loop slack
+     - 211.4 ps
+     - 197.7 ps
+   * - scan chains 0 to 7
+     - 926 or 927 flops
+     - 926 to 931 flops
+   * - ports, pins, outline, clock tree
+     - as below
+     - the same: the sign-off run's frozen check finds no change against the
+       base's final database; the 12 new flops are new sinks on existing
+       clock leaves
+   * - power grid, M7 bands
+     - as below
+     - the same; the ECO adds standard cells and signal wires only, and the
+       floorplan check on its final database finds no M7 shape on a reserved
+       track
+   * - sign-off
+     - SIGNOFF PASS (runs 10 and 13)
+     - SIGNOFF PASS (run 13)
+
+Software written for the base writes 0 to ``PACK_CFG[15:12]`` and sees the
+same behaviour on both revisions. The MCS-spread revision's figures come from
+run 13.
 
 Clocks
 ======
@@ -33,7 +88,7 @@ The block is timed with 33 ps of setup uncertainty on ``clk_core``, 75 ps on
 ``clk_ahb`` and 8 ps of hold uncertainty on both. Apart from the crossing,
 which is bounded by a maximum delay of one destination period, no path between
 the two clocks is timed. The clock-domain crossing check of the sign-off passes
-(run 06). No port is on a divided clock. The crossing's restart
+(run 10). No port is on a divided clock. The crossing's restart
 after a core reset relies on ``clk_core`` being the faster clock, as it is at
 the specified frequencies.
 
@@ -102,8 +157,9 @@ Pins
 ====
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
-south edges. No pin uses M7. Coordinates are from the lower-left corner of
-the die, as placed in run 02.
+south edges. No pin uses M7. Coordinates are pin centres from the lower-left
+corner of the die, read from run 12's final database; the MCS-spread
+revision keeps every pin where the base has it.
 
 .. list-table::
    :header-rows: 1
@@ -115,21 +171,23 @@ the die, as placed in run 02.
    * - west
      - ``qm_``, ``mac_``
      - 116
-     - y 90.16 to 161.78 um, above the station banks
+     - y 90.25 to 161.77 um, above the station banks
    * - north
      - ``snd_``
      - 76
-     - x 59.85 to 72.87 um (control, address, data bits 31:0) and x 141.39
-       to 154.36 um (data bits 63:32), over the two score channels
+     - x 68.65 to 72.78 um (control, address, data bits 31:0) and x 143.53
+       to 151.69 um (data bits 63:32), over the two score channels
    * - east
      - ``tfb_``
      - 76
-     - y 60.86 to 78.92 um, between the two output-queue macros
+     - y 65.87 to 78.83 um, between the two output-queue macros
    * - south
      - ``ahb_``, clocks, resets, ``scan_``
      - 117
-     - clocks within 3 um of x 107.14 um, the others within x 53.57 to
-       160.70 um
+     - ``clk_ahb`` at x 104.17 um and ``clk_core`` at x 104.27 um,
+       ``rst_core_n`` at 84.78 um and ``rst_ahb_n`` at 87.37 um, the
+       ``ahb_`` pins within x 53.68 to 94.19 um and the ``scan_`` pins within
+       x 53.58 to 86.41 um
 
 Sample-bus bands on M7
 ======================
@@ -139,8 +197,9 @@ than one third of the M7 tracks are kept free for it in bands that repeat
 every 11.52 um (180 tracks of 64 nm), counted from the west edge of the die.
 In each period the first 62 tracks (x = 0 to 3.936 um within the period)
 form a band, and the block places no M7 shape there, over macros included.
-The die holds 19 bands, which reserve 1,178 of its 3,348 M7 tracks (35.2%,
-run 02). Every band runs the full height of the die. The chip's bus wiring
+The die holds 19 bands, which reserve 1,178 of its 3,348 M7 tracks (35.2%).
+The delivered LEF of run 12 has 145 M7 obstruction rectangles, between
+x 4.728 and 204.056 um, and none of them reaches into a band. Every band runs the full height of the die. The chip's bus wiring
 must stay inside the bands. The block uses no layer above M7 for signals.
 
 Power
@@ -148,7 +207,7 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. Its
 power pins are its M9 straps, 1.6 um wide, one ``VDD`` and one ``VSS`` strap in
-every 23.04 um (nine ``VDD`` and ten ``VSS`` straps in run 02), which span the
+every 23.04 um (nine ``VDD`` and ten ``VSS`` straps, read from run 12's final database), which span the
 core from south to north. The chip connects
 its supply to these straps on M9. The block uses M8 for its own horizontal
 straps at the same pitch, so the chip places no M8 shape over the block.
@@ -159,21 +218,22 @@ to those pins adds to it and is the chip's budget.
 
 The drop is measured by the sign-off power and IR checks, fed from the M9
 pins at the typical corner, and the flow's final report runs no drop analysis
-of its own. In run 06 it is 1.82% (12.7 mV) on ``VDD`` and 1.80% (12.6 mV) on
+of its own. In run 10 it is 1.82% (12.7 mV) on ``VDD`` and 1.80% (12.6 mV) on
 ``VSS``, at the power below. Each SRAM carries its Liberty power, which
 its clock pin draws on every cycle, and the specification's 3 mW on top, so
 the macros draw twice the 33 mW that the specification assumes. The figure is
-an estimate, because the SRAM power rests on their abstract views.
+an estimate, because the SRAM power rests on their abstract views. The
+MCS-spread revision's drop is 1.82% on ``VDD`` and 1.80% on ``VSS``, at 74.8 mW (run 13).
 
-.. list-table:: Power behind the IR-drop figure (run 06, typical corner, 0.7 V)
+.. list-table:: Power behind the IR-drop figure (run 10, typical corner, 0.7 V)
    :header-rows: 1
 
    * - Part
      - Assumption
      - mW
    * - standard cells
-     - activity of the sustained workload
-     - 8.9
+     - activity of the sustained workload; 3.4 mW of it in the clock tree
+     - 8.7
    * - SRAMs, Liberty
      - their Liberty power at the same activity, 2.5 to 5.0 mW each
      - 33.0
@@ -182,21 +242,24 @@ an estimate, because the SRAM power rests on their abstract views.
      - 33.0
    * - total
      -
-     - 74.9
+     - 74.7
 
 Scan
 ====
 
 The block has full scan with nine chains. Chains 0 to 7 are on ``clk_core``
 and balanced, and chain 8 is on ``clk_ahb``. The chains are stitched after
-global placement and again by clock leaf after the clock tree. In run 06
-chains 0 to 7 hold 926 or 927 flops and chain 8 holds 97. In shift, ``scan_mode`` is 1, ``scan_en``
+global placement and again by clock leaf after the clock tree. In run 10
+chains 0 to 7 hold 926 or 927 flops and chain 8 holds 97. The MCS-spread
+revision puts its 12 new flops into chains 0 to 7 beside flops on the same
+clock leaf, which gives 926, 927, 926, 928, 928, 928, 931 and 930 flops on chains 0 to 7 and 97 on
+chain 8. In shift, ``scan_mode`` is 1, ``scan_en``
 selects shift, both clocks run at 100 MHz, and the resets are held inactive
 by the tester. ``scan_mode`` bypasses the reset synchronizers, so the
 reset pins drive the block's resets directly in test. Clock gates pass the
 clock while ``scan_en`` is 1. Each chain has one clock, so no lock-up latch is
-needed inside the block. The chain order is written beside the delivered
-netlist.
+needed inside the block. The chain order, from ``scan_in`` to ``scan_out``,
+is delivered beside the netlist of each revision.
 
 Hand-off views
 ==============
@@ -205,42 +268,66 @@ Hand-off views
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
+     - ``mu_sched.gds``
      - layout of the routed block
    * - LEF
+     - ``mu_sched.lef``
      - abstract with pins, the M7 bands left open and obstructions on the
        other layers
    * - Liberty
-     - timing model for the slow, typical and fast corners, one file each
+     - ``mu_sched_slow.lib``, ``mu_sched_typical.lib``, ``mu_sched_fast.lib``
+     - timing model for each corner, each written in a session of its own
+       with no driving cell on the inputs
    * - netlist
+     - ``mu_sched.v``
      - Verilog of the routed block, with scan chains and power connections
+   * - chain order
+     - ``mu_sched.scan_chains.txt``
+     - each flop with its chain, in order from ``scan_in`` to ``scan_out``
    * - SPEF
+     - ``mu_sched.spef``
      - parasitics of the routed block
    * - SDC
+     - ``mu_sched.func.sdc``, ``mu_sched.shift.sdc``
      - constraints for ``func`` and ``shift``
 
-make flow-views writes every view from the routed database, one corner a
-session for the Liberty files. Run 06's views were written this way.
-Two revisions are to be delivered, the base and the MCS-spread change, each
-with its own views. The change keeps the clock tree, the pins and the outline
-of the base revision, and it has not been built yet.
+``make flow-views`` writes the base's views into ``build/flow/views`` and
+``make eco-views`` the MCS-spread revision's into ``build/eco/views``; ``make
+signoff`` builds both. Both revisions have the same cell name, ``mu_sched``,
+and the same pins, so the chip picks one set of views.
 
 Estimates
 =========
 
-The following figures are planned values or rest on estimates, and the run
-records replace them with measured figures as they become available.
+The following figures rest on estimates.
 
 * Every timing figure through an SRAM, because the macros have only typical
-  views and are derated by 10% for the slow corner. This includes the slacks
-  of run 02.
-* The SRAM power of 3 mW each and the static IR drop that rests on it.
+  views and are derated by 10% for the slow corner: every slack on a path
+  that starts or ends at an SRAM, and the Liberty views' arcs through the
+  SRAMs.
+* The SRAM power (Liberty power plus 3 mW each) and the static IR drop that
+  rests on it.
 * The standard-cell power, which comes from the power run with the
   workload's activity.
-* Every figure after placement. The clock tree, hold repair, scan stitching
-  and routing will add cells and change the timing.
 
 The cell count was planned at about 50,000. At ``LIST_DEPTH`` 40, the top of
-the accepted range, placement gave 43,775 cells (run 02), about 12% under
-the plan.
+the accepted range, the base has 44,094 placed cells (run 10), about 12%
+under the plan.
+
+What is not signed off
+======================
+
+Both revisions are signed off: each has SIGNOFF PASS and passes ``signoff
+run --release`` in run 13. The base was built by ``make signoff`` of commit
+6ad4fba from a clean checkout; the MCS-spread revision by ``make
+eco-signoff`` of commit 6afc7c3 in the same build folder, on that base. One
+uninterrupted ``make signoff`` of the release commit, which builds both, has
+not been run; the commits in between change no input of the base.
+
+LVS compares the GDS with the database with the SRAMs as black boxes: the kit
+has no LVS deck, so the GDS's metal and vias were traced to the cells' pins
+and no device was extracted. The SRAM timing and power are estimates (see
+`Estimates`_).

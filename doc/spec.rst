@@ -16,14 +16,15 @@ per radio.
 The block is implemented flat in ASAP7 at 900 MHz at the slow corner
 (SS, 0.63 V, 100 C) and contains 11 SRAM macros. It was planned at about
 50,000 placed cells. It is built with a list depth of 40, and placement gave
-43,775 cells (run 02), about 12% under the plan. What is seen at the ports and
+43,775 cells (run 02) and the routed base 44,094 (run 10), about 12% under
+the plan. What is seen at the ports and
 registers, with the data formats, is specified in the mu_sched interface.
 
 This document is the plan of the block with its floorplan and clocking, and
 it describes the design as built. A figure that was measured names its run
-record (runs 01 to 06). Every other figure is a planned value derived here,
-and those that rest on the typical-only SRAM views are estimates. The block is
-not signed off: the open misses of the latest run stand in the pending list.
+record. Every other figure is a planned value derived here, and those that
+rest on the typical-only SRAM views are estimates. Both revisions, the base and the MCS-spread
+revision, are signed off (run 13).
 
 Sizes and margins
 =================
@@ -996,7 +997,8 @@ MCS-spread change
 =================
 
 The MCS-spread rule is a later functional change, delivered as a second
-revision. It has not been built. Under it a MU-MIMO candidate is rejected
+revision, built by ECO on the base's routed database (runs 11 to 13). Under
+it a MU-MIMO candidate is rejected
 when its MCS exceeds the lowest MCS accepted so far in the group by more than
 a programmable span. The span takes bits 15:12 of ``PACK_CFG``, which read 0 in
 the base revision. Value 0 disables the rule and is the reset value, and
@@ -1006,9 +1008,14 @@ register that starts each round at 15 and takes the lower of itself and the
 MCS of each accepted candidate.
 
 The compare lands on the packing loop, which keeps 100 ps for it. The change
-adds or moves at most 400 instances, the clock tree stays frozen, and the new
-flops join the packer's clock leaves and the chain that passes through the
-packer. The packer region keeps at least 10% free area for these cells.
+adds or moves at most 400 instances and the clock tree stays frozen. Each new
+flop joins a leaf driven by the clock gate or ungated branch that clocks it
+in the new netlist, and the new flops are spread over the chains that pass
+nearby, within the 16-flop balance. The packer region keeps at least 10% free
+area for these cells. After the join, the flow's slew and capacitance repair
+runs on the nets whose pins changed and on the new cells alone; it buffers
+the three packer row registers, which the new logic reads straight from
+their outputs (run 13: 19 buffers, 304 instances added and none moved).
 
 The change joins the base at four nets, which the base keeps through
 synthesis with a keep attribute, so that the revision adds its logic beside
@@ -1055,11 +1062,13 @@ packing loop lies in one unit. The limits are the specification's targets and
 stand in the sign-off configuration. The workload run reports the longest
 full round, and its difference from the list depth must not exceed 5.
 
-The block is not signed off. The first routed database (run 04) passed 23 of
-the sign-off checks, including DRC, LVS, static IR drop, gate-level
-simulation and equivalence, and missed setup at the slow corner by 5.1 ps on
-the sorter's insertion paths. The runs table gives the state of the later
-runs, and each open miss stands in the pending list with its figure.
+The first routed database (run 04) passed 23 of the sign-off checks and
+missed setup at the slow corner by 5.1 ps on the sorter's insertion paths.
+The base revision was first signed off in run 10 and again, from a clean
+checkout, in run 13. The MCS-spread revision, built by ECO on that base, was signed off in
+run 13 as well. The runs table gives the state of every
+run, and a miss that is still open stands in the pending list with its
+figure.
 
 RTL freeze
 ==========

@@ -1,7 +1,7 @@
 # MCS-spread revision: reference netlist and layout patch on the base's routed database
 ECO_WORK = $(CURDIR)/build/eco
 ECO_BASE ?= $(CURDIR)/build/flow/results/asap7/mu_sched/base/6_final.odb
-ECO_CORES ?= 8
+# threads: ECO_CORES, set in flow/eco.mk (4)
 ECO_FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) \
   NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"

@@ -144,6 +144,18 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 44,343
      - 18,001
      - `12 <12-rebuild-eco-route.rst>`_
+   * - 13
+     - 6ad4fba (base), ECO 6afc7c3
+     - both revisions routed and signed off: SIGNOFF PASS and release bars
+       passed for each (figures of the revision)
+     - +33.5
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 44,362
+     - 18,003
+     - `13 <13-both-revisions.rst>`_
 
 Cells are placed standard cells without taps, end caps or fill. Area is the
 instance area with the macros (11,351 um2 of it). Hold is the worst of the

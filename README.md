@@ -12,75 +12,95 @@ at 900 MHz (SS, 0.63 V, 100 C), with 11 SRAM macros.
 
 ![routed layout, cells coloured by unit](runs/images/10-final.png)
 
-The base revision is **signed off**: run 10, `make signoff` of commit fbabdcd
-from an empty build folder, resumed as `make signoff-base` at commit a8c54ce
-after an own check's fault, gives SIGNOFF PASS for `mu_sched` (28 checks
-pass; frozen, antenna, rebuilt, levels and faults do not apply, and record
-was written rather than compared), and every own
-check passes on its final database. `runs/signoff.csv` is recorded from that
-run and `signoff/pending` holds no row.
+Two revisions are built: the base (`mu_sched`) and the MCS-spread revision
+(`mu_sched_eco`), made from the base's routed database by an ECO stage.
 
-The MCS-spread revision is **not signed off**. Its patch, model, bench run
-and function sign-off pass (`make eco-function`). Its first layout by ECO on
-run 10's base (run 11) added 285 instances and moved none, but the router left
-225 violations after a DRT-1231 restart in the same session; the same
-database routed again in a session of its own ended with 0 violations. The
-ECO now places and joins in one session (`make eco-place`) and routes in
-another (`make eco-route`), which goes on in a new session after DRT-1231.
-No sign-off run has been made on the revision yet.
+Both revisions are **signed off** in run 13, and release 1.0 is named at
+the commit that records it (see "Release 1.0" below).
+
+- Base: `make signoff` of commit 6ad4fba from a clean checkout and an empty
+  build folder gives SIGNOFF PASS for `mu_sched` (29 checks pass; frozen,
+  antenna, rebuilt, levels and faults do not apply), with the same figures as
+  runs 10 and 12, and `signoff run --release` passes on it.
+- MCS-spread revision: `make eco-signoff` of commit 6afc7c3 in the same
+  build folder, on that base. Its first sign-off run passed 29 checks and
+  failed only `record`, as `runs/signoff.csv` had no row for `mu_sched_eco`.
+  The run with `--record` wrote that row and gave SIGNOFF PASS, and
+  `signoff run --release` passes on it. Every own check passes on its final
+  database.
+
+`signoff/pending` holds no row.
 
 The RTL was frozen at commit c10f216. Two changes came after it, each with
 its reason in the specification ("RTL freeze"): the core handshakes gated by
 the core reset (bench runs at other fabric clocks), and the kept join nets of
-the MCS-spread change.
+the MCS-spread change. The MCS-spread revision's RTL is a patch in `eco/`
+that make applies to a copy under `build/`.
 
 ## Targets and results
 
-Figures come from run 10 (base flow, constraints and RTL of commit fbabdcd;
-own checks of commit a8c54ce) unless another run is named. Figures that rest
-on the SRAMs' abstract, typical-only views are estimates.
+Figures of the base come from run 13 (`make signoff` of commit 6ad4fba from
+a clean checkout and an empty build folder), which gave the same figures as
+runs 10 and 12. Figures of the MCS-spread revision come from run 13's second
+part (`make eco-signoff` of commit 6afc7c3 in the same build folder, on that
+base). Figures that rest on the SRAMs' abstract, typical-only views are
+estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base (run 13) | MCS-spread (run 13) |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns), slow corner | setup +33.8 ps SS, +223.0 TT, +294.4 FF | 10 |
-| Hold | no violation, 8 ps uncertainty | +3.3 ps FF, +9.4 TT, +13.6 SS, both modes | 10 |
-| Hold buffers | (fewest that meet hold) | 1,324 (2,665 in run 07, before the chains were stitched by clock leaf) | 10 |
-| Shift mode | 100 MHz | setup +4.88 ns | 10 |
-| AHB clock | 400 MHz, asynchronous | met; crossings pass | 10 |
-| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 29.7 ps of the mean arrival (limit 55.6) | 10 |
-| Round time | status within LIST_DEPTH + 5 cycles | 43 cycles at LIST_DEPTH 40 (D + 3) | bench workload |
-| Placed cells | about 50,000 | 44,094 (LIST_DEPTH 40, the top of its range; 42,274 after synthesis), below the plan, neither padded nor cut | 10 |
-| Die area | 35,000 to 35,600 um2 | 214.272 x 165.780 um = 35,522 um2 | 10 |
-| Packing loop | 100 ps setup slack, slow corner | 211.4 ps into the loop state (list pointer, from tfb_req_valid); descriptor data beside it 56.4 ps, reported, not judged (`make check-loop`) | 10 |
-| Vt mix | SLVT at most 28% | 7.75% | 10 |
-| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate); the flow reports no drop figure of its own | 10 |
-| Power | (workload run) | 74.7 mW (estimate) | 10 |
-| Clock slew | 60 ps | 42.9 ps | 10 |
-| DRC, LVS | clean | pass; LVS with the SRAMs as black boxes | 10 |
-| Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 926 or 927 flops on chains 0 to 7, 97 on clk_ahb; shift simulation passes | 10 |
-| Coverage, mutants | 90% lines and branches; mutant bars | pass | 10 |
+| Core clock | 900 MHz (1.111 ns), slow corner | setup +33.8 ps SS, +223.0 TT, +294.4 FF | +33.5 ps SS, +222.8 TT, +282.2 FF |
+| Hold | no violation, 8 ps uncertainty | +3.3 ps FF, +9.4 TT, +13.6 SS, both modes | +3.3 ps FF, +9.5 TT, +14.6 SS, both modes |
+| Hold buffers | (fewest that meet hold) | 1,324 | none added by the ECO |
+| Shift mode | 100 MHz | setup +4.88 ns | setup +4.88 ns |
+| AHB clock | 400 MHz, asynchronous | met; crossings pass | met; crossings pass |
+| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 29.7 ps of the mean arrival (limit 55.6) | met; within 30.1 ps of the mean arrival |
+| Round time | status within LIST_DEPTH + 5 cycles | 43 cycles at LIST_DEPTH 40 (D + 3), workload run | 43 cycles (D + 3), workload run |
+| Placed cells | about 50,000 | 44,094 (LIST_DEPTH 40, the top of its range; 42,274 after synthesis), below the plan, neither padded nor cut | 44,362 (50,271 in the reference synthesis of the patched RTL) |
+| ECO size | at most 400 instances added or moved | - | 304 added (285 from the netlist patch, 19 repair buffers), 0 moved, 0 resized, 36 removed; 1,402 nets rerouted by the ECO (1,633 nets changed by the sign-off's count) |
+| Die area | 35,000 to 35,600 um2 | 214.272 x 165.780 um = 35,522 um2 | the same outline |
+| Packing loop | 100 ps setup slack, slow corner | 211.4 ps into the loop state (list pointer, from tfb_req_valid); descriptor data beside it 56.4 ps, reported, not judged (`make check-loop`) | 197.7 ps (list pointer, from tfb_req_valid); group mask 228.6, user count 267.3; descriptor data 55.7, not judged |
+| Vt mix | SLVT at most 28% | 7.75% | 7.78% |
+| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate); the flow reports no drop figure of its own | 1.82% VDD, 1.80% VSS (estimate) |
+| Power | (workload run) | 74.7 mW (estimate) | 74.8 mW (estimate) |
+| Clock slew | 60 ps | 42.9 ps | 42.9 ps |
+| DRC, LVS | clean | pass; LVS with the SRAMs as black boxes | pass; LVS as for the base |
+| Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 926 or 927 flops on chains 0 to 7, 97 on clk_ahb; shift simulation passes | 926 to 931 flops on chains 0 to 7 (5 apart), 97 on clk_ahb; shift simulation passes |
+| Coverage, mutants | 90% lines and branches; mutant bars | pass | pass, with the test mcs_spread |
 
 ## Closed and open
 
-Closed: the base revision, signed off (run 10): full-size RTL of every unit,
+Closed: both revisions, signed off (run 13): full-size RTL of every unit,
 reference model and self-checking bench (with runs at fabric clocks of 1.0,
 2.5 and 10 ns and a reset of each domain alone), constraints for the `func`
 and `shift` modes, floorplan, power grid, pin plan and M7 bands, scan chains
-stitched by clock leaf, clock tree, routing to GDS, the hand-off views
-(`make flow-views`, one session a corner), the own checks below, coverage and
-mutants in CI. The MCS-spread revision's patch, model, bench run and function
-sign-off (`make eco-function`).
+stitched by clock leaf, clock tree, routing to GDS, the hand-off views of
+both revisions (`make flow-views`, `make eco-views`, one session a corner),
+the own checks on both final databases, coverage and mutants in CI; the
+MCS-spread revision's patch, model, bench run, function sign-off and ECO on
+the routed base with the frozen check, the instance goal and equivalence.
 
-Open: the MCS-spread revision's layout by ECO on the signed-off base
-(`make eco-signoff`) with the route in sessions of its own, its timing,
-views, own checks and sign-off; release 1.0.
+Open: one uninterrupted `make signoff` of the release commit from a clean
+checkout. Run 13 built the base by `make signoff` of 6ad4fba and, after its
+revision part was stopped by hand (run 12 had shown the setup miss that
+6afc7c3 repairs), the revision by `make eco-signoff` of 6afc7c3 in the same
+folder. The commits between 6ad4fba and the release change no input of the
+base; they change the ECO's scripts, the recorded figures and documents.
 
 Known weaknesses: the packer's copy of the span is functionally redundant with
 the register field (an equivalent mutant was seen in extra draws); the cell
 count is below the planned 50,000; the clock slew miss of run 07 (65.3 ps on
 two leaf nets) was taken as a routing outcome with no flow change, and did
-not recur in runs 08 and 10; the signed-off run was resumed after an own
-check's fault rather than run again whole from an empty folder.
+not recur in runs 08, 10, 12 and 13; the ECO's router stops with DRT-1231 on a
+pin of an untouched base net and is restarted in a new session, whose cause is
+not found; the ECO adds 304 instances where the plan expected about 60,
+because the reference netlist's cones of the read-back bits, and of the new
+logic that reads the packer's row registers, are copied whole.
+
+## Release 1.0
+
+Release 1.0 is the commit whose message begins "Release 1.0", which adds `mu_sched_eco` to
+`runs/signoff.csv` and these notes. Its figures come from run 13. What the
+release rests on, and what it does not, is under "Closed and open".
 
 ## Use
 
@@ -99,6 +119,7 @@ Python 3 with docutils.
 | `make signoff-base` | the base's flow to GDS, its views, the own checks and its whole sign-off run |
 | `make eco-function` | the MCS-spread revision's patched sources, bench, mutants and coverage |
 | `make signoff` | `signoff-base`, then the MCS-spread revision by ECO on the base (`make eco-signoff`: reference synthesis, layout patch, route, timing report, views, own checks, sign-off run) |
+| `make eco-place eco-route eco-timing eco-views eco-own-checks` | the revision's stages one by one, on the base's final database |
 
 `build/` is a local folder (a link to a cache folder works) and is never
 committed. A flow stage whose inputs are unchanged in content is kept, whatever
