@@ -98,7 +98,7 @@ logic that reads the packer's row registers, are copied whole.
 
 ## Release 1.0
 
-Release 1.0 is the commit whose message begins "Release 1.0", which adds `mu_sched_eco` to
+Release 1.0 is commit ac58967 (tag `v1.0`), which adds `mu_sched_eco` to
 `runs/signoff.csv` and these notes. Its figures come from run 13. What the
 release rests on, and what it does not, is under "Closed and open".
 
