@@ -198,8 +198,9 @@ every 11.52 um (180 tracks of 64 nm), counted from the west edge of the die.
 In each period the first 62 tracks (x = 0 to 3.936 um within the period)
 form a band, and the block places no M7 shape there, over macros included.
 The die holds 19 bands, which reserve 1,178 of its 3,348 M7 tracks (35.2%).
-The delivered LEF of run 12 has 145 M7 obstruction rectangles, between
-x 4.728 and 204.056 um, and none of them reaches into a band. Every band runs the full height of the die. The chip's bus wiring
+The base's LEF of run 12 has 145 M7 obstruction rectangles, between
+x 4.728 and 204.056 um, and the MCS-spread revision's LEF of run 13 has 144;
+none of them reaches into a band. Every band runs the full height of the die. The chip's bus wiring
 must stay inside the bands. The block uses no layer above M7 for signals.
 
 Power
