@@ -7,9 +7,9 @@ one level, in two revisions: the base, and the MCS-spread revision built from
 it by ECO. Each comes with its routed database, GDS and the views listed under
 `Hand-off views`_. The die is 214.272 x 165.780 um, with the core inset by
 2.16 um on every side, in both revisions. The figures below are from run 10
-(the base, signed off) unless another run is named; runs 12 and 13 rebuilt the base
-from an empty build folder, run 13 from a clean checkout, and gave the same
-figures. `Two revisions`_ gives
+(the base, signed off) unless another run is named. Runs 12, 13 and 14
+rebuilt the base from an empty build folder, runs 13 and 14 from a clean
+checkout, and gave the same figures. `Two revisions`_ gives
 what differs between them and how far each is signed off.
 
 Two revisions
@@ -58,12 +58,12 @@ Two revisions
        floorplan check on its final database finds no M7 shape on a reserved
        track
    * - sign-off
-     - SIGNOFF PASS (runs 10 and 13)
-     - SIGNOFF PASS (run 13)
+     - SIGNOFF PASS (runs 10, 13 and 14)
+     - SIGNOFF PASS (runs 13 and 14)
 
 Software written for the base writes 0 to ``PACK_CFG[15:12]`` and sees the
 same behaviour on both revisions. The MCS-spread revision's figures come from
-run 13.
+run 13, and run 14 gave the same.
 
 Clocks
 ======
@@ -321,12 +321,9 @@ under the plan.
 What is not signed off
 ======================
 
-Both revisions are signed off: each has SIGNOFF PASS and passes ``signoff
-run --release`` in run 13. The base was built by ``make signoff`` of commit
-6ad4fba from a clean checkout; the MCS-spread revision by ``make
-eco-signoff`` of commit 6afc7c3 in the same build folder, on that base. One
-uninterrupted ``make signoff`` of the release commit, which builds both, has
-not been run; the commits in between change no input of the base.
+Both revisions are signed off. In run 14, one ``make signoff`` of release 1.0
+(commit ac58967) from a clean checkout built both and gave SIGNOFF PASS for
+each, and ``signoff run --release`` passed on each.
 
 LVS compares the GDS with the database with the SRAMs as black boxes: the kit
 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins

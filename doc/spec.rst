@@ -24,7 +24,7 @@ This document is the plan of the block with its floorplan and clocking, and
 it describes the design as built. A figure that was measured names its run
 record. Every other figure is a planned value derived here, and those that
 rest on the typical-only SRAM views are estimates. Both revisions, the base and the MCS-spread
-revision, are signed off (run 13).
+revision, are signed off (run 14).
 
 Sizes and margins
 =================
@@ -1065,8 +1065,9 @@ full round, and its difference from the list depth must not exceed 5.
 The first routed database (run 04) passed 23 of the sign-off checks and
 missed setup at the slow corner by 5.1 ps on the sorter's insertion paths.
 The base revision was first signed off in run 10 and again, from a clean
-checkout, in run 13. The MCS-spread revision, built by ECO on that base, was signed off in
-run 13 as well. The runs table gives the state of every
+checkout, in runs 13 and 14. The MCS-spread revision, built by ECO on that
+base, was signed off in run 13, and in run 14 both came from one ``make
+signoff`` of release 1.0. The runs table gives the state of every
 run, and a miss that is still open stands in the pending list with its
 figure.
 

@@ -156,6 +156,18 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 44,362
      - 18,003
      - `13 <13-both-revisions.rst>`_
+   * - 14
+     - ac58967 (release 1.0)
+     - one ``make signoff`` from a clean checkout: both revisions routed and
+       signed off, release bars passed for each (figures of the revision)
+     - +33.5
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 44,362
+     - 18,003
+     - `14 <14-release-signoff.rst>`_
 
 Cells are placed standard cells without taps, end caps or fill. Area is the
 instance area with the macros (11,351 um2 of it). Hold is the worst of the

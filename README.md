@@ -15,19 +15,13 @@ at 900 MHz (SS, 0.63 V, 100 C), with 11 SRAM macros.
 Two revisions are built: the base (`mu_sched`) and the MCS-spread revision
 (`mu_sched_eco`), made from the base's routed database by an ECO stage.
 
-Both revisions are **signed off** in run 13, and release 1.0 is named at
-the commit that records it (see "Release 1.0" below).
-
-- Base: `make signoff` of commit 6ad4fba from a clean checkout and an empty
-  build folder gives SIGNOFF PASS for `mu_sched` (29 checks pass; frozen,
-  antenna, rebuilt, levels and faults do not apply), with the same figures as
-  runs 10 and 12, and `signoff run --release` passes on it.
-- MCS-spread revision: `make eco-signoff` of commit 6afc7c3 in the same
-  build folder, on that base. Its first sign-off run passed 29 checks and
-  failed only `record`, as `runs/signoff.csv` had no row for `mu_sched_eco`.
-  The run with `--record` wrote that row and gave SIGNOFF PASS, and
-  `signoff run --release` passes on it. Every own check passes on its final
-  database.
+Both revisions are **signed off**. Run 14 is one uninterrupted `make signoff`
+of release 1.0 (commit ac58967, tag `v1.0`) from a clean checkout and an
+empty build folder. It gave SIGNOFF PASS for `mu_sched` (29 checks pass;
+frozen, antenna, rebuilt, levels and faults do not apply) and for
+`mu_sched_eco` (30 checks pass; antenna, rebuilt, levels and faults do not
+apply), with every own check passing on both final databases. `signoff run
+--release` then passed on each.
 
 `signoff/pending` holds no row.
 
@@ -39,14 +33,12 @@ that make applies to a copy under `build/`.
 
 ## Targets and results
 
-Figures of the base come from run 13 (`make signoff` of commit 6ad4fba from
-a clean checkout and an empty build folder), which gave the same figures as
-runs 10 and 12. Figures of the MCS-spread revision come from run 13's second
-part (`make eco-signoff` of commit 6afc7c3 in the same build folder, on that
-base). Figures that rest on the SRAMs' abstract, typical-only views are
-estimates.
+Figures of both revisions come from run 14 (`make signoff` of commit ac58967
+from a clean checkout and an empty build folder). They equal run 13's, and
+the base's equal runs 10 and 12 too. Figures that rest on the SRAMs'
+abstract, typical-only views are estimates.
 
-| Target | Specification | Base (run 13) | MCS-spread (run 13) |
+| Target | Specification | Base (run 14) | MCS-spread (run 14) |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns), slow corner | setup +33.8 ps SS, +223.0 TT, +294.4 FF | +33.5 ps SS, +222.8 TT, +282.2 FF |
 | Hold | no violation, 8 ps uncertainty | +3.3 ps FF, +9.4 TT, +13.6 SS, both modes | +3.3 ps FF, +9.5 TT, +14.6 SS, both modes |
@@ -69,8 +61,8 @@ estimates.
 
 ## Closed and open
 
-Closed: both revisions, signed off (run 13): full-size RTL of every unit,
-reference model and self-checking bench (with runs at fabric clocks of 1.0,
+Closed: both revisions, signed off from one `make signoff` (run 14):
+full-size RTL of every unit, reference model and self-checking bench (with runs at fabric clocks of 1.0,
 2.5 and 10 ns and a reset of each domain alone), constraints for the `func`
 and `shift` modes, floorplan, power grid, pin plan and M7 bands, scan chains
 stitched by clock leaf, clock tree, routing to GDS, the hand-off views of
@@ -79,18 +71,14 @@ the own checks on both final databases, coverage and mutants in CI; the
 MCS-spread revision's patch, model, bench run, function sign-off and ECO on
 the routed base with the frozen check, the instance goal and equivalence.
 
-Open: one uninterrupted `make signoff` of the release commit from a clean
-checkout. Run 13 built the base by `make signoff` of 6ad4fba and, after its
-revision part was stopped by hand (run 12 had shown the setup miss that
-6afc7c3 repairs), the revision by `make eco-signoff` of 6afc7c3 in the same
-folder. The commits between 6ad4fba and the release change no input of the
-base; they change the ECO's scripts, the recorded figures and documents.
+Open: no target and no check. Run 14 closed the last item, one
+uninterrupted `make signoff` of the release commit from a clean checkout.
 
 Known weaknesses: the packer's copy of the span is functionally redundant with
 the register field (an equivalent mutant was seen in extra draws); the cell
 count is below the planned 50,000; the clock slew miss of run 07 (65.3 ps on
 two leaf nets) was taken as a routing outcome with no flow change, and did
-not recur in runs 08, 10, 12 and 13; the ECO's router stops with DRT-1231 on a
+not recur in runs 08, 10, 12, 13 and 14; the ECO's router stops with DRT-1231 on a
 pin of an untouched base net and is restarted in a new session, whose cause is
 not found; the ECO adds 304 instances where the plan expected about 60,
 because the reference netlist's cones of the read-back bits, and of the new
@@ -98,9 +86,11 @@ logic that reads the packer's row registers, are copied whole.
 
 ## Release 1.0
 
-Release 1.0 is commit ac58967 (tag `v1.0`), which adds `mu_sched_eco` to
-`runs/signoff.csv` and these notes. Its figures come from run 13. What the
-release rests on, and what it does not, is under "Closed and open".
+Release 1.0 is commit ac58967 (tag `v1.0`). One `make signoff` of it from a
+clean checkout (run 14) gives SIGNOFF PASS for `mu_sched` and `mu_sched_eco`,
+and `signoff run --release` passes on both. The commits after it change only
+documents and run records. What the release rests on is under "Closed and
+open".
 
 ## Use
 
