@@ -49,7 +49,9 @@ include flow/flow.mk
 include flow/eco.mk
 include eco/function.mk
 include eco/layout.mk
+include eco/metal.mk
 include scripts/checks.mk
+include scripts/spares.mk
 
 # a bad input must fail its check with the check's own message
 expect_failure = mkdir -p build/checks && ! $(MAKE) --no-print-directory $(1) > build/checks/$(1).log 2>&1 && grep -q "$(2)" build/checks/$(1).log && echo "$(1): failed as expected"
@@ -67,10 +69,13 @@ own-checks-bad-placed:
 	@$(call expect_failure,check-join-bad,JOIN NETS FAIL)
 	@$(call expect_failure,check-chains-bad,FAIL scan chains: chains 0 to 7 .* 17 apart)
 	@$(call expect_failure,eco-src-bad,FAILED)
+	@$(call expect_failure,check-spares-bad,FAIL distance)
+	@$(call expect_failure,check-spares-bad-wiring,FAIL connections)
 
 own-checks-bad: own-checks-bad-placed
 	@$(call expect_failure,check-loop-bad,FAIL loop: worst slack)
 	@$(call expect_failure,check-loop-bad-names,FAIL loop: user count: no register named)
+	@$(call expect_failure,check-spares-bad-arrival,FAIL clock arrival: spare_packer_flop_0 is)
 
 # A check that measures a miss listed in signoff/pending under its target's name lets the rest go on.
 # One that can't run still stops here.
@@ -92,13 +97,21 @@ own-checks: flow-final
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan CHECK_DB=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) check-join
+	$(MAKE) check-spares
 	@$(call listed_miss,check-loop,FAIL loop: worst slack)
 	$(MAKE) own-checks-bad
 
 # everything from a clean checkout: the base's flow to GDS, its hand-off views, the own scripts and
-# its whole sign-off run, then the MCS-spread revision by ECO on the base's final database
+# its whole sign-off run, then the two MCS-spread revisions on the base's final database, side
+# by side with the threads split. The two run as plain processes, because a job server would
+# let the flow's own make run its final steps out of order.
 signoff: signoff-base
-	$(MAKE) eco-signoff
+	$(MAKE) eco-synth
+	$(MAKE) eco-revision ECO_CORES=4 SIGNOFF_CORES=4 > build/eco-revision.log 2>&1 & eco=$$!; \
+	  $(MAKE) metal-revision METAL_CORES=4 SIGNOFF_CORES=4 > build/metal-revision.log 2>&1; metal=$$?; \
+	  wait $$eco; eco=$$?; \
+	  tail -n 5 build/eco-revision.log build/metal-revision.log; \
+	  test $$eco -eq 0 && test $$metal -eq 0
 
 # the base revision alone
 signoff-base: flow-final flow-views own-checks

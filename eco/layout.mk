@@ -106,7 +106,11 @@ eco-own-checks:
 
 # the revision from the base's final database: reference synthesis, layout patch, timing
 # report, views and the whole sign-off run of the revision
+.PHONY: eco-revision
 eco-signoff: eco-synth
+	$(MAKE) eco-revision
+
+eco-revision:
 	$(MAKE) eco-layout
 	$(MAKE) eco-timing
 	$(MAKE) eco-views

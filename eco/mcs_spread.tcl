@@ -417,7 +417,28 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
-repair_design_helper
+
+# The repair stops (RSZ-3006) when it would buffer before a held load, as a scan input of the
+# next flop on the chain can be. The held loads of that net are released and the repair runs
+# again. Its name is read from this session's log, because the error carries none.
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set attempt 1} {[catch {repair_design_helper} message]} {incr attempt} {
+  set log [open $log_file]
+  set text [read $log]
+  close $log
+  set names [regexp -all -inline {RSZ-3006\] Failed to insert buffer before loads for net (\S+)} $text]
+  if {$attempt > 8 || ![llength $names]} {
+    error $message
+  }
+  set net [$block findNet [lindex $names end]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [lsearch -exact $held_insts $inst] >= 0} {
+      $inst setDoNotTouch 0
+      utl::warn FLW 958 "[$inst getName] released for the repair of [$net getName] after RSZ-3006."
+    }
+  }
+}
 foreach inst $held_insts {
   $inst setDoNotTouch 0
 }

@@ -199,6 +199,13 @@ foreach bterm [$block getBTerms] {
     dict set port_registers $name 1
   }
 }
+# The packer's spare flops may take the round-start registers of a metal-only change, which
+# load from tfb_req_valid, and a frozen tree could not move them later.
+foreach inst [$block getInsts] {
+  if {[string match spare_packer_flop_* [$inst getName]]} {
+    dict set port_registers [$inst getName] 1
+  }
+}
 utl::info FLW 935 "[dict size $port_registers] port registers."
 set moved 0
 foreach clock {clk_core clk_ahb} {

@@ -47,6 +47,8 @@ flow-views: flow-final
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/mu_sched.v
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/mu_sched.spef
 	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_VIEWS)/mu_sched.scan_chains.txt
+	$(MAKE) --no-print-directory spare-map
+	cp $(FLOW_RESULTS)/spare_map.txt $(FLOW_VIEWS)/mu_sched.spare_map.txt
 	cp constraints/mu_sched.func.sdc constraints/mu_sched.shift.sdc $(FLOW_VIEWS)/
 
 # the outline that the current synthesis asks for

@@ -1,3 +1,8 @@
+# spare cells first, so that their flops join the chains
+# The flow sources this file inside a procedure, and the spare script's procedures share its
+# variables, so it runs at global level.
+uplevel #0 [list source [file join [file dirname [info script]] spares.tcl]]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -19,7 +19,7 @@ import time
 STAGES = [
     ("1", ["design.json", "rtl/*.sv", "flow/config.mk", "constraints/*.sdc"]),
     ("2", ["flow/floorplan.tcl", "flow/join_nets.tcl", "flow/join_keep.tcl", "flow/macros.tcl", "flow/pdn.tcl", "flow/flow.sdc"]),
-    ("3", ["flow/pins.tcl", "flow/scan_chains.tcl", "flow/place_post.tcl"]),
+    ("3", ["flow/pins.tcl", "flow/spare_plan.tcl", "flow/spares.tcl", "flow/scan_chains.tcl", "flow/place_post.tcl"]),
     ("4", ["flow/cts_pre.tcl", "flow/cts_post.tcl", "flow/scan_restitch.tcl"]),
     ("5", []),
     ("6", ["flow/final_pre.tcl"]),

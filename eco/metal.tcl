@@ -1,0 +1,514 @@
+source [file dirname [info script]]/netlist.tcl
+read_db $::env(MU_METAL_BASE)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc fail {message} {
+  utl::error FLW 1000 $message
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# a register by its name as the netlist prints it, up to the cell type that synthesis appends
+proc find_register {prefix} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {([string match *DFF* $master] || [string match SDF* $master]) &&
+        [string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    fail "[llength $found] registers are named $prefix."
+  }
+  return [lindex $found 0]
+}
+
+proc net_of {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    fail "[$inst getName]/$pin has no net."
+  }
+  return $net
+}
+
+proc named_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    fail "The base has no net $name."
+  }
+  return $net
+}
+
+# highest routing layer of a net's wires, 0 for none
+proc top_layer {net} {
+  set top 0
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set top [expr {max($top, [[$decoder getLayer] getRoutingLevel])}]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $top
+}
+
+# A signal joins at the nearest of its net and the buffered copies of it whose wires stay on
+# M1 to M4, because a net with wires above M4 would change those masks when it is routed again.
+proc low_copy {net cluster_point} {
+  set copies [list $net]
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    foreach iterm [[lindex $copies $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend copies [net_of $inst Y]
+      }
+    }
+  }
+  lassign $cluster_point x y
+  set best NULL
+  set best_distance inf
+  foreach copy $copies {
+    if {[top_layer $copy] > 4} {
+      continue
+    }
+    set distance 0
+    set driving [$copy getFirstOutput]
+    if {$driving ne "NULL"} {
+      lassign [center [$driving getInst]] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    }
+    if {$distance < $best_distance} {
+      set best $copy
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    fail "[$net getName] and its buffered copies all have wires above M4."
+  }
+  return $best
+}
+
+# core reset
+# The reset synchronizer's last stage feeds an AO21 that gives core_rst (scan_mode selects
+# the pin) and an AOI21 that gives its complement. The patch takes the AO21's output.
+set reset_stage [find_register {u_core_reset.stage2_q$}]
+set reset_net NULL
+foreach iterm [[net_of $reset_stage QN] getITerms] {
+  if {[$iterm isInputSignal] && [string match AO21x* [[[$iterm getInst] getMaster] getName]]} {
+    set reset_net [net_of [$iterm getInst] Y]
+  }
+}
+if {$reset_net eq "NULL"} {
+  fail "No AO21 behind the core reset synchronizer."
+}
+
+# joins to the base
+# Base registers are read at QN, so the patch takes them inverted. Synthesis names a register
+# after the output it drives (held_wdata_q is rate_access_wdata). The read-back register's
+# bits 15:12 get new D nets, and the accept fanout moves to the gated accept.
+set joins [dict create \
+  rst $reset_net \
+  threshold_load [named_net u_cfg_regs.threshold_load] \
+  pack_cfg_selected [named_net u_cfg_regs.pack_cfg_selected] \
+  start [named_net u_packer.start] \
+  mimo_accept [named_net u_packer.mimo_accept] \
+  decide_valid_n [net_of [find_register {u_packer.decide_valid_q$}] QN] \
+  mode_n [net_of [find_register {u_packer.mode_q$}] QN]]
+set readback {}
+for {set bit 0} {$bit < 4} {incr bit} {
+  set field_bit [expr {12 + $bit}]
+  dict set joins "wdata_n\[$bit\]" [net_of [find_register "u_cfg_regs.rate_access_wdata\[$field_bit\]\$"] QN]
+  dict set joins "mcs_n\[$bit\]" [net_of [find_register "u_packer.cand_q\[[expr {6 + $bit}]\]\$"] QN]
+  set register [find_register "u_cfg_regs.host_resp_rdata\[$field_bit\]\$"]
+  dict set joins "rdata_base\[$bit\]" [net_of $register D]
+  dict set readback "rdata\[$bit\]" $register
+}
+
+# patch netlist
+set lean [read_netlist $::env(MU_METAL_NETLIST)]
+set cells [dict get $lean cells]
+set pins [dict get $lean pins]
+dict for {port direction} [dict get $lean ports] {
+  if {$direction eq "input" && $port ne "clk" && ![dict exists $joins $port]} {
+    fail "Patch input $port has no join."
+  }
+}
+
+# drivers and loads of each patch net
+set driver {}
+set loads {}
+dict for {cell master} $cells {
+  set mastered [$db findMaster $master]
+  if {$mastered eq "NULL"} {
+    fail "Patch cell $cell is a $master, which the kit lacks."
+  }
+  foreach {pin net} [dict get $pins $cell] {
+    if {[[$mastered findMTerm $pin] getIoType] eq "OUTPUT"} {
+      dict set driver $net $cell
+    } else {
+      dict lappend loads $net [list $cell $pin]
+    }
+  }
+}
+
+# side of each cell
+# Flops of the field and every gate in the cone of the field or of the read-back sit at
+# cfg_regs. The rest, the span copy, the group minimum and the accept gate, sit at the packer.
+set side {}
+proc cone {net} {
+  global driver cells pins side
+  if {![dict exists $driver $net]} {
+    return
+  }
+  set cell [dict get $driver $net]
+  if {[dict exists $side $cell]} {
+    return
+  }
+  dict set side $cell cfg
+  if {[string match DFF* [dict get $cells $cell]]} {
+    return
+  }
+  foreach {pin input} [dict get $pins $cell] {
+    if {$input ne $net} {
+      cone $input
+    }
+  }
+}
+dict for {cell master} $cells {
+  if {[string match field_q* $cell]} {
+    dict set side $cell cfg
+    foreach {pin net} [dict get $pins $cell] {
+      if {$pin eq "D"} {
+        cone $net
+      }
+    }
+  }
+}
+dict for {port -} $readback {
+  cone $port
+}
+dict for {cell master} $cells {
+  if {![dict exists $side $cell]} {
+    dict set side $cell packer
+  }
+}
+
+
+# free spares by cluster and kind
+source [file join [file dirname [info script]] .. flow spare_plan.tcl]
+set kind_of {}
+foreach {kind master} $spare_masters {
+  dict set kind_of $master $kind
+}
+dict set kind_of DFFHQNx1_ASAP7_75t_L flop
+# Spares named in MU_METAL_EXCLUDE are left out, where a route of the changed nets could not
+# reach one of their pins without a violation.
+set excluded [expr {[info exists ::env(MU_METAL_EXCLUDE)] ? $::env(MU_METAL_EXCLUDE) : ""}]
+set free {}
+foreach inst [$block getInsts] {
+  if {[$inst getName] in $excluded} {
+    continue
+  }
+  if {[regexp {^spare_([a-z0-9]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> cluster kind] && $kind ni {tiehi tielo}} {
+    dict lappend free $kind [list $cluster $inst]
+  }
+}
+set cluster_center {}
+foreach {cluster} {packer cfg} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_${cluster}_* [$inst getName]]} {
+      lassign [center $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {!$count} {
+    fail "The base has no spare cluster $cluster."
+  }
+  dict set cluster_center $cluster [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# joins kept on M1 to M4
+# The accept net and the read-back D nets are rewired, not only read, so they are taken as
+# they are.
+dict for {port net} $joins {
+  if {$port eq "mimo_accept" || [string match rdata_base* $port]} {
+    if {[top_layer $net] > 4} {
+      fail "Join net [$net getName] has wires above M4."
+    }
+    continue
+  }
+  set cluster [expr {$port in {start decide_valid_n mode_n} || [string match mcs_n* $port] ? "packer" : "cfg"}]
+  set copy [low_copy $net [dict get $cluster_center $cluster]]
+  if {$copy ne $net} {
+    utl::info FLW 1004 "$port joins at [$copy getName], a buffered copy of [$net getName]."
+  }
+  dict set joins $port $copy
+}
+
+# nearest free spare of a kind, in the cell's own change cluster first
+# Span copy and group minimum are port registers, so they take only the packer cluster's
+# flops, which the tree step placed as port registers.
+proc bind {cell x y} {
+  global free side kind_of cells
+  set kind [dict get $kind_of [dict get $cells $cell]]
+  set own [dict get $side $cell]
+  set best {}
+  foreach pass {own general} {
+    set best_distance inf
+    set index 0
+    foreach entry [dict get $free $kind] {
+      lassign $entry cluster inst
+      if {($pass eq "own") == ($cluster eq $own)} {
+        lassign [center $inst] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$distance < $best_distance} {
+          set best [list $index $inst]
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    if {[llength $best] || ($kind eq "flop" && $own eq "packer")} {
+      break
+    }
+  }
+  if {![llength $best]} {
+    fail "No free spare $kind for $cell."
+  }
+  lassign $best index inst
+  dict set free $kind [lreplace [dict get $free $kind] $index $index]
+  return $inst
+}
+
+# binding
+# Flops first at their cluster's centre, then each gate once its inputs are placed, at the
+# mean of the pins it joins.
+set bound {}
+set position {}
+dict for {port net} $joins {
+  set driving [$net getFirstOutput]
+  if {$driving ne "NULL"} {
+    dict set position $port [center [$driving getInst]]
+  }
+}
+dict for {cell master} $cells {
+  if {[string match DFF* $master]} {
+    set inst [bind $cell {*}[dict get $cluster_center [dict get $side $cell]]]
+    dict set bound $cell $inst
+    foreach {pin net} [dict get $pins $cell] {
+      if {$pin eq "QN"} {
+        dict set position $net [center $inst]
+      }
+    }
+  }
+}
+set waiting {}
+dict for {cell master} $cells {
+  if {![dict exists $bound $cell]} {
+    lappend waiting $cell
+  }
+}
+while {[llength $waiting]} {
+  set next {}
+  foreach cell $waiting {
+    set points {}
+    set ready 1
+    foreach {pin net} [dict get $pins $cell] {
+      if {[dict exists $driver $net] && [dict get $driver $net] eq $cell} {
+        continue
+      }
+      if {![dict exists $position $net]} {
+        set ready 0
+        break
+      }
+      lappend points [dict get $position $net]
+    }
+    if {!$ready} {
+      lappend next $cell
+      continue
+    }
+    if {![llength $points]} {
+      set points [list [dict get $cluster_center [dict get $side $cell]]]
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    set inst [bind $cell [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    dict set bound $cell $inst
+    foreach {pin net} [dict get $pins $cell] {
+      if {[dict exists $driver $net] && [dict get $driver $net] eq $cell} {
+        dict set position $net [center $inst]
+      }
+    }
+  }
+  if {[llength $next] == [llength $waiting]} {
+    fail "The patch has a loop through [lindex $next 0]."
+  }
+  set waiting $next
+}
+
+# nets of the patch in the base
+# Join ports map to base nets and flop outputs to the spare's own QN net, which also carries
+# its scan link. Every other patch net is new.
+set changed {}
+set accept_loads {}
+foreach iterm [[dict get $joins mimo_accept] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend accept_loads $iterm
+  }
+}
+set mapped $joins
+dict for {cell master} $cells {
+  if {[string match DFF* $master]} {
+    foreach {pin net} [dict get $pins $cell] {
+      if {$pin eq "QN"} {
+        dict set mapped $net [net_of [dict get $bound $cell] QN]
+      }
+    }
+  }
+}
+proc base_net {net} {
+  global mapped block changed
+  if {![dict exists $mapped $net]} {
+    if {$net eq "accept"} {
+      set name u_packer.spread_accept
+    } else {
+      set name mcs_metal_[string map {\\ {} [ _ ] {} $ _ . _} $net]
+    }
+    dict set mapped $net [odb::dbNet_create $block $name]
+  }
+  set base [dict get $mapped $net]
+  dict set changed [$base getName] $base
+  return $base
+}
+
+# rewiring
+# Spare inputs leave their tie nets. The clock, scan enable and scan input of a spare flop
+# stay as the base has them.
+set used {}
+set tie_nets {}
+dict for {cell inst} $bound {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      dict set tie_nets [$net getName] $net
+    }
+  }
+}
+dict for {cell inst} $bound {
+  $inst setDoNotTouch 0
+  foreach {pin net} [dict get $pins $cell] {
+    if {$pin eq "CLK"} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      dict set changed [$old getName] $old
+    }
+    set target [base_net $net]
+    if {$old ne $target} {
+      $iterm disconnect
+      $iterm connect $target
+    }
+  }
+  dict incr used [[$inst getMaster] getName]
+}
+dict for {port register} $readback {
+  set iterm [$register findITerm D]
+  dict set changed [[$iterm getNet] getName] [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [base_net $port]
+}
+foreach iterm $accept_loads {
+  $iterm disconnect
+  $iterm connect [base_net accept]
+}
+dict set changed u_packer.mimo_accept [dict get $joins mimo_accept]
+
+# tie nets left without loads go, and their tie cells stay with open outputs
+dict for {name net} $tie_nets {
+  set remaining 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr remaining
+    }
+  }
+  if {$remaining} {
+    $net setDoNotTouch 1
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set tie [$iterm getInst]
+    $tie setDoNotTouch 0
+    $iterm disconnect
+    $tie setDoNotTouch 1
+  }
+  dict unset changed $name
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  odb::dbNet_destroy $net
+}
+dict for {cell inst} $bound {
+  if {![string match *_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# changed nets lose their wires, for the route session of their own
+set list [open $::env(RESULTS_DIR)/5_metal_nets.txt w]
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $list $name
+}
+close $list
+
+# binding as the spare map records it
+# Flops are named by the reference netlist's registers, gates by the patch netlist's cells.
+set registers {field_q u_cfg_regs.mcs_span span_q u_packer.span_q group_min_q u_packer.group_min_q}
+set binding [open $::env(RESULTS_DIR)/spare_binding.txt w]
+set by_cluster {}
+dict for {cell inst} $bound {
+  set role [string map {\\ {}} $cell]
+  if {[regexp {^(\w+)(\[\d+\])\$} $role -> register bit]} {
+    set role [dict get $registers $register]$bit
+  } else {
+    set role "patch $role"
+  }
+  puts $binding "[$inst getName] $role"
+  regexp {^spare_([a-z0-9]+)_} [$inst getName] -> cluster
+  dict incr by_cluster $cluster
+}
+close $binding
+
+set summary {}
+dict for {master count} $used {
+  lappend summary "$count $master"
+}
+utl::info FLW 1001 "Bound [dict size $bound] patch cells to spares: [join $summary {, }]."
+utl::info FLW 1003 "Spares used by cluster: $by_cluster."
+utl::info FLW 1002 "[dict size $changed] nets changed, to be routed on M1 to M4."
+write_db $::env(RESULTS_DIR)/5_metal_patched.odb
