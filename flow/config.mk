@@ -65,8 +65,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 5
-# run 07 left ten data pins up to 4 ps over the 320 ps slew limit after extraction
-export SLEW_MARGIN = 10
+# Routed parasitics exceed the flow's estimate on long nets: run 07 left ten data pins up to
+# 4 ps over the 320 ps slew limit at a margin of 10%, and run 15 a 99-load net 12 ps over.
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 20
 
 # routing and reports

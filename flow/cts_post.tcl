@@ -52,6 +52,59 @@ proc driver_location {net} {
   return {}
 }
 
+# leaf repeaters
+# The station banks' channel is full, so the legalizer put some leaf buffers across a bank
+# macro from their sinks, and those leaf wires ran about 40 um round it to 62 ps of slew
+# (run 15). A leaf whose farthest register is more than 30 um from its driver gets a buffer
+# at the centre of its registers, which drives them. Dummy loads stay on the driver.
+set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set repeater_reach [expr {round(30.0 * $dbu)}]
+set repeaters 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+        ([string match {*DFF*} [$master getName]] || [string match {SDF*} [$master getName]])} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  lassign [[$net getFirstOutput] getAvgXY] - driver_x driver_y
+  set farthest 0
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] - x y
+    set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {$farthest <= $repeater_reach} {
+    continue
+  }
+  set repeater [odb::dbInst_create $block $repeater_master clkrep_$repeaters]
+  set repeated [odb::dbNet_create $block clknet_rep_$repeaters]
+  $repeated setSigType CLOCK
+  $repeater setLocation [expr {$sum_x / [llength $sinks] - [$repeater_master getWidth] / 2}] \
+    [expr {$sum_y / [llength $sinks] - [$repeater_master getHeight] / 2}]
+  $repeater setPlacementStatus PLACED
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $repeated
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $repeated
+  }
+  incr repeaters
+}
+utl::info FLW 936 "Leaf repeaters on $repeaters clock nets whose registers lay more than 30 um from the driver."
+global_connect
+
 # register leaves of the tree
 set leaves {}
 foreach inst [$block getInsts] {
