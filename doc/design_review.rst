@@ -292,3 +292,82 @@ the base's routed database, with its own checks and its sign-off run.
      - chain check (chains 0 to 7 of 926, 927, 926, 928, 928, 928, 931 and 930 flops, at most 16 apart)
        and scan shift simulation through every chain of the revision's final
        netlist (run 13)
+
+Spare cells and the metal-only revision
+=======================================
+
+The plan's spare cells and the metal-only revision of the MCS-spread rule
+were reviewed against the requirements and the rest of the plan, with the
+figures of runs 10 and 13. The review also worked the lean patch through a
+``PACK_CFG`` write during a round and a core reset, found no fault there, and
+put only the two gates of the gated accept on the loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR1
+     - Run 13's ECO rerouted 1,402 nets and 1,633 nets differ from the base,
+       so 231 nets that were not ripped up moved. A metal-only reroute done
+       the same way changes M5 to M7 shapes, and the frozen layers check
+       fails or, with those layers left out, their masks change unchecked.
+     - high
+     - The changed nets are routed in a scratch session in which every
+       other net is held as special wiring, with its shapes near the
+       changed nets also as obstructions, and their wires are then spliced
+       into the patched database. The splice fails if any other net's
+       wiring changes or a changed net had wires above M4. A join signal
+       whose net has wires above M4 joins at a buffered copy of itself that
+       stays on M1 to M4. M5 to M9 and the vias V4 to V8 are held by the
+       frozen check.
+     - the metal-only revision's frozen check with those layers, and its
+       run record's list of changed masks (run 16)
+   * - SR2
+     - The span copy and group minimum load on the round start, which comes
+       from ``tfb_req_valid``, so they are port registers, which sign-off
+       holds within 55.6 ps of the mean clock arrival. A spare flop with D
+       tied low is not a port register at the tree step, and a frozen tree
+       cannot move it later.
+     - medium
+     - The packer cluster's spare flops are port registers at the tree step,
+       and the patch's port registers are bound only to them.
+     - the spare check's arrival offsets on the base (run 15: 12 flops
+       within 4.0 ps of the mean), and the sign-off port check on the
+       metal-only revision (run 16)
+   * - SR3
+     - A spare flop bound to ``u_packer.group_min_q[0]`` and renamed shows
+       in the frozen check as one cell and clock sink removed and one added,
+       so the base layers and clock tree fail with no shape changed.
+     - medium
+     - The used spares keep their names, and the spare map records each
+       binding. Equivalence matches renamed registers.
+     - the frozen and equivalence checks of the metal-only revision (run 16)
+   * - SR4
+     - About 19,960 um2 of the core is left for standard cells. Covering
+       every free point within 15 um takes 68 clusters of 15 cells, 2.3% of
+       the cells, not the planned 1% to 1.5%, and at 1.5% the distance check
+       fails.
+     - medium
+     - General clusters on a grid of about 30 um pitch, a reach of about
+       21 um, and about 1.5% to 2% of the cells in all.
+     - the spare check on the base's final database (run 15: 796 spares,
+       1.80% of 44,138 cells, every cell within 20.98 um of a cluster), and
+       its bad input, which removes the packer cluster and its neighbours
+       and fails on count, share, distance and connections
+   * - SR5
+     - The lean patch needs 12 flops, so one and a half times is 18, against
+       16 planned. The kit's scan flop matches the flow's don't-use list,
+       and the delay cells that hold repair uses are not in the cluster
+       list, so a hold miss needs about three spare buffers.
+     - low
+     - At least 12 flops in the packer cluster and 6 beside ``cfg_regs``,
+       spare types drawn from those that the base's netlist uses plus the
+       scan flop (placed directly, as scan insertion does), and four BUF and
+       two INV pairs in each change cluster for hold.
+     - the spare check's count by type (run 15), and the metal-only
+       revision's hold at the fast corner (run 16)

@@ -65,6 +65,38 @@ Software written for the base writes 0 to ``PACK_CFG[15:12]`` and sees the
 same behaviour on both revisions. The MCS-spread revision's figures come from
 run 13, and run 14 gave the same.
 
+Spare cells and metal-only changes
+==================================
+
+From commit 7d281d1 on, the base carries 796 spare cells (run 15) in 42
+clusters: 39 general clusters on a 30 um grid over the core, and three change
+clusters, beside the packer's accept logic, beside ``cfg_regs`` and by the
+AHB-Lite front end. Every standard cell lies within about 21 um of a cluster.
+The clusters' contents and the rules of their wiring are given in the
+specification (Spare cells). The spare map, ``mu_sched.spare_map.txt``, lists
+every spare with its cell, cluster, position, clock leaf, chain and use.
+
+A change after the base-layer masks is made from the base's final database
+and changes only wires and vias on M1 to M4:
+
+#. The new logic is written as a module of its own whose ports are the base
+   signals it reads and drives, and synthesized alone onto the spare types,
+   with enables and resets as logic (``make metal-lean``).
+#. Each of its cells is bound to the nearest free spare of its type, change
+   clusters first, and the spares' inputs are moved from their tie nets to
+   the new nets. Spare flops keep their clock leaf and their place on the
+   scan chain (``make metal-patch``).
+#. The changed nets are routed in a scratch session with every other net
+   held, and spliced into the patched database, which then goes through the
+   flow's final report and GDS steps (``make metal-route``).
+#. The revision's timing, views, own checks and sign-off follow, as for the
+   other revisions.
+
+Hold misses on new paths are fixed with spare buffers or inverter pairs only.
+The MCS-spread rule is the one such change prepared so far
+(``mu_sched_metal``); its route is not yet clean (run 16), so it is not
+delivered.
+
 Clocks
 ======
 
@@ -288,6 +320,10 @@ Hand-off views
    * - chain order
      - ``mu_sched.scan_chains.txt``
      - each flop with its chain, in order from ``scan_in`` to ``scan_out``
+   * - spare map
+     - ``mu_sched.spare_map.txt``
+     - every spare cell with its cell, cluster, position, clock leaf, chain
+       and use
    * - SPEF
      - ``mu_sched.spef``
      - parasitics of the routed block
@@ -295,9 +331,11 @@ Hand-off views
      - ``mu_sched.func.sdc``, ``mu_sched.shift.sdc``
      - constraints for ``func`` and ``shift``
 
-``make flow-views`` writes the base's views into ``build/flow/views`` and
-``make eco-views`` the MCS-spread revision's into ``build/eco/views``; ``make
-signoff`` builds both. Both revisions have the same cell name, ``mu_sched``,
+``make flow-views`` writes the base's views into ``build/flow/views``, with
+the spare map, and ``make eco-views`` the MCS-spread revision's into
+``build/eco/views``. ``make metal-views`` writes the metal-only revision's
+into ``build/eco/views_metal``, with a spare map whose last column gives each
+used spare's role. ``make signoff`` builds all three. Both revisions have the same cell name, ``mu_sched``,
 and the same pins, so the chip picks one set of views.
 
 Estimates
@@ -321,9 +359,13 @@ under the plan.
 What is not signed off
 ======================
 
-Both revisions are signed off. In run 14, one ``make signoff`` of release 1.0
-(commit ac58967) from a clean checkout built both and gave SIGNOFF PASS for
-each, and ``signoff run --release`` passed on each.
+Release 1.0 (commit ac58967) is signed off: in run 14, one ``make signoff``
+from a clean checkout built both of its revisions and gave SIGNOFF PASS for
+each, and ``signoff run --release`` passed on each. The base with spare cells
+and the metal-only revision are not signed off. Run 15's base failed on
+signal and clock slew, and run 17 rebuilt it with the fixes; the revisions
+on the new base are open (run 16). The figures above for release 1.0 stand
+until then.
 
 LVS compares the GDS with the database with the SRAMs as black boxes: the kit
 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins

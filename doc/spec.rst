@@ -634,7 +634,20 @@ Units and pipeline
 synthesis. The sorters grow with it, so it is the only means of moving the
 cell count. At 32 synthesis gave 38,523 cells and placement 38,712 (run 01).
 At 40, the top of the range, synthesis gave 48,594 cells and placement 43,775
-(run 02), about 12% under the planned 50,000. The block is built with D = 40
+(run 02), about 12% under the planned 50,000.
+
+The synthesized count is not a precise measure of the logic. The block is
+mapped flat, and the sorters, which hold about half of the cells, are mapped
+quite differently after small changes elsewhere in the netlist: a keep
+attribute on one net of the descriptor queue adds 1,000 cells to them. The
+base as built synthesizes to 42,274 cells and 17,054 um2 of instances with
+the macros (run 18). The first committed RTL gives 45,166 cells with the same
+tools and settings, so the early 48,594 is not reproduced, and the rest of
+the move comes from the RTL changes that keep the join nets (39,848) and gate
+the core handshakes (42,274), all of it in the sorters. The routed base holds
+44,094 placed cells without spares (run 10) and 44,934 with them (run 15).
+
+The block is built with D = 40
 because no accepted depth comes nearer the plan, and no logic was added to
 reach the planned size. SRAMs, clock gates and synchronizers sit behind
 wrappers, one wrapper for each macro type.
@@ -993,6 +1006,65 @@ In run 06 the clock slew at the registers is 50.5 ps at the typical corner,
 the port registers of clk_core lie within 36.8 ps of the mean arrival, and
 SLVT cells are 11.6% of the cells.
 
+Spare cells
+-----------
+
+The base carries spare cells, so that a change made after the base-layer
+masks can be built in metal alone. They are about 1.8% of the placed cells,
+in clusters, and every type is one that the base's netlist already uses,
+together with the scan flop of the chains. The inventory stands in
+``flow/spare_plan.tcl``, which the insertion and the spare check both read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Where
+     - Contents
+   * - general (39 in run 15)
+     - one on each square of a 30 um grid over the core (7 columns of
+       30.0 um, 6 rows of 26.9 um), at the centre of the free rows in the
+       square; a square less than a tenth free is left to its neighbours
+     - 2 each of NAND2, NOR2 and INV, 1 each of AOI21, OAI21, AOI22, XOR2,
+       XNOR2 and BUF, 1 scan flop on ``clk_core``
+   * - ``packer``
+     - at the driver of ``u_packer.mimo_accept``
+     - 24 NAND2, 11 NOR2, 18 INV, 15 AOI21, 23 OAI21, 3 AOI22, 3 XOR2,
+       3 XNOR2, 4 BUF, 12 scan flops on ``clk_core``
+   * - ``cfg``
+     - at the driver of ``u_cfg_regs.threshold_load``
+     - 2 NAND2, 2 NOR2, 19 INV, 6 AOI21, 12 OAI21, 1 AOI22, 1 XOR2, 1 XNOR2,
+       4 BUF, 6 scan flops on ``clk_core``
+   * - ``ahb``
+     - at the centre of the AHB-Lite front end
+     - the general set, with 4 scan flops on ``clk_ahb``
+
+The two change clusters hold one and a half times what the lean MCS-spread
+patch takes of each type near them (see Metal-only revision), and four BUF and
+two INV pairs for hold. The half-diagonal of a grid square is 20.1 um, so
+every standard cell lies within about 21 um of a cluster.
+
+The spares are made after global placement, before the chains are stitched,
+and the detailed placer legalizes them with the other cells. Each cluster has
+a tie-high and a tie-low cell, and more where a tie would drive more than 16
+inputs. The inputs of NAND2, AOI21, AOI22 and XNOR2 go to the tie-high, the
+others and the flops' D inputs to the tie-low, and outputs are left open.
+Spare gates and tie nets are dont-touch, so that repair and dead-logic
+removal keep them. Their supply pins are joined before the dont-touch is
+set, because global connection passes over dont-touch cells. The spare flops
+are free of dont-touch, because the tree builder skips a dont-touch sink.
+Their clock pins join the ungated ``clk_core`` or ``clk_ahb`` net before the
+tree is built, their scan enable is ``scan_en``, and they are stitched into
+the chains with the other flops. With D tied low they hold 0 in functional
+mode.
+
+The packer cluster's flops are port registers at the tree step, as the flops
+of a port path are, and are moved to leaves near the mean arrival. A
+metal-only change loads its span copy and group minimum on the round start,
+which comes from ``tfb_req_valid``, and a frozen tree could not move them
+later. The spare map (instance, cell, cluster, position, clock leaf, chain,
+use) is written with the final netlist and delivered with the hand-off views.
+
 MCS-spread change
 =================
 
@@ -1016,6 +1088,16 @@ area for these cells. After the join, the flow's slew and capacitance repair
 runs on the nets whose pins changed and on the new cells alone; it buffers
 the three packer row registers, which the new logic reads straight from
 their outputs (run 13: 19 buffers, 304 instances added and none moved).
+
+The reference synthesis of the patched RTL uses the base's settings unchanged
+and gives 50,271 cells, 7,997 more than the base (run 18). Nearly all of the
+difference lies in the two sorters, which the change does not touch. It
+comes from the mapping of the flat netlist, which moves with the change's
+logic and its two kept nets: without those keeps the count is 43,606, and
+synthesized unit by unit both revisions give identical sorters and the change
+costs 123 cells. Only the cones of the new registers and the join nets are
+taken from the reference netlist, so its sorter mapping never reaches the
+layout.
 
 The change joins the base at four nets, which the base keeps through
 synthesis with a keep attribute, so that the revision adds its logic beside
@@ -1052,6 +1134,58 @@ buffer, or leave it with no loads. The floorplan hook therefore removes such a
 buffer and gives the merged net the kept name, and marks the driver of a join
 net without loads dont-touch, so that dead-logic removal keeps it. A join net
 with loads carries no dont-touch, so repair can still buffer it.
+
+Metal-only revision
+-------------------
+
+The MCS-spread rule is also built as a third revision, ``mu_sched_metal``,
+from the base's final routed database by changing wires and vias only, for a
+change that comes after the base-layer masks. No cell is added, removed,
+moved or resized, fill included, and M5 to M9 with their vias keep their
+shapes. The RTL is that of the MCS-spread revision, and the same reference
+netlist serves for equivalence.
+
+The lean patch holds only the new logic: the field and its read-back, the
+packer's copy of the span, the group minimum, the 5-bit limit and compare,
+and the gate on the MU-MIMO accept. It is written as a module of its own
+(``eco/mcs_spread_lean.sv``) whose ports are the join signals, and synthesized
+alone onto the spare types, with its enables and reset as logic, because the
+spare flops have neither and their clocks are ungated. The patch reads the
+base registers at their QN outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch port
+     - Base signal
+   * - ``rst``
+     - ``core_rst``, the AO21 behind the core reset synchronizer
+   * - ``threshold_load``, ``pack_cfg_selected``
+     - the kept nets of ``cfg_regs``
+   * - ``wdata_n[3:0]``
+     - QN of ``u_cfg_regs.rate_access_wdata[15:12]`` (``held_wdata_q``)
+   * - ``rdata_base[3:0]``, ``rdata[3:0]``
+     - the old and new D nets of ``u_cfg_regs.host_resp_rdata[15:12]``
+   * - ``start``, ``mimo_accept``
+     - the kept nets of the packer; the loads of ``mimo_accept`` move to
+       ``u_packer.spread_accept``, which the patch drives
+   * - ``decide_valid_n``, ``mode_n``, ``mcs_n[3:0]``
+     - QN of ``u_packer.decide_valid_q``, ``u_packer.mode_q`` and
+       ``u_packer.cand_q[9:6]``
+
+Each signal joins at the nearest of its net and the buffered copies of it
+whose wires stay on M1 to M4, because a net that is routed again loses its
+upper wires. Each patch cell is bound to the nearest free spare of its type,
+in its change cluster first: the field, its read-back and their cones at
+``cfg``, the rest at ``packer``. The span copy and group minimum take only
+the packer cluster's flops, which the tree step placed as port registers.
+A bound spare keeps its name, and the spare map records its use. Spare
+inputs leave their tie nets, and a tie net left without loads is removed
+with the tie cell kept. The changed nets are routed on M2 to M4, with M1 for
+pin access, in a scratch session read from DEF in which every other net is
+held as special wiring, and their wires are spliced into the patched
+database. A hold miss on a new path may be fixed only with spare buffers or
+inverter pairs.
 
 Sign-off
 ========

@@ -168,6 +168,31 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 44,362
      - 18,003
      - `14 <14-release-signoff.rst>`_
+   * - 15
+     - 7d281d1
+     - base with spare cells routed; sign-off fails on signal slew (33 pins,
+       12.5 ps over) and clock slew (62.1 ps at the typical corner)
+     - +33.3
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 44,934
+     - 18,072
+     - `15 <15-spare-cells.rst>`_
+   * - 16
+     - 7d281d1
+     - both revisions on run 15's base, not signed off: the placement
+       revision routed with a hold miss, the metal-only revision's route
+       stuck at 1 violation
+     - +32.6
+     - 0
+     - -5.5
+     - -
+     - 1
+     - -
+     - -
+     - `16 <16-revisions-on-spares.rst>`_
 
 Cells are placed standard cells without taps, end caps or fill. Area is the
 instance area with the macros (11,351 um2 of it). Hold is the worst of the

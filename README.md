@@ -12,77 +12,117 @@ at 900 MHz (SS, 0.63 V, 100 C), with 11 SRAM macros.
 
 ![routed layout, cells coloured by unit](runs/images/10-final.png)
 
-Two revisions are built: the base (`mu_sched`) and the MCS-spread revision
-(`mu_sched_eco`), made from the base's routed database by an ECO stage.
+Release 1.0 builds two revisions: the base (`mu_sched`) and the MCS-spread
+revision (`mu_sched_eco`), made from the base's routed database by an ECO
+stage. Work towards release 1.1 adds spare cells to the base and a third
+revision, `mu_sched_metal`, that makes the MCS-spread rule from the base's
+final database by changing wires and vias only.
 
-Both revisions are **signed off**. Run 14 is one uninterrupted `make signoff`
-of release 1.0 (commit ac58967, tag `v1.0`) from a clean checkout and an
-empty build folder. It gave SIGNOFF PASS for `mu_sched` (29 checks pass;
-frozen, antenna, rebuilt, levels and faults do not apply) and for
-`mu_sched_eco` (30 checks pass; antenna, rebuilt, levels and faults do not
-apply), with every own check passing on both final databases. `signoff run
---release` then passed on each.
+**Release 1.0 (commit ac58967, tag `v1.0`) is signed off.** Run 14 is one
+uninterrupted `make signoff` of it from a clean checkout and an empty build
+folder. It gave SIGNOFF PASS for `mu_sched` (29 checks pass; frozen,
+antenna, rebuilt, levels and faults do not apply) and for `mu_sched_eco` (30
+checks pass; antenna, rebuilt, levels and faults do not apply), with every
+own check passing on both final databases. `signoff run --release` then
+passed on each.
 
-`signoff/pending` holds no row.
+**The current main branch is not signed off.** Its base carries 796 spare
+cells. Run 15 (commit 7d281d1) built it and failed sign-off on signal slew
+(33 pins, up to 12.5 ps over 320 ps) and clock slew (62.1 ps against 60 ps
+at the typical corner); commit 749ead5 raises the slew margin and adds leaf
+repeaters for that, and run 17 rebuilt the base with them to GDS, whose
+sign-off had not ended when these figures were written. The two revisions
+were tried on run 15's base (run 16) and neither is signed off.
+
+`signoff/pending` holds no row. The open items are listed under "Closed and
+open".
 
 The RTL was frozen at commit c10f216. Two changes came after it, each with
 its reason in the specification ("RTL freeze"): the core handshakes gated by
 the core reset (bench runs at other fabric clocks), and the kept join nets of
-the MCS-spread change. The MCS-spread revision's RTL is a patch in `eco/`
-that make applies to a copy under `build/`.
+the MCS-spread change. The spares change no RTL. The MCS-spread revision's
+RTL is a patch in `eco/` that make applies to a copy under `build/`, and the
+metal-only revision's new logic is `eco/mcs_spread_lean.sv`.
 
 ## Targets and results
 
-Figures of both revisions come from run 14 (`make signoff` of commit ac58967
-from a clean checkout and an empty build folder). They equal run 13's, and
-the base's equal runs 10 and 12 too. Figures that rest on the SRAMs'
-abstract, typical-only views are estimates.
+Figures of release 1.0 come from run 14 (`make signoff` of commit ac58967
+from a clean checkout and an empty build folder); they equal run 13's. The
+base with spares comes from run 15 (commit 7d281d1), which is not signed off.
+The metal-only revision has no routed figure yet. Figures that rest on the
+SRAMs' abstract, typical-only views are estimates.
 
-| Target | Specification | Base (run 14) | MCS-spread (run 14) |
-|---|---|---|---|
-| Core clock | 900 MHz (1.111 ns), slow corner | setup +33.8 ps SS, +223.0 TT, +294.4 FF | +33.5 ps SS, +222.8 TT, +282.2 FF |
-| Hold | no violation, 8 ps uncertainty | +3.3 ps FF, +9.4 TT, +13.6 SS, both modes | +3.3 ps FF, +9.5 TT, +14.6 SS, both modes |
-| Hold buffers | (fewest that meet hold) | 1,324 | none added by the ECO |
-| Shift mode | 100 MHz | setup +4.88 ns | setup +4.88 ns |
-| AHB clock | 400 MHz, asynchronous | met; crossings pass | met; crossings pass |
-| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 29.7 ps of the mean arrival (limit 55.6) | met; within 30.1 ps of the mean arrival |
-| Round time | status within LIST_DEPTH + 5 cycles | 43 cycles at LIST_DEPTH 40 (D + 3), workload run | 43 cycles (D + 3), workload run |
-| Placed cells | about 50,000 | 44,094 (LIST_DEPTH 40, the top of its range; 42,274 after synthesis), below the plan, neither padded nor cut | 44,362 (50,271 in the reference synthesis of the patched RTL) |
-| ECO size | at most 400 instances added or moved | - | 304 added (285 from the netlist patch, 19 repair buffers), 0 moved, 0 resized, 36 removed; 1,402 nets rerouted by the ECO (1,633 nets changed by the sign-off's count) |
-| Die area | 35,000 to 35,600 um2 | 214.272 x 165.780 um = 35,522 um2 | the same outline |
-| Packing loop | 100 ps setup slack, slow corner | 211.4 ps into the loop state (list pointer, from tfb_req_valid); descriptor data beside it 56.4 ps, reported, not judged (`make check-loop`) | 197.7 ps (list pointer, from tfb_req_valid); group mask 228.6, user count 267.3; descriptor data 55.7, not judged |
-| Vt mix | SLVT at most 28% | 7.75% | 7.78% |
-| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate); the flow reports no drop figure of its own | 1.82% VDD, 1.80% VSS (estimate) |
-| Power | (workload run) | 74.7 mW (estimate) | 74.8 mW (estimate) |
-| Clock slew | 60 ps | 42.9 ps | 42.9 ps |
-| DRC, LVS | clean | pass; LVS with the SRAMs as black boxes | pass; LVS as for the base |
-| Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 926 or 927 flops on chains 0 to 7, 97 on clk_ahb; shift simulation passes | 926 to 931 flops on chains 0 to 7 (5 apart), 97 on clk_ahb; shift simulation passes |
-| Coverage, mutants | 90% lines and branches; mutant bars | pass | pass, with the test mcs_spread |
+| Target | Specification | Base, release 1.0 (run 14) | MCS-spread, release 1.0 (run 14) | Base with spares (run 15, not signed off) | MCS-spread, metal only |
+| --- | --- | --- | --- | --- | --- |
+| Core clock | 900 MHz (1.111 ns), slow corner | setup +33.8 ps SS, +223.0 TT, +294.4 FF | +33.5 ps SS, +222.8 TT, +282.2 FF | setup +33.3 ps SS | not routed (run 16 route stopped at 1 violation) |
+| Hold | no violation, 8 ps uncertainty | +3.3 ps FF, +9.4 TT, +13.6 SS, both modes | +3.3 ps FF, +9.5 TT, +14.6 SS, both modes | +1.2 ps, both modes | - |
+| Hold buffers | (fewest that meet hold) | 1,324 | none added by the ECO | 1,257 at the tree step | only spare buffers allowed |
+| Shift mode | 100 MHz | setup +4.88 ns | setup +4.88 ns | met | - |
+| AHB clock | 400 MHz, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass | - |
+| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 29.7 ps of the mean arrival (limit 55.6) | met; within 30.1 ps of the mean arrival | met; packer spare flops within 4.0 ps of the mean arrival | - |
+| Round time | status within LIST_DEPTH + 5 cycles | 43 cycles at LIST_DEPTH 40 (D + 3), workload run | 43 cycles (D + 3), workload run | 43 cycles (D + 3) | - |
+| Placed cells | about 50,000 | 44,094 (LIST_DEPTH 40, the top of its range; 42,274 after synthesis), below the plan, neither padded nor cut | 44,362 (50,271 in the reference synthesis of the patched RTL) | 44,934 with 796 spares (1.80% of the other 44,138) | no cell added, removed or moved (plan) |
+| ECO size | at most 400 instances added or moved | - | 304 added (285 from the netlist patch, 19 repair buffers), 0 moved, 0 resized, 36 removed; 1,402 nets rerouted by the ECO (1,633 nets changed by the sign-off's count) | - | 97 spares bound (12 flops, 85 gates), 137 nets changed (run 16) |
+| Die area | 35,000 to 35,600 um2 | 214.272 x 165.780 um = 35,522 um2 | the same outline | the same outline | the same outline |
+| Packing loop | 100 ps setup slack, slow corner | 211.4 ps into the loop state (list pointer, from tfb_req_valid); descriptor data beside it 56.4 ps, reported, not judged (`make check-loop`) | 197.7 ps (list pointer, from tfb_req_valid); group mask 228.6, user count 267.3; descriptor data 55.7, not judged | 210.1 ps (list pointer) | - |
+| Vt mix | SLVT at most 28% | 7.75% | 7.78% | 7.51% | - |
+| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate); the flow reports no drop figure of its own | 1.82% VDD, 1.80% VSS (estimate) | pass (estimate) | - |
+| Power | (workload run) | 74.7 mW (estimate) | 74.8 mW (estimate) | 75.0 mW (estimate) | - |
+| Clock slew | 60 ps | 42.9 ps | 42.9 ps | 62.1 ps TT on one leaf: miss, fixed in 749ead5 (run 17) | - |
+| Signal slew | 320 ps | met | met | 33 pins up to 332.5 ps SS on one 99-load net: miss, margin raised in 749ead5 (run 17) | - |
+| DRC, LVS | clean | pass; LVS with the SRAMs as black boxes | pass; LVS as for the base | pass | - |
+| Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 926 or 927 flops on chains 0 to 7, 97 on clk_ahb; shift simulation passes | 926 to 931 flops on chains 0 to 7 (5 apart), 97 on clk_ahb; shift simulation passes | 933 or 934 flops on chains 0 to 7, 101 on clk_ahb; shift simulation passes | chains of the base |
+| Coverage, mutants | 90% lines and branches; mutant bars | pass | pass, with the test mcs_spread | pass | as the MCS-spread revision |
 
 ## Closed and open
 
-Closed: both revisions, signed off from one `make signoff` (run 14):
-full-size RTL of every unit, reference model and self-checking bench (with runs at fabric clocks of 1.0,
-2.5 and 10 ns and a reset of each domain alone), constraints for the `func`
-and `shift` modes, floorplan, power grid, pin plan and M7 bands, scan chains
-stitched by clock leaf, clock tree, routing to GDS, the hand-off views of
-both revisions (`make flow-views`, `make eco-views`, one session a corner),
+Closed in release 1.0, both revisions signed off from one `make signoff`
+(run 14): full-size RTL of every unit, reference model and self-checking bench
+(with runs at fabric clocks of 1.0, 2.5 and 10 ns and a reset of each domain
+alone), constraints for the `func` and `shift` modes, floorplan, power grid,
+pin plan and M7 bands, scan chains stitched by clock leaf, clock tree,
+routing to GDS, the hand-off views of both revisions (one session a corner),
 the own checks on both final databases, coverage and mutants in CI; the
 MCS-spread revision's patch, model, bench run, function sign-off and ECO on
 the routed base with the frozen check, the instance goal and equivalence.
 
-Open: no target and no check. Run 14 closed the last item, one
-uninterrupted `make signoff` of the release commit from a clean checkout.
+Landed towards release 1.1 and not yet signed off:
+
+- spare cells in the base (`flow/spares.tcl`, `flow/spare_plan.tcl`), the
+  packer's spare flops as port registers at the tree step, the own spare check
+  (`make check-spares`) with three bad inputs, and the spare map as a hand-off
+  view; the check passes on run 15's final database;
+- the metal-only revision: the lean patch and its synthesis onto the spare
+  types, the binding and rewiring script, the scratch route with every other
+  net held, the splice that holds every other net's wires, and
+  `signoff/mu_sched_metal.toml` with frozen base layers and M5 to M9;
+- review rows SR1 to SR5 in `doc/design_review.rst`;
+- the cause of the reference synthesis's 50,271 cells (run 18): the flat
+  mapping of the untouched sorters, with the same settings.
+
+Open:
+
+- the base with spares: run 15 failed sign-off on signal and clock slew; run
+  17 rebuilt it with the fixes of commit 749ead5, and its sign-off is not yet
+  recorded;
+- the placement revision on the new base: in run 16 it routed without
+  DRT-1231 but left a hold miss of 5.5 ps on a base path
+  (`u_score_mem.word_last_q`), and the ECO has no hold repair;
+- the metal-only revision: in run 16 its scratch route stopped at one
+  violation (metal spacing to VDD on M3 at `spare_packer_oai21_6/Y`); its
+  splice, timing, views, own checks and sign-off have not been run;
+- release 1.1: one clean `make signoff` of all three revisions.
 
 Known weaknesses: the packer's copy of the span is functionally redundant with
 the register field (an equivalent mutant was seen in extra draws); the cell
-count is below the planned 50,000; the clock slew miss of run 07 (65.3 ps on
-two leaf nets) was taken as a routing outcome with no flow change, and did
-not recur in runs 08, 10, 12, 13 and 14; the ECO's router stops with DRT-1231 on a
-pin of an untouched base net and is restarted in a new session, whose cause is
-not found; the ECO adds 304 instances where the plan expected about 60,
-because the reference netlist's cones of the read-back bits, and of the new
-logic that reads the packer's row registers, are copied whole.
+count is below the planned 50,000; the spare reach is met by 0.02 um (20.98
+um against 21 um, run 15); several clock leaves beside the station banks had
+their buffers across a bank macro from their registers (the cause of the run
+15 clock slew miss); the ECO adds 304 instances where the plan expected about
+60, because the reference netlist's cones of the read-back bits, and of the
+new logic that reads the packer's row registers, are copied whole; the cause
+of the DRT-1231 stops of runs 11 to 14 is not known, and it did not appear on
+run 15's base.
 
 ## Release 1.0
 
@@ -108,7 +148,9 @@ Python 3 with docutils.
 | `make flow-cts flow-route flow-final flow-views` | clock tree, routing, GDS and the hand-off views |
 | `make signoff-base` | the base's flow to GDS, its views, the own checks and its whole sign-off run |
 | `make eco-function` | the MCS-spread revision's patched sources, bench, mutants and coverage |
-| `make signoff` | `signoff-base`, then the MCS-spread revision by ECO on the base (`make eco-signoff`: reference synthesis, layout patch, route, timing report, views, own checks, sign-off run) |
+| `make signoff` | `signoff-base`, the reference synthesis, then both MCS-spread revisions side by side: by placement (`make eco-revision`) and by metal only (`make metal-revision`) |
+| `make metal-lean metal-patch metal-route metal-timing metal-views metal-own-checks` | the metal-only revision's stages one by one, on the base's final database |
+| `make check-spares spare-map` | the spare check and the spare map on the base's final database |
 | `make eco-place eco-route eco-timing eco-views eco-own-checks` | the revision's stages one by one, on the base's final database |
 
 `build/` is a local folder (a link to a cache folder works) and is never
