@@ -362,10 +362,10 @@ What is not signed off
 Release 1.0 (commit ac58967) is signed off: in run 14, one ``make signoff``
 from a clean checkout built both of its revisions and gave SIGNOFF PASS for
 each, and ``signoff run --release`` passed on each. The base with spare cells
-and the metal-only revision are not signed off. Run 15's base failed on
-signal and clock slew, and run 17 rebuilt it with the fixes; the revisions
-on the new base are open (run 16). The figures above for release 1.0 stand
-until then.
+is signed off in run 17 (commit 749ead5, SIGNOFF PASS), after run 15's base
+failed on signal and clock slew. The two MCS-spread revisions are not yet
+built on it (run 16 tried them on run 15's base), so the revision figures
+above are those of release 1.0.
 
 LVS compares the GDS with the database with the SRAMs as black boxes: the kit
 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins

@@ -193,6 +193,28 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - -
      - -
      - `16 <16-revisions-on-spares.rst>`_
+   * - 17
+     - 749ead5
+     - base with spare cells routed and signed off
+     - +16.3
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 45,026
+     - 18,085
+     - `17 <17-spares-signoff.rst>`_
+   * - 18
+     - 749ead5
+     - synthesis of the base and the revision, 32 runs, counts only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 42,274
+     - 17,054
+     - `18 <18-synthesis-counts.rst>`_
 
 Cells are placed standard cells without taps, end caps or fill. Area is the
 instance area with the macros (11,351 um2 of it). Hold is the worst of the

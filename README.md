@@ -26,13 +26,13 @@ checks pass; antenna, rebuilt, levels and faults do not apply), with every
 own check passing on both final databases. `signoff run --release` then
 passed on each.
 
-**The current main branch is not signed off.** Its base carries 796 spare
-cells. Run 15 (commit 7d281d1) built it and failed sign-off on signal slew
-(33 pins, up to 12.5 ps over 320 ps) and clock slew (62.1 ps against 60 ps
-at the typical corner); commit 749ead5 raises the slew margin and adds leaf
-repeaters for that, and run 17 rebuilt the base with them to GDS, whose
-sign-off had not ended when these figures were written. The two revisions
-were tried on run 15's base (run 16) and neither is signed off.
+**The base with spare cells is signed off; its two revisions are not.**
+Run 17 built the base of commit 749ead5, with 796 spare cells, to GDS and
+gave SIGNOFF PASS for `mu_sched` (29 checks pass), with every own check
+passing; it came after run 15, whose sign-off failed on signal and clock slew
+and led to that commit's two fixes. The two MCS-spread revisions were tried
+on run 15's base (run 16) and are not yet built on run 17's, so release 1.1
+is open.
 
 `signoff/pending` holds no row. The open items are listed under "Closed and
 open".
@@ -48,28 +48,28 @@ metal-only revision's new logic is `eco/mcs_spread_lean.sv`.
 
 Figures of release 1.0 come from run 14 (`make signoff` of commit ac58967
 from a clean checkout and an empty build folder); they equal run 13's. The
-base with spares comes from run 15 (commit 7d281d1), which is not signed off.
+base with spares comes from run 17 (commit 749ead5, SIGNOFF PASS).
 The metal-only revision has no routed figure yet. Figures that rest on the
 SRAMs' abstract, typical-only views are estimates.
 
-| Target | Specification | Base, release 1.0 (run 14) | MCS-spread, release 1.0 (run 14) | Base with spares (run 15, not signed off) | MCS-spread, metal only |
+| Target | Specification | Base, release 1.0 (run 14) | MCS-spread, release 1.0 (run 14) | Base with spares (run 17, 749ead5) | MCS-spread, metal only |
 | --- | --- | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns), slow corner | setup +33.8 ps SS, +223.0 TT, +294.4 FF | +33.5 ps SS, +222.8 TT, +282.2 FF | setup +33.3 ps SS | not routed (run 16 route stopped at 1 violation) |
-| Hold | no violation, 8 ps uncertainty | +3.3 ps FF, +9.4 TT, +13.6 SS, both modes | +3.3 ps FF, +9.5 TT, +14.6 SS, both modes | +1.2 ps, both modes | - |
-| Hold buffers | (fewest that meet hold) | 1,324 | none added by the ECO | 1,257 at the tree step | only spare buffers allowed |
+| Core clock | 900 MHz (1.111 ns), slow corner | setup +33.8 ps SS, +223.0 TT, +294.4 FF | +33.5 ps SS, +222.8 TT, +282.2 FF | setup +16.3 ps SS | not routed (run 16 route stopped at 1 violation) |
+| Hold | no violation, 8 ps uncertainty | +3.3 ps FF, +9.4 TT, +13.6 SS, both modes | +3.3 ps FF, +9.5 TT, +14.6 SS, both modes | +1.4 ps FF, both modes | - |
+| Hold buffers | (fewest that meet hold) | 1,324 | none added by the ECO | 1,374 | only spare buffers allowed |
 | Shift mode | 100 MHz | setup +4.88 ns | setup +4.88 ns | met | - |
 | AHB clock | 400 MHz, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass | - |
-| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 29.7 ps of the mean arrival (limit 55.6) | met; within 30.1 ps of the mean arrival | met; packer spare flops within 4.0 ps of the mean arrival | - |
+| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 29.7 ps of the mean arrival (limit 55.6) | met; within 30.1 ps of the mean arrival | met; packer spare flops within 4.8 ps of the mean arrival | - |
 | Round time | status within LIST_DEPTH + 5 cycles | 43 cycles at LIST_DEPTH 40 (D + 3), workload run | 43 cycles (D + 3), workload run | 43 cycles (D + 3) | - |
-| Placed cells | about 50,000 | 44,094 (LIST_DEPTH 40, the top of its range; 42,274 after synthesis), below the plan, neither padded nor cut | 44,362 (50,271 in the reference synthesis of the patched RTL) | 44,934 with 796 spares (1.80% of the other 44,138) | no cell added, removed or moved (plan) |
+| Placed cells | about 50,000 | 44,094 (LIST_DEPTH 40, the top of its range; 42,274 after synthesis), below the plan, neither padded nor cut | 44,362 (50,271 in the reference synthesis of the patched RTL) | 45,026 with 796 spares (1.80% of the other 44,230) | no cell added, removed or moved (plan) |
 | ECO size | at most 400 instances added or moved | - | 304 added (285 from the netlist patch, 19 repair buffers), 0 moved, 0 resized, 36 removed; 1,402 nets rerouted by the ECO (1,633 nets changed by the sign-off's count) | - | 97 spares bound (12 flops, 85 gates), 137 nets changed (run 16) |
 | Die area | 35,000 to 35,600 um2 | 214.272 x 165.780 um = 35,522 um2 | the same outline | the same outline | the same outline |
-| Packing loop | 100 ps setup slack, slow corner | 211.4 ps into the loop state (list pointer, from tfb_req_valid); descriptor data beside it 56.4 ps, reported, not judged (`make check-loop`) | 197.7 ps (list pointer, from tfb_req_valid); group mask 228.6, user count 267.3; descriptor data 55.7, not judged | 210.1 ps (list pointer) | - |
-| Vt mix | SLVT at most 28% | 7.75% | 7.78% | 7.51% | - |
+| Packing loop | 100 ps setup slack, slow corner | 211.4 ps into the loop state (list pointer, from tfb_req_valid); descriptor data beside it 56.4 ps, reported, not judged (`make check-loop`) | 197.7 ps (list pointer, from tfb_req_valid); group mask 228.6, user count 267.3; descriptor data 55.7, not judged | 205.5 ps (list pointer) | - |
+| Vt mix | SLVT at most 28% | 7.75% | 7.78% | 7.58% | - |
 | Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate); the flow reports no drop figure of its own | 1.82% VDD, 1.80% VSS (estimate) | pass (estimate) | - |
-| Power | (workload run) | 74.7 mW (estimate) | 74.8 mW (estimate) | 75.0 mW (estimate) | - |
-| Clock slew | 60 ps | 42.9 ps | 42.9 ps | 62.1 ps TT on one leaf: miss, fixed in 749ead5 (run 17) | - |
-| Signal slew | 320 ps | met | met | 33 pins up to 332.5 ps SS on one 99-load net: miss, margin raised in 749ead5 (run 17) | - |
+| Power | (workload run) | 74.7 mW (estimate) | 74.8 mW (estimate) | 75.1 mW (estimate) | - |
+| Clock slew | 60 ps | 42.9 ps | 42.9 ps | 49.9 ps (62.1 ps in run 15, before the leaf repeaters) | - |
+| Signal slew | 320 ps | met | met | 271.3 ps SS (332.5 ps in run 15, before the margin of 20%) | - |
 | DRC, LVS | clean | pass; LVS with the SRAMs as black boxes | pass; LVS as for the base | pass | - |
 | Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 926 or 927 flops on chains 0 to 7, 97 on clk_ahb; shift simulation passes | 926 to 931 flops on chains 0 to 7 (5 apart), 97 on clk_ahb; shift simulation passes | 933 or 934 flops on chains 0 to 7, 101 on clk_ahb; shift simulation passes | chains of the base |
 | Coverage, mutants | 90% lines and branches; mutant bars | pass | pass, with the test mcs_spread | pass | as the MCS-spread revision |
@@ -86,12 +86,14 @@ the own checks on both final databases, coverage and mutants in CI; the
 MCS-spread revision's patch, model, bench run, function sign-off and ECO on
 the routed base with the frozen check, the instance goal and equivalence.
 
-Landed towards release 1.1 and not yet signed off:
+Landed towards release 1.1: the base with spare cells, signed off in run 17
+(commit 749ead5) after run 15's slew misses were fixed, and, not yet signed
+off:
 
 - spare cells in the base (`flow/spares.tcl`, `flow/spare_plan.tcl`), the
   packer's spare flops as port registers at the tree step, the own spare check
   (`make check-spares`) with three bad inputs, and the spare map as a hand-off
-  view; the check passes on run 15's final database;
+  view; the check passes on the final databases of runs 15 and 17;
 - the metal-only revision: the lean patch and its synthesis onto the spare
   types, the binding and rewiring script, the scratch route with every other
   net held, the splice that holds every other net's wires, and
@@ -102,9 +104,6 @@ Landed towards release 1.1 and not yet signed off:
 
 Open:
 
-- the base with spares: run 15 failed sign-off on signal and clock slew; run
-  17 rebuilt it with the fixes of commit 749ead5, and its sign-off is not yet
-  recorded;
 - the placement revision on the new base: in run 16 it routed without
   DRT-1231 but left a hold miss of 5.5 ps on a base path
   (`u_score_mem.word_last_q`), and the ECO has no hold repair;
