@@ -215,15 +215,78 @@ dict set kind_of DFFHQNx1_ASAP7_75t_L flop
 # Spares named in MU_METAL_EXCLUDE are left out, where a route of the changed nets could not
 # reach one of their pins without a violation.
 set excluded [expr {[info exists ::env(MU_METAL_EXCLUDE)] ? $::env(MU_METAL_EXCLUDE) : ""}]
+# A spare's output pin was never reached in the base, since outputs are left open. Where the
+# power grid's via stack from M2 to M5 lands its M3 pad beside that pin, the scratch route met
+# its pad and could not clear it (run on run 17's base: a short at spare_packer_oai21_6/Y after
+# 20 iterations), so such spares are left out.
+set pad_margin [expr {[$block getDbUnitsPerMicron] / 5}]
+set pad_bucket [expr {[$block getDbUnitsPerMicron]}]
+set pads {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} {
+        continue
+      }
+      lassign [$sbox getViaXY] x y
+      foreach box [[$sbox getBlockVia] getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "M3"} {
+          set rect [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          dict lappend pads [expr {$x / $pad_bucket}],[expr {$y / $pad_bucket}] $rect
+        }
+      }
+    }
+  }
+}
+proc output_by_pad {inst} {
+  global pads pad_margin pad_bucket
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x1 [expr {[$box xMin] - $pad_margin}]
+    set y1 [expr {[$box yMin] - $pad_margin}]
+    set x2 [expr {[$box xMax] + $pad_margin}]
+    set y2 [expr {[$box yMax] + $pad_margin}]
+    for {set i [expr {$x1 / $pad_bucket - 1}]} {$i <= $x2 / $pad_bucket + 1} {incr i} {
+      for {set j [expr {$y1 / $pad_bucket - 1}]} {$j <= $y2 / $pad_bucket + 1} {incr j} {
+        if {![dict exists $pads $i,$j]} {
+          continue
+        }
+        foreach rect [dict get $pads $i,$j] {
+          lassign $rect px1 py1 px2 py2
+          if {$px1 < $x2 && $px2 > $x1 && $py1 < $y2 && $py2 > $y1} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+if {![dict size $pads]} {
+  fail "The base's power grid has no via with an M3 pad."
+}
 set free {}
+set by_pad {}
 foreach inst [$block getInsts] {
   if {[$inst getName] in $excluded} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]] && ![regexp {_tie(hi|lo)_} [$inst getName]] && [output_by_pad $inst]} {
+    lappend by_pad [$inst getName]
     continue
   }
   if {[regexp {^spare_([a-z0-9]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> cluster kind] && $kind ni {tiehi tielo}} {
     dict lappend free $kind [list $cluster $inst]
   }
 }
+utl::info FLW 1010 "[llength $by_pad] spares left out, their output pin within 0.2 um of a grid via's M3 pad: [lsort $by_pad]"
 set cluster_center {}
 foreach {cluster} {packer cfg} {
   set sum_x 0
@@ -447,6 +510,7 @@ foreach iterm $accept_loads {
 dict set changed u_packer.mimo_accept [dict get $joins mimo_accept]
 
 # tie nets left without loads go, and their tie cells stay with open outputs
+set removed {}
 dict for {name net} $tie_nets {
   set remaining 0
   foreach iterm [$net getITerms] {
@@ -465,11 +529,18 @@ dict for {name net} $tie_nets {
     $tie setDoNotTouch 1
   }
   dict unset changed $name
+  lappend removed $name
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   odb::dbNet_destroy $net
 }
+# the splice accepts these nets' absence and checks that their wires stayed on M1 to M4
+set list [open $::env(RESULTS_DIR)/5_metal_removed_nets.txt w]
+foreach name $removed {
+  puts $list $name
+}
+close $list
 dict for {cell inst} $bound {
   if {![string match *_flop_* [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -510,5 +581,6 @@ dict for {master count} $used {
 }
 utl::info FLW 1001 "Bound [dict size $bound] patch cells to spares: [join $summary {, }]."
 utl::info FLW 1003 "Spares used by cluster: $by_cluster."
-utl::info FLW 1002 "[dict size $changed] nets changed, to be routed on M1 to M4."
+utl::info FLW 1002 "[dict size $changed] nets changed, to be routed on M1 to M4;\
+  [llength $removed] tie nets removed with their wires: [join $removed {, }]."
 write_db $::env(RESULTS_DIR)/5_metal_patched.odb

@@ -206,6 +206,47 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
+# The power grid's via stacks from M2 to M5 leave pads on M3 and M4. The router checked no
+# spacing against them either (run on run 17's base: seven violations, all at one stack column),
+# so their shapes near the changed nets are obstructions too. Its M2 rails are left to the router,
+# which kept its spacing to them.
+set grid_obstructions 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [lsearch -exact {POWER GROUND} [$net getSigType]] < 0} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        set layer [$sbox getTechLayer]
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 3} {
+          incr grid_obstructions [obstruct $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      if {$via eq "NULL"} {
+        utl::error FLW 811 "A via of net [$net getName] has neither a block nor a technology via."
+      }
+      lassign [$sbox getViaXY] x y
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 3} {
+          continue
+        }
+        incr grid_obstructions [obstruct $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    }
+  }
+}
+if {!$grid_obstructions} {
+  utl::error FLW 812 "No power grid shape near the changed nets was found to hold as an obstruction."
+}
+utl::info FLW 813 "$grid_obstructions power grid shapes on M3 and M4 near the changed nets held as obstructions."
 if {[llength $unrouted]} {
   utl::error FLW 806 "[llength $unrouted] nets outside the list have no wires, first [lindex $unrouted 0]."
 }
