@@ -1179,13 +1179,19 @@ upper wires. Each patch cell is bound to the nearest free spare of its type,
 in its change cluster first: the field, its read-back and their cones at
 ``cfg``, the rest at ``packer``. The span copy and group minimum take only
 the packer cluster's flops, which the tree step placed as port registers.
-A bound spare keeps its name, and the spare map records its use. Spare
-inputs leave their tie nets, and a tie net left without loads is removed
-with the tie cell kept. The changed nets are routed on M2 to M4, with M1 for
-pin access, in a scratch session read from DEF in which every other net is
-held as special wiring, and their wires are spliced into the patched
-database. A hold miss on a new path may be fixed only with spare buffers or
-inverter pairs.
+A bound spare keeps its name, and the spare map records its use. A spare
+whose output pin lies within 0.2 um of the M3 pad of a power grid via is
+not bound: its output was never reached in the base, where outputs are
+open, and the router could not clear such a pad (run 19). On run 17's base
+this leaves out 123 of the 693 spare gates and flops, and the patch still
+binds in its own clusters. Spare inputs leave their tie nets, and a tie net
+left without loads is removed with the tie cell kept. The changed nets are
+routed on M2 to M4, with M1 for pin access, in a scratch session read from
+DEF in which every other net is held as special wiring, and their wires are
+spliced into the patched database. The held wires on M2 to M4 and the grid's
+via pads on M3 and M4 near the changed nets are also obstructions, because
+the router checks no corner spacing against special wiring. A hold miss on
+a new path may be fixed only with spare buffers or inverter pairs.
 
 Sign-off
 ========

@@ -567,7 +567,7 @@ dict for {cell inst} $bound {
   if {[regexp {^(\w+)(\[\d+\])\$} $role -> register bit]} {
     set role [dict get $registers $register]$bit
   } else {
-    set role "patch $role"
+    set role "patch:$role"
   }
   puts $binding "[$inst getName] $role"
   regexp {^spare_([a-z0-9]+)_} [$inst getName] -> cluster
