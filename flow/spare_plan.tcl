@@ -31,4 +31,8 @@ set spare_change {
 
 # general clusters on a grid over the core, and the largest tie fanout
 set spare_pitch 30.0
+# reach: every free placement point within this distance of a cluster point, which leaves
+# 1.5 um for legalization under the own check's 21 um; at most this many clusters are added
+set spare_reach_target 19.5
+set spare_reach_clusters 8
 set spare_tie_fanout 16

@@ -109,6 +109,48 @@ dict for {name point} $change_points {
   dict set clusters $name [list [free_point {*}$point] [dict get $spare_change $name]]
 }
 
+# reach
+# A grid square cut by a macro gets its cluster off its centre, and the legalizer moves cells
+# further, so a clean rebuild left 3 cells up to 21.10 um from the nearest cluster (run 20).
+# Free points farther than the target from every cluster get a general cluster of their own,
+# the farthest first, until none is left.
+set lattice [expr {round(2.0 * $dbu)}]
+set free_points {}
+for {set x [expr {[$core xMin] + $lattice / 2}]} {$x < [$core xMax]} {incr x $lattice} {
+  for {set y [expr {[$core yMin] + $lattice / 2}]} {$y < [$core yMax]} {incr y $lattice} {
+    if {[on_row $x $y]} {
+      lappend free_points [list $x $y]
+    }
+  }
+}
+set target [expr {$spare_reach_target * $dbu}]
+for {set added 0} {$added <= $spare_reach_clusters} {incr added} {
+  set worst {}
+  set worst_distance 0.0
+  foreach free $free_points {
+    lassign $free x y
+    set nearest inf
+    dict for {name entry} $clusters {
+      lassign [lindex $entry 0] cx cy
+      set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+    }
+    if {$nearest > $worst_distance} {
+      set worst $free
+      set worst_distance $nearest
+    }
+  }
+  if {$worst_distance <= $target} {
+    break
+  }
+  if {$added == $spare_reach_clusters} {
+    utl::error FLW 993 "Spare clusters: a free point lies [format %.2f [expr {$worst_distance / $dbu}]] um\
+      from every cluster after $added added clusters."
+  }
+  dict set clusters "f$added" [list [free_point {*}$worst] $spare_general]
+  utl::info FLW 994 "Spare cluster f$added added at [format {%.2f %.2f} [expr {[lindex $worst 0] / double($dbu)}]\
+    [expr {[lindex $worst 1] / double($dbu)}]], [format %.2f [expr {$worst_distance / $dbu}]] um from every other cluster."
+}
+
 # spare cells
 # Each cluster is laid out as a small block of cells around its point, and the detailed
 # placer legalizes it with the rest. Gates are dont-touch so that repair and dead-logic
