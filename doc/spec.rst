@@ -1151,7 +1151,12 @@ and the gate on the MU-MIMO accept. It is written as a module of its own
 (``eco/mcs_spread_lean.sv``) whose ports are the join signals, and synthesized
 alone onto the spare types, with its enables and reset as logic, because the
 spare flops have neither and their clocks are ungated. The patch reads the
-base registers at their QN outputs.
+base registers at their QN outputs. The read-back ORs the field into the old
+D nets where ``pack_cfg_selected`` is true and the register does not hold.
+Without the hold term the OR is right in every reachable state but differs
+from the reference netlist on unused codes of the one-hot host state, where
+the select decodes true while the register holds, and the sign-off's
+register-by-register equivalence failed on bits 15:12 (run 19).
 
 .. list-table::
    :header-rows: 1
@@ -1166,6 +1171,9 @@ base registers at their QN outputs.
      - QN of ``u_cfg_regs.rate_access_wdata[15:12]`` (``held_wdata_q``)
    * - ``rdata_base[3:0]``, ``rdata[3:0]``
      - the old and new D nets of ``u_cfg_regs.host_resp_rdata[15:12]``
+   * - ``hold``
+     - the hold term of those four bits' D logic (the A1 net of bit 12's
+       OA211, which every bit's D gate takes)
    * - ``start``, ``mimo_accept``
      - the kept nets of the packer; the loads of ``mimo_accept`` move to
        ``u_packer.spread_accept``, which the patch drives

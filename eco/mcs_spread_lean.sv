@@ -7,6 +7,7 @@ module mcs_spread_lean (
   input  logic threshold_load,
   input  logic [3:0] wdata_n,
   input  logic pack_cfg_selected,
+  input  logic hold,
   input  logic [3:0] rdata_base,
   output logic [3:0] rdata,
 
@@ -36,7 +37,10 @@ module mcs_spread_lean (
     end
   end
 
-  assign rdata = rdata_base | ({4{pack_cfg_selected}} & field_q);
+  // The read-back register's bits take the field where its next state is the read data and
+  // PACK_CFG is selected. Without the hold term the OR differed from the reference on unused
+  // codes of the one-hot host state, where the select decodes true and the register holds.
+  assign rdata = rdata_base | ({4{pack_cfg_selected & ~hold}} & field_q);
 
   // span and group minimum, taken at round start
   always_ff @(posedge clk) begin

@@ -26,7 +26,6 @@ metal-patch: metal-lean
 	  MU_METAL_BASE=$(ECO_BASE) MU_METAL_NETLIST=$(METAL_RESULTS)/lean.v MU_METAL_EXCLUDE="$(METAL_EXCLUDE)"
 	test -s $(METAL_RESULTS)/5_metal_patched.odb
 	test -s $(METAL_RESULTS)/5_metal_nets.txt
-	test -f $(METAL_RESULTS)/5_metal_removed_nets.txt
 	cp $(METAL_BASE_RESULTS)/scan_chains.txt $(METAL_RESULTS)/scan_chains.txt
 	cp $(METAL_BASE_RESULTS)/6_final.sdc $(METAL_RESULTS)/5_metal_patched.sdc
 
@@ -101,7 +100,6 @@ metal-route:
 	$(METAL_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/metal_splice.tcl RUN_LOG_NAME_STEM=5_metal_splice \
 	  MU_METAL_THREADS=$(METAL_CORES) MU_METAL_PATCHED=$(METAL_RESULTS)/5_metal_patched.odb \
 	  MU_METAL_NETS=$(METAL_RESULTS)/5_metal_nets.txt MU_METAL_ROUTED=$(METAL_RESULTS)/5_metal_routed.odb \
-	  MU_METAL_REMOVED=$(METAL_RESULTS)/5_metal_removed_nets.txt \
 	  MU_METAL_OUTPUT=$(METAL_RESULTS)/6_1_fill MU_METAL_REFERENCE=$(ECO_BASE)
 	test -s $(METAL_RESULTS)/6_1_fill.odb
 	cp $(METAL_RESULTS)/5_metal_patched.sdc $(METAL_RESULTS)/6_1_fill.sdc
@@ -113,3 +111,10 @@ metal-route:
 
 metal-layout: metal-patch
 	$(MAKE) metal-route
+
+# layout picture of the revision: bound spares in red, free ones in gold, changed nets' wires
+.PHONY: metal-picture
+metal-picture:
+	mkdir -p $(ECO_WORK)/metal_picture
+	$(MAKE) --no-print-directory flow-picture FLOW_RESULTS=$(METAL_RESULTS) FLOW_WORK=$(ECO_WORK)/metal_picture \
+	  PICTURE_STAGE=6_final PICTURE_BINDING=$(METAL_RESULTS)/spare_binding.txt PICTURE_NETS=$(METAL_RESULTS)/5_metal_nets.txt

@@ -45,6 +45,20 @@ proc named_net {name} {
   return $net
 }
 
+# instance driving a net, NULL for none
+proc driver_of {net} {
+  set iterm [$net getFirstOutput]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getInst]}]
+}
+
+# the net behind a chain of buffers
+proc root_net {net} {
+  while {[set driver [driver_of $net]] ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    set net [net_of $driver A]
+  }
+  return $net
+}
+
 # highest routing layer of a net's wires, 0 for none
 proc top_layer {net} {
   set top 0
@@ -120,11 +134,37 @@ if {$reset_net eq "NULL"} {
 set joins [dict create \
   rst $reset_net \
   threshold_load [named_net u_cfg_regs.threshold_load] \
-  pack_cfg_selected [named_net u_cfg_regs.pack_cfg_selected] \
   start [named_net u_packer.start] \
   mimo_accept [named_net u_packer.mimo_accept] \
   decide_valid_n [net_of [find_register {u_packer.decide_valid_q$}] QN] \
   mode_n [net_of [find_register {u_packer.mode_q$}] QN]]
+# The read-back takes the kept select and the response register's hold term: bit 12's D is an
+# OA211 whose A1 holds the register and whose B is NAND2(QN, A1).
+dict set joins pack_cfg_selected [named_net u_cfg_regs.pack_cfg_selected]
+set register [find_register "u_cfg_regs.host_resp_rdata\[12\]\$"]
+set gate [driver_of [net_of $register D]]
+if {$gate eq "NULL" || ![string match OA211x* [[$gate getMaster] getName]]} {
+  fail "The D input of [$register getName] is not driven by an OA211."
+}
+set nand [driver_of [net_of $gate B]]
+if {$nand eq "NULL" || ![string match NAND2x* [[$nand getMaster] getName]] ||
+    [lsort [list [[net_of $nand A] getName] [[net_of $nand B] getName]]] ne
+    [lsort [list [[net_of $register QN] getName] [[net_of $gate A1] getName]]]} {
+  fail "The D logic of [$register getName] holds it otherwise than through OA211 A1."
+}
+set hold_net [net_of $gate A1]
+# the other bits' D gates take the same hold term
+for {set bit 13} {$bit < 16} {incr bit} {
+  set register [find_register "u_cfg_regs.host_resp_rdata\[$bit\]\$"]
+  set gate [driver_of [net_of $register D]]
+  set inputs [lmap iterm [$gate getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [root_net [$iterm getNet]] : [continue]}
+  }]
+  if {[root_net $hold_net] ni $inputs} {
+    fail "The D gate of [$register getName] does not take the hold term [$hold_net getName]."
+  }
+}
+dict set joins hold $hold_net
 set readback {}
 for {set bit 0} {$bit < 4} {incr bit} {
   set field_bit [expr {12 + $bit}]
@@ -509,38 +549,12 @@ foreach iterm $accept_loads {
 }
 dict set changed u_packer.mimo_accept [dict get $joins mimo_accept]
 
-# tie nets left without loads go, and their tie cells stay with open outputs
-set removed {}
+# Tie nets keep their tie cells, even with no load left: a tie cell whose output net went
+# would leave the netlist, and the sign-off counts it as removed (run 19: 3 cells). Such a net
+# loses its wires with the other changed nets and keeps the tie's pin alone.
 dict for {name net} $tie_nets {
-  set remaining 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr remaining
-    }
-  }
-  if {$remaining} {
-    $net setDoNotTouch 1
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set tie [$iterm getInst]
-    $tie setDoNotTouch 0
-    $iterm disconnect
-    $tie setDoNotTouch 1
-  }
-  dict unset changed $name
-  lappend removed $name
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  odb::dbNet_destroy $net
+  $net setDoNotTouch 1
 }
-# the splice accepts these nets' absence and checks that their wires stayed on M1 to M4
-set list [open $::env(RESULTS_DIR)/5_metal_removed_nets.txt w]
-foreach name $removed {
-  puts $list $name
-}
-close $list
 dict for {cell inst} $bound {
   if {![string match *_flop_* [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -581,6 +595,5 @@ dict for {master count} $used {
 }
 utl::info FLW 1001 "Bound [dict size $bound] patch cells to spares: [join $summary {, }]."
 utl::info FLW 1003 "Spares used by cluster: $by_cluster."
-utl::info FLW 1002 "[dict size $changed] nets changed, to be routed on M1 to M4;\
-  [llength $removed] tie nets removed with their wires: [join $removed {, }]."
+utl::info FLW 1002 "[dict size $changed] nets changed, to be routed on M1 to M4."
 write_db $::env(RESULTS_DIR)/5_metal_patched.odb

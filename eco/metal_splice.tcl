@@ -141,20 +141,6 @@ close $file
 if {![llength $changed]} {
   utl::error FLW 845 "The list of changed nets is empty."
 }
-# tie nets that the patch removed with their wires, which must be absent here
-set removed {}
-set file [open $::env(MU_METAL_REMOVED)]
-foreach name [split [read $file] \n] {
-  set name [string trim $name]
-  if {$name eq ""} {
-    continue
-  }
-  if {[$block findNet $name] ne "NULL"} {
-    utl::error FLW 846 "Removed net $name is in the patched design."
-  }
-  lappend removed $name
-}
-close $file
 
 # box around the changed nets
 set dbu [$block getDbUnitsPerMicron]
@@ -305,19 +291,16 @@ if {[info exists ::env(MU_METAL_REFERENCE)] && $::env(MU_METAL_REFERENCE) ne ""}
   odb::read_db $reference_db $::env(MU_METAL_REFERENCE)
   set reference_block [[$reference_db getChip] getBlock]
   set differ [changed_wiring [block_wiring $reference_block] $wiring_after]
-  set moved [unlisted $differ [concat $changed $removed]]
+  set moved [unlisted $differ $changed]
   if {[llength $moved]} {
     utl::error FLW 831 "[llength $moved] nets outside the list differ from the reference, first [lindex $moved 0]."
   }
   if {[block_cells $reference_block] ne $cells_before} {
     utl::error FLW 832 "Cells differ from the reference."
   }
-  foreach name [concat $changed $removed] {
+  foreach name $changed {
     set net [$reference_block findNet $name]
     if {$net eq "NULL"} {
-      if {$name in $removed} {
-        utl::error FLW 847 "Removed net $name is not in the reference."
-      }
       continue
     }
     foreach item [net_wiring $net] {
@@ -341,8 +324,8 @@ if {[info exists ::env(MU_METAL_REFERENCE)] && $::env(MU_METAL_REFERENCE) ne ""}
       }
     }
   }
-  utl::info FLW 834 "Against the reference [llength $differ] nets differ in wiring, all of them listed\
-    ([llength $removed] of them removed tie nets), and every cell is the same."
+  utl::info FLW 834 "Against the reference [llength $differ] nets differ in wiring, all of them listed,\
+    and every cell is the same."
   odb::dbDatabase_destroy $reference_db
 }
 

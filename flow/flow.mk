@@ -55,11 +55,12 @@ flow-views: flow-final
 flow-outline:
 	FLOW_RESULTS=$(FLOW_RESULTS) openroad -no_splash -exit flow/outline.tcl
 
-# layout picture of a stage's database, cells coloured by unit (PICTURE_STAGE=3_place by default)
+# layout picture of a stage's database, cells coloured by unit (PICTURE_STAGE=3_place by default);
+# PICTURE_BINDING marks the spares that a metal-only change binds, PICTURE_NETS draws nets' wires
 PICTURE_STAGE ?= 3_place
 flow-picture:
 	PICTURE_ODB=$(FLOW_RESULTS)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(FLOW_WORK)/$(PICTURE_STAGE).boxes \
-	  openroad -no_splash -exit flow/picture.tcl
+	  PICTURE_BINDING=$(PICTURE_BINDING) PICTURE_NETS=$(PICTURE_NETS) openroad -no_splash -exit flow/picture.tcl
 	PICTURE_BOXES=$(FLOW_WORK)/$(PICTURE_STAGE).boxes PICTURE_PNG=$(FLOW_WORK)/$(PICTURE_STAGE).png \
 	  klayout -b -r flow/picture.py
 

@@ -9,6 +9,7 @@ colours = {
     "u_score_mem": 0x9467bd, "u_packer": 0x1f77b4, "u_budget": 0xbcbd22,
     "u_desc_out": 0xe377c2, "u_ahb_slave": 0x7f7f7f, "u_host_cdc": 0x555555,
     "u_cfg_regs": 0xc49c94, "macro": 0x404040,
+    "spare": 0xffd700, "spare_used": 0xff0000, "changed_wire": 0x000080,
 }
 
 layout = pya.Layout()
@@ -19,8 +20,10 @@ for index, name in enumerate(colours):
     layers[name] = layout.layer(index + 1, 0, name)
 
 outline = None
+present = set()
 for line in open(os.environ["PICTURE_BOXES"]):
     group, *numbers = line.split()
+    present.add(group)
     box = pya.DBox(*[float(number) for number in numbers])
     if group == "die":
         outline = box
@@ -33,10 +36,10 @@ for line in open(os.environ["PICTURE_BOXES"]):
 text_layer = layout.layer(100, 0, "legend")
 y = outline.top
 for name in colours:
-    if name in ("band", "other"):
+    if name in ("band", "other") or name not in present:
         continue
     top.shapes(layers[name]).insert(pya.DBox(outline.right + 5, y - 6, outline.right + 11, y - 1))
-    top.shapes(text_layer).insert(pya.DText(name.replace("u_", ""), outline.right + 13, y - 5))
+    top.shapes(text_layer).insert(pya.DText(name.replace("u_", "").replace("_", " "), outline.right + 13, y - 5))
     y -= 9
 top.shapes(text_layer).insert(pya.DBox(outline))
 

@@ -14,6 +14,17 @@ puts $out "die [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]]
 set core [$block getCoreArea]
 puts $out "core [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]"
 
+# spares bound by a metal-only change (PICTURE_BINDING, optional), drawn apart from free ones
+if {[info exists ::env(PICTURE_BINDING)] && $::env(PICTURE_BINDING) ne ""} {
+  set file [open $::env(PICTURE_BINDING)]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 2} {
+      set used([lindex $line 0]) 1
+    }
+  }
+  close $file
+}
+
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
@@ -21,6 +32,8 @@ foreach inst [$block getInsts] {
     set group macro
   } elseif {[string match TAPCELL* $name] || [string match PHY_* $name] || [string match FILLER* $name]} {
     continue
+  } elseif {[string match spare_* $name] && ![string match *_tie* $name]} {
+    set group [expr {[info exists used($name)] ? "spare_used" : "spare"}]
   } elseif {[string match clkbuf* $name] || [string match *clk* [$master getName]]} {
     set group clock
   } elseif {[regexp {^\\?(u_[a-z_]+)} $name -> unit]} {
@@ -40,3 +53,42 @@ foreach blockage [$block getObstructions] {
   }
 }
 close $out
+
+# wires of the nets listed in PICTURE_NETS (optional), as 0.3 um wide segments
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+  set out [open $::env(PICTURE_BOXES) a]
+  set file [open $::env(PICTURE_NETS)]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  set half [expr {0.15 * $dbu}]
+  foreach name $names {
+    set net [$block findNet [string trim $name]]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "picture: net $name has no wire in $::env(PICTURE_ODB)"
+    }
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin [$net getWire]
+    set previous {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_PATH} {
+        set previous {}
+      } elseif {$opcode == $odb::dbWireDecoder_JUNCTION} {
+        set previous $points([$decoder getJunctionValue])
+      } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {[llength $previous]} {
+          lassign $previous x0 y0
+          lassign $point x1 y1
+          puts $out "changed_wire [microns [expr {min($x0, $x1) - $half}]] [microns [expr {min($y0, $y1) - $half}]]\
+            [microns [expr {max($x0, $x1) + $half}]] [microns [expr {max($y0, $y1) + $half}]]"
+        }
+        set previous $point
+        set points([$decoder getJunctionId]) $point
+      } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set points([$decoder getJunctionId]) $previous
+      }
+    }
+    odb::delete_dbWireDecoder $decoder
+  }
+  close $out
+}
