@@ -64,7 +64,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 5
+# A clean rebuild with a margin of 5 ps left one scan path 0.65 ps short of hold at the fast
+# corner after detailed routing (run 20).
+export HOLD_SLACK_MARGIN = 10
 # Routed parasitics exceed the flow's estimate on long nets: run 07 left ten data pins up to
 # 4 ps over the 320 ps slew limit at a margin of 10%, and run 15 a 99-load net 12 ps over.
 export SLEW_MARGIN = 20

@@ -29,3 +29,9 @@ set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_clocks clk_ahb]
 # constraints do, and its hold repair adds the delay that covers the difference.
 set_input_delay {*}$core_outside -min -50 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$ahb_outside -min -50 [get_ports {scan_in[8]}]
+
+# fanout
+# The repair works at the slow corner, and the fast corner's slew on a 96-load net from a
+# BUFx10 reached 330.6 ps against the 320 ps limit while the slow corner's passed (run 20), so
+# the flow splits nets of more than 64 loads.
+set_max_fanout 64 [current_design]
