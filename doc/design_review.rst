@@ -325,8 +325,12 @@ put only the two gates of the gated accept on the loop.
        whose net has wires above M4 joins at a buffered copy of itself that
        stays on M1 to M4. M5 to M9 and the vias V4 to V8 are held by the
        frozen check.
-     - the metal-only revision's frozen check with those layers, and its
-       run record's list of changed masks (run 16)
+     - the metal-only revision's frozen check with those layers: in run 19
+       it found no change in the base layers, the clock tree or on V4 to M9,
+       with 141 nets rerouted on M1 to M4; the run record lists the changed
+       layers. The scratch route also holds the power grid's M3 and M4 via
+       pads near the changed nets, and the binding leaves out spares whose
+       output pin lies beside one (run 19)
    * - SR2
      - The span copy and group minimum load on the round start, which comes
        from ``tfb_req_valid``, so they are port registers, which sign-off
@@ -337,8 +341,9 @@ put only the two gates of the gated accept on the loop.
      - The packer cluster's spare flops are port registers at the tree step,
        and the patch's port registers are bound only to them.
      - the spare check's arrival offsets on the base (run 15: 12 flops
-       within 4.0 ps of the mean), and the sign-off port check on the
-       metal-only revision (run 16)
+       within 4.0 ps of the mean; run 17: 4.8 ps), and the sign-off port
+       check on the metal-only revision (run 19: 0 of 372 port registers
+       over the budget)
    * - SR3
      - A spare flop bound to ``u_packer.group_min_q[0]`` and renamed shows
        in the frozen check as one cell and clock sink removed and one added,
@@ -346,7 +351,12 @@ put only the two gates of the gated accept on the loop.
      - medium
      - The used spares keep their names, and the spare map records each
        binding. Equivalence matches renamed registers.
-     - the frozen and equivalence checks of the metal-only revision (run 16)
+     - the frozen and equivalence checks of the metal-only revision: in
+       run 19 frozen passed with the names kept, and equivalence with the
+       reference netlist and with the RTL passed once the read-back was
+       gated by the response register's hold term; before that it failed on
+       ``host_resp_rdata[15:12]``, which the OR alone set on unused codes of
+       the host state
    * - SR4
      - About 19,960 um2 of the core is left for standard cells. Covering
        every free point within 15 um takes 68 clusters of 15 cells, 2.3% of
@@ -356,9 +366,11 @@ put only the two gates of the gated accept on the loop.
      - General clusters on a grid of about 30 um pitch, a reach of about
        21 um, and about 1.5% to 2% of the cells in all.
      - the spare check on the base's final database (run 15: 796 spares,
-       1.80% of 44,138 cells, every cell within 20.98 um of a cluster), and
-       its bad input, which removes the packer cluster and its neighbours
-       and fails on count, share, distance and connections
+       1.80% of 44,138 cells, every cell within 20.98 um of a cluster; run
+       20, a clean rebuild: 3 cells up to 21.10 um, a failure, after which
+       clusters are added where a free point lies over 19.5 um from every
+       cluster), and its bad input, which removes the packer cluster and its
+       neighbours and fails on count, share, distance and connections
    * - SR5
      - The lean patch needs 12 flops, so one and a half times is 18, against
        16 planned. The kit's scan flop matches the flow's don't-use list,
@@ -370,4 +382,5 @@ put only the two gates of the gated accept on the loop.
        scan flop (placed directly, as scan insertion does), and four BUF and
        two INV pairs in each change cluster for hold.
      - the spare check's count by type (run 15), and the metal-only
-       revision's hold at the fast corner (run 16)
+       revision's hold at the fast corner (run 19: +1.0 ps with no spare
+       buffer needed)

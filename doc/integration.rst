@@ -3,67 +3,89 @@ mu_sched integration notes
 ============================
 
 ``mu_sched`` is a hard block, placed once per radio. It is delivered flat as
-one level, in two revisions: the base, and the MCS-spread revision built from
-it by ECO. Each comes with its routed database, GDS and the views listed under
-`Hand-off views`_. The die is 214.272 x 165.780 um, with the core inset by
-2.16 um on every side, in both revisions. The figures below are from run 10
-(the base, signed off) unless another run is named. Runs 12, 13 and 14
-rebuilt the base from an empty build folder, runs 13 and 14 from a clean
-checkout, and gave the same figures. `Two revisions`_ gives
+one level, in three revisions: the base, the MCS-spread revision built from
+it by a placement ECO, and the MCS-spread revision built from it by changing
+wires and vias only. Each comes with its routed database, GDS and the views
+listed under `Hand-off views`_. The die is 214.272 x 165.780 um, with the
+core inset by 2.16 um on every side, in every revision. The figures below are
+from run 10 (the base of release 1.0, signed off) unless another run is
+named. Runs 12, 13 and 14 rebuilt that base from an empty build folder, runs
+13 and 14 from a clean checkout, and gave the same figures. `Revisions`_ gives
 what differs between them and how far each is signed off.
 
-Two revisions
-=============
+Revisions
+=========
+
+Release 1.0 has the base without spares and the placement revision on it
+(run 14). The columns with spares come from run 19, which built both
+MCS-spread revisions on run 17's base; that base is a mixed build (see run
+17's correction), so these columns show what the procedures give, not a
+release.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Base (``mu_sched``)
-     - MCS-spread (``mu_sched_eco``)
+     - MCS-spread by placement (``mu_sched_eco``)
+     - MCS-spread by metal only (``mu_sched_metal``)
    * - ``PACK_CFG[15:12]``
      - reads 0, writes ignored
      - ``mcs_span``: 0 (reset) disables the rule, 1 to 15 give a span of 0 to
        14; a write takes effect at the packer's next round
+     - as the placement revision
    * - MU-MIMO accept
      - score under the threshold
      - also MCS within the span of the group's lowest accepted MCS
+     - as the placement revision
    * - registers
-     - 7,527
-     - 7,539 (four field flops beside ``cfg_regs``, and the packer's
-       copy of the span and the 4-bit group minimum)
-   * - placed cells
-     - 44,094
-     - 44,362 (304 added, 36 removed)
+     - 7,527 (release 1.0), with spares 61 spare flops more
+     - 12 more: four field flops beside ``cfg_regs``, and the packer's copy
+       of the span and the 4-bit group minimum, as new cells with the
+       reference netlist's names
+     - the same 12, bound to spare flops that keep their names
+       (``spare_cfg_flop_*``, ``spare_packer_flop_*``); the spare map gives
+       each one's role
+   * - cells
+     - 44,094 (release 1.0); 45,026 with 796 spares (run 17)
+     - 304 added, 36 removed (release 1.0); 307 added, 36 removed on the
+       spare base (run 19), spares left unused
+     - none added, removed, moved or resized; 98 spares bound (run 19)
    * - setup slack, slow corner
-     - +33.8 ps
-     - +33.5 ps
+     - +33.8 ps (release 1.0); +16.3 ps (run 17)
+     - +33.5 ps; +16.0 ps (run 19)
+     - +16.2 ps (run 19)
    * - hold slack, fast corner
-     - +3.3 ps
-     - +3.3 ps
+     - +3.3 ps; +1.4 ps (run 17)
+     - +3.3 ps; +1.2 ps (run 19)
+     - +1.0 ps (run 19)
    * - packing loop slack
-     - 211.4 ps
-     - 197.7 ps
+     - 211.4 ps; 205.5 ps (run 17)
+     - 197.7 ps; 101.3 ps on the group mask (run 19)
+     - 172.1 ps on the group mask, 173.8 ps on the list pointer (run 19)
    * - scan chains 0 to 7
-     - 926 or 927 flops
-     - 926 to 931 flops
+     - 926 or 927 flops; 933 or 934 with spares
+     - 926 to 931 flops; 933 to 938 (run 19)
+     - those of the base: a bound spare flop keeps its place on its chain
    * - ports, pins, outline, clock tree
      - as below
-     - the same: the sign-off run's frozen check finds no change against the
+     - the same: the sign-off's frozen check finds no change against the
        base's final database; the 12 new flops are new sinks on existing
        clock leaves
-   * - power grid, M7 bands
+     - the same, and the frozen check also finds no change in the cells
+       and their places (base layers) or on V4 to M9 (run 19)
+   * - masks
      - as below
-     - the same; the ECO adds standard cells and signal wires only, and the
-       floorplan check on its final database finds no M7 shape on a reserved
-       track
+     - every layer may change: cells, fill and wires
+     - only M1 to M4 and the vias V1 to V3
    * - sign-off
-     - SIGNOFF PASS (runs 10, 13 and 14)
-     - SIGNOFF PASS (runs 13 and 14)
+     - SIGNOFF PASS (runs 10, 13 and 14); run 17's base with spares passed,
+       run 20's clean rebuild did not
+     - SIGNOFF PASS (runs 13, 14, and 19 on run 17's base)
+     - not yet: see `What is not signed off`_
 
 Software written for the base writes 0 to ``PACK_CFG[15:12]`` and sees the
-same behaviour on both revisions. The MCS-spread revision's figures come from
-run 13, and run 14 gave the same.
+same behaviour on every revision.
 
 Spare cells and metal-only changes
 ==================================
@@ -93,9 +115,15 @@ and changes only wires and vias on M1 to M4:
    other revisions.
 
 Hold misses on new paths are fixed with spare buffers or inverter pairs only.
-The MCS-spread rule is the one such change prepared so far
-(``mu_sched_metal``); its route is not yet clean (run 16), so it is not
-delivered.
+A spare whose output pin lies within 0.2 um of a power grid via's M3 pad is
+not bound, because its output was never routed to in the base and the
+router cannot clear such a pad; on run 17's base that leaves out 123 of the
+693 spare gates and flops. A change that rewires a register's D input must
+give it the same next state as the reference netlist in every code of the
+register's inputs, unused state codes included, because the sign-off proves
+equivalence register by register. The MCS-spread rule is the one such change
+prepared so far (``mu_sched_metal``); run 19 routed it clean on run 17's
+base with no mask above M4 changed.
 
 Clocks
 ======
@@ -361,11 +389,16 @@ What is not signed off
 
 Release 1.0 (commit ac58967) is signed off: in run 14, one ``make signoff``
 from a clean checkout built both of its revisions and gave SIGNOFF PASS for
-each, and ``signoff run --release`` passed on each. The base with spare cells
-is signed off in run 17 (commit 749ead5, SIGNOFF PASS), after run 15's base
-failed on signal and clock slew. The two MCS-spread revisions are not yet
-built on it (run 16 tried them on run 15's base), so the revision figures
-above are those of release 1.0.
+each, and ``signoff run --release`` passed on each.
+
+Release 1.1 is not made. Run 17's base with spare cells passed its sign-off,
+but it is a mixed build (its placement repair ran at the old slew margin),
+and run 20's clean rebuild of the same flow failed the own spare check by
+0.10 um, hold by 0.65 ps and the fast corner's slew by 10.6 ps. The flow was
+fixed for each (commits 4303c2e and 26302f8) and run 21 rebuilds the base.
+On run 17's base, run 19 signed off the placement revision and built the
+metal-only revision, whose figures are given above; the README gives its
+sign-off state.
 
 LVS compares the GDS with the database with the SRAMs as black boxes: the kit
 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins

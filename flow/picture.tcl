@@ -63,8 +63,15 @@ if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
   set half [expr {0.15 * $dbu}]
   foreach name $names {
     set net [$block findNet [string trim $name]]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "picture: net $name has no wire in $::env(PICTURE_ODB)"
+    if {$net eq "NULL"} {
+      error "picture: net $name is not in $::env(PICTURE_ODB)"
+    }
+    if {[$net getWire] eq "NULL"} {
+      # a tie net left with its tie cell alone has no wire
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "picture: net $name has no wire in $::env(PICTURE_ODB)"
+      }
+      continue
     }
     set decoder [odb::new_dbWireDecoder]
     $decoder begin [$net getWire]

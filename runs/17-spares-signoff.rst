@@ -66,3 +66,17 @@ message, and the spare check gave::
 
 The setup margin fell by 17.5 ps; the path was not read in this run. The
 revisions were not built on this base in this run.
+
+Correction
+==========
+
+Run 20 rebuilt commit 749ead5's flow from a clean checkout and got another
+base. This run's log shows why: its placement repair ran at a slew margin of
+10% (``repair_design -verbose -slew_margin 10`` in
+``3_4_place_resized.log``) and its repair after global routing at 20%. The
+configuration took its margin of 20% while this run was at placement, and the
+stage record written at its end took the new content. So this base is not a
+build of commit 749ead5, or of any commit, and its figures above are those of
+that mixed build. The worst setup path of this base, read in run 19, is the
+sorter's insertion path into ``u_sorter_dl.g_entry[24].entry_q[42]``, the
+family that missed in run 04.

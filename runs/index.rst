@@ -194,8 +194,8 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - -
      - `16 <16-revisions-on-spares.rst>`_
    * - 17
-     - 749ead5
-     - base with spare cells routed and signed off
+     - 749ead5 with its placement repair at the old slew margin (see the record)
+     - base with spare cells routed and signed off, a mixed build
      - +16.3
      - 0
      - +1.4
@@ -215,6 +215,30 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 42,274
      - 17,054
      - `18 <18-synthesis-counts.rst>`_
+   * - 19
+     - 1baab5d, 6726420 (scripts), on run 17's base
+     - both MCS-spread revisions: placement revision signed off, metal-only
+       revision passing every check but record
+     - +16.2
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 45,026
+     - 18,085
+     - `19 <19-revisions-on-run-17.rst>`_
+   * - 20
+     - 1baab5d
+     - make signoff from a clean checkout; base rebuilt, stopped at the own
+       spare check, base sign-off failed on hold and fast-corner slew
+     - +29.4
+     - 0
+     - -0.65
+     - 0
+     - 0
+     - 45,121
+     - 18,090
+     - `20 <20-clean-signoff-1baab5d.rst>`_
 
 Cells are placed standard cells without taps, end caps or fill. Area is the
 instance area with the macros (11,351 um2 of it). Hold is the worst of the

@@ -26,13 +26,18 @@ checks pass; antenna, rebuilt, levels and faults do not apply), with every
 own check passing on both final databases. `signoff run --release` then
 passed on each.
 
-**The base with spare cells is signed off; its two revisions are not.**
-Run 17 built the base of commit 749ead5, with 796 spare cells, to GDS and
-gave SIGNOFF PASS for `mu_sched` (29 checks pass), with every own check
-passing; it came after run 15, whose sign-off failed on signal and clock slew
-and led to that commit's two fixes. The two MCS-spread revisions were tried
-on run 15's base (run 16) and are not yet built on run 17's, so release 1.1
-is open.
+**Release 1.1 is not made.** Run 17's base with 796 spare cells passed its
+sign-off, but it is a mixed build: its placement repair ran at the old slew
+margin of 10% (see run 17's correction). On that base, run 19 built both
+MCS-spread revisions: the placement revision gave SIGNOFF PASS (30 checks
+pass), and the metal-only revision passed 29 checks, every one but record,
+which needs its first recorded run; that run was started and is not part of
+these figures. Run 20, `make signoff` of commit 1baab5d from a clean
+checkout, rebuilt the base and stopped at the own spare check (3 cells up to
+21.10 um from a cluster, over 21 um); the base's sign-off then failed on
+hold (-0.65 ps at the fast corner) and on the fast corner's slew (330.6 ps).
+Commits 4303c2e and 26302f8 fix the flow for each of these, and run 21 is
+rebuilding the base with them.
 
 `signoff/pending` holds no row. The open items are listed under "Closed and
 open".
@@ -48,31 +53,33 @@ metal-only revision's new logic is `eco/mcs_spread_lean.sv`.
 
 Figures of release 1.0 come from run 14 (`make signoff` of commit ac58967
 from a clean checkout and an empty build folder); they equal run 13's. The
-base with spares comes from run 17 (commit 749ead5, SIGNOFF PASS).
-The metal-only revision has no routed figure yet. Figures that rest on the
-SRAMs' abstract, typical-only views are estimates.
+base with spares comes from run 17, a mixed build of commit 749ead5's flow
+(SIGNOFF PASS), and the metal-only revision from run 19 on that base, with
+the scripts of commit 6726420. Run 20's clean rebuild of the base differs
+from run 17's; its misses are under "Closed and open". Figures that rest on
+the SRAMs' abstract, typical-only views are estimates.
 
-| Target | Specification | Base, release 1.0 (run 14) | MCS-spread, release 1.0 (run 14) | Base with spares (run 17, 749ead5) | MCS-spread, metal only |
+| Target | Specification | Base, release 1.0 (run 14) | MCS-spread, release 1.0 (run 14) | Base with spares (run 17, mixed build) | MCS-spread, metal only (run 19 on run 17) |
 | --- | --- | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns), slow corner | setup +33.8 ps SS, +223.0 TT, +294.4 FF | +33.5 ps SS, +222.8 TT, +282.2 FF | setup +16.3 ps SS | not routed (run 16 route stopped at 1 violation) |
-| Hold | no violation, 8 ps uncertainty | +3.3 ps FF, +9.4 TT, +13.6 SS, both modes | +3.3 ps FF, +9.5 TT, +14.6 SS, both modes | +1.4 ps FF, both modes | - |
-| Hold buffers | (fewest that meet hold) | 1,324 | none added by the ECO | 1,374 | only spare buffers allowed |
-| Shift mode | 100 MHz | setup +4.88 ns | setup +4.88 ns | met | - |
-| AHB clock | 400 MHz, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass | - |
-| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 29.7 ps of the mean arrival (limit 55.6) | met; within 30.1 ps of the mean arrival | met; packer spare flops within 4.8 ps of the mean arrival | - |
-| Round time | status within LIST_DEPTH + 5 cycles | 43 cycles at LIST_DEPTH 40 (D + 3), workload run | 43 cycles (D + 3), workload run | 43 cycles (D + 3) | - |
-| Placed cells | about 50,000 | 44,094 (LIST_DEPTH 40, the top of its range; 42,274 after synthesis), below the plan, neither padded nor cut | 44,362 (50,271 in the reference synthesis of the patched RTL) | 45,026 with 796 spares (1.80% of the other 44,230) | no cell added, removed or moved (plan) |
-| ECO size | at most 400 instances added or moved | - | 304 added (285 from the netlist patch, 19 repair buffers), 0 moved, 0 resized, 36 removed; 1,402 nets rerouted by the ECO (1,633 nets changed by the sign-off's count) | - | 97 spares bound (12 flops, 85 gates), 137 nets changed (run 16) |
+| Core clock | 900 MHz (1.111 ns), slow corner | setup +33.8 ps SS, +223.0 TT, +294.4 FF | +33.5 ps SS, +222.8 TT, +282.2 FF | setup +16.3 ps SS | setup +16.2 ps SS, +290.2 FF |
+| Hold | no violation, 8 ps uncertainty | +3.3 ps FF, +9.4 TT, +13.6 SS, both modes | +3.3 ps FF, +9.5 TT, +14.6 SS, both modes | +1.4 ps FF, both modes | +1.0 ps FF, +10.3 SS, both modes |
+| Hold buffers | (fewest that meet hold) | 1,324 | none added by the ECO | 1,374 | none added (only spare buffers allowed; none needed) |
+| Shift mode | 100 MHz | setup +4.88 ns | setup +4.88 ns | met | setup +4.89 ns |
+| AHB clock | 400 MHz, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass |
+| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 29.7 ps of the mean arrival (limit 55.6) | met; within 30.1 ps of the mean arrival | met; packer spare flops within 4.8 ps of the mean arrival | met; 0 of 372 port registers over, largest 29.9 ps |
+| Round time | status within LIST_DEPTH + 5 cycles | 43 cycles at LIST_DEPTH 40 (D + 3), workload run | 43 cycles (D + 3), workload run | 43 cycles (D + 3) | 43 cycles (D + 3) |
+| Placed cells | about 50,000 | 44,094 (LIST_DEPTH 40, the top of its range; 42,274 after synthesis), below the plan, neither padded nor cut | 44,362 (50,271 in the reference synthesis of the patched RTL) | 45,026 with 796 spares (1.80% of the other 44,230) | no cell added, removed, moved or resized (sign-off: 0 changed) |
+| ECO size | at most 400 instances added or moved | - | 304 added (285 from the netlist patch, 19 repair buffers), 0 moved, 0 resized, 36 removed; 1,402 nets rerouted by the ECO (1,633 nets changed by the sign-off's count) | - | 98 spares bound (12 flops, 86 gates), 141 nets changed, 1,786 um of wire on M2 to M4 |
 | Die area | 35,000 to 35,600 um2 | 214.272 x 165.780 um = 35,522 um2 | the same outline | the same outline | the same outline |
-| Packing loop | 100 ps setup slack, slow corner | 211.4 ps into the loop state (list pointer, from tfb_req_valid); descriptor data beside it 56.4 ps, reported, not judged (`make check-loop`) | 197.7 ps (list pointer, from tfb_req_valid); group mask 228.6, user count 267.3; descriptor data 55.7, not judged | 205.5 ps (list pointer) | - |
-| Vt mix | SLVT at most 28% | 7.75% | 7.78% | 7.58% | - |
-| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate); the flow reports no drop figure of its own | 1.82% VDD, 1.80% VSS (estimate) | pass (estimate) | - |
-| Power | (workload run) | 74.7 mW (estimate) | 74.8 mW (estimate) | 75.1 mW (estimate) | - |
-| Clock slew | 60 ps | 42.9 ps | 42.9 ps | 49.9 ps (62.1 ps in run 15, before the leaf repeaters) | - |
-| Signal slew | 320 ps | met | met | 271.3 ps SS (332.5 ps in run 15, before the margin of 20%) | - |
-| DRC, LVS | clean | pass; LVS with the SRAMs as black boxes | pass; LVS as for the base | pass | - |
-| Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 926 or 927 flops on chains 0 to 7, 97 on clk_ahb; shift simulation passes | 926 to 931 flops on chains 0 to 7 (5 apart), 97 on clk_ahb; shift simulation passes | 933 or 934 flops on chains 0 to 7, 101 on clk_ahb; shift simulation passes | chains of the base |
-| Coverage, mutants | 90% lines and branches; mutant bars | pass | pass, with the test mcs_spread | pass | as the MCS-spread revision |
+| Packing loop | 100 ps setup slack, slow corner | 211.4 ps into the loop state (list pointer, from tfb_req_valid); descriptor data beside it 56.4 ps, reported, not judged (`make check-loop`) | 197.7 ps (list pointer, from tfb_req_valid); group mask 228.6, user count 267.3; descriptor data 55.7, not judged | 205.5 ps (list pointer) | 172.1 ps (group mask); list pointer 173.8 ps |
+| Vt mix | SLVT at most 28% | 7.75% | 7.78% | 7.58% | 7.58% (the base's cells; the spares are LVT) |
+| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate); the flow reports no drop figure of its own | 1.82% VDD, 1.80% VSS (estimate) | pass (estimate) | pass (estimate) |
+| Power | (workload run) | 74.7 mW (estimate) | 74.8 mW (estimate) | 75.1 mW (estimate) | 75.1 mW (estimate) |
+| Clock slew | 60 ps | 42.9 ps | 42.9 ps | 49.9 ps (62.1 ps in run 15, before the leaf repeaters) | 49.9 ps (the base's tree, unchanged) |
+| Signal slew | 320 ps | met | met | 271.3 ps SS (332.5 ps in run 15, before the margin of 20%) | 294.9 ps SS, on a changed net |
+| DRC, LVS | clean | pass; LVS with the SRAMs as black boxes | pass; LVS as for the base | pass | pass |
+| Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 926 or 927 flops on chains 0 to 7, 97 on clk_ahb; shift simulation passes | 926 to 931 flops on chains 0 to 7 (5 apart), 97 on clk_ahb; shift simulation passes | 933 or 934 flops on chains 0 to 7, 101 on clk_ahb; shift simulation passes | chains of the base; shift simulation passes |
+| Coverage, mutants | 90% lines and branches; mutant bars | pass | pass, with the test mcs_spread | pass | as the MCS-spread revision; pass |
 
 ## Closed and open
 
@@ -86,42 +93,52 @@ the own checks on both final databases, coverage and mutants in CI; the
 MCS-spread revision's patch, model, bench run, function sign-off and ECO on
 the routed base with the frozen check, the instance goal and equivalence.
 
-Landed towards release 1.1: the base with spare cells, signed off in run 17
-(commit 749ead5) after run 15's slew misses were fixed, and, not yet signed
-off:
+Landed towards release 1.1, not yet released:
 
-- spare cells in the base (`flow/spares.tcl`, `flow/spare_plan.tcl`), the
-  packer's spare flops as port registers at the tree step, the own spare check
-  (`make check-spares`) with three bad inputs, and the spare map as a hand-off
-  view; the check passes on the final databases of runs 15 and 17;
+- spare cells in the base (`flow/spares.tcl`, `flow/spare_plan.tcl`), with
+  clusters added wherever a free point lies more than 19.5 um from every
+  cluster (commit 4303c2e, not yet run to the end), the packer's spare flops
+  as port registers at the tree step, the own spare check (`make
+  check-spares`) with three bad inputs, and the spare map as a hand-off view;
+- the placement revision on the spare base: SIGNOFF PASS in run 19 on run
+  17's base (307 cells added, none moved, spares unused); DRT-1231 came back
+  on another pin and the route's retry session cleared it;
 - the metal-only revision: the lean patch and its synthesis onto the spare
-  types, the binding and rewiring script, the scratch route with every other
-  net held, the splice that holds every other net's wires, and
-  `signoff/mu_sched_metal.toml` with frozen base layers and M5 to M9;
+  types, the binding (spares beside a grid via pad left out, the read-back
+  gated by the response register's hold term), the scratch route with every
+  other net and the grid's via pads held, the splice, `make metal-picture`,
+  and `signoff/mu_sched_metal.toml`; in run 19 it passed every sign-off
+  check but record (frozen with no change in the cells or on V4 to M9,
+  equivalence with the reference netlist and the RTL, 0 cells changed);
 - review rows SR1 to SR5 in `doc/design_review.rst`;
 - the cause of the reference synthesis's 50,271 cells (run 18): the flat
   mapping of the untouched sorters, with the same settings.
 
 Open:
 
-- the placement revision on the new base: in run 16 it routed without
-  DRT-1231 but left a hold miss of 5.5 ps on a base path
-  (`u_score_mem.word_last_q`), and the ECO has no hold repair;
-- the metal-only revision: in run 16 its scratch route stopped at one
-  violation (metal spacing to VDD on M3 at `spare_packer_oai21_6/Y`); its
-  splice, timing, views, own checks and sign-off have not been run;
-- release 1.1: one clean `make signoff` of all three revisions.
+- a base with spares from a clean checkout that passes: run 20's failed the
+  own spare check (21.10 um), hold (-0.65 ps, fast corner, a shift path from
+  a spare flop) and slew (330.6 ps at the fast corner on a 96-load net);
+  run 21 rebuilds it with a hold margin of 10 ps, a fanout limit of 64 and
+  the reach clusters;
+- the metal-only revision's first recorded sign-off run, and both revisions
+  on the new base;
+- release 1.1: one clean `make signoff` of all three revisions, and tag
+  `v1.1`.
 
 Known weaknesses: the packer's copy of the span is functionally redundant with
 the register field (an equivalent mutant was seen in extra draws); the cell
-count is below the planned 50,000; the spare reach is met by 0.02 um (20.98
-um against 21 um, run 15); several clock leaves beside the station banks had
-their buffers across a bank macro from their registers (the cause of the run
-15 clock slew miss); the ECO adds 304 instances where the plan expected about
-60, because the reference netlist's cones of the read-back bits, and of the
-new logic that reads the packer's row registers, are copied whole; the cause
-of the DRT-1231 stops of runs 11 to 14 is not known, and it did not appear on
-run 15's base.
+count is below the planned 50,000; the base flow was not reproducible across
+runs 17 and 20 because run 17's configuration changed during the run, and
+the stage record took the new content; the placement revision's group-mask
+loop kept 101.3 ps in run 19, 1.3 ps above the 100 ps bar, because the
+repair put seven buffers in series on a row register that the new logic
+reads; the metal-only binding leaves out 123 of 693 spare gates and flops
+whose outputs lie beside grid via pads, which the spare plan does not
+avoid; the ECO adds about 300 instances where the plan expected about 60,
+because the reference netlist's cones of the read-back bits, and of the new
+logic that reads the packer's row registers, are copied whole; the cause of
+DRT-1231 is not known.
 
 ## Release 1.0
 
@@ -148,7 +165,7 @@ Python 3 with docutils.
 | `make signoff-base` | the base's flow to GDS, its views, the own checks and its whole sign-off run |
 | `make eco-function` | the MCS-spread revision's patched sources, bench, mutants and coverage |
 | `make signoff` | `signoff-base`, the reference synthesis, then both MCS-spread revisions side by side: by placement (`make eco-revision`) and by metal only (`make metal-revision`) |
-| `make metal-lean metal-patch metal-route metal-timing metal-views metal-own-checks` | the metal-only revision's stages one by one, on the base's final database |
+| `make metal-lean metal-patch metal-route metal-timing metal-views metal-own-checks metal-picture` | the metal-only revision's stages one by one, on the base's final database, and its layout picture with the bound spares and changed wires |
 | `make check-spares spare-map` | the spare check and the spare map on the base's final database |
 | `make eco-place eco-route eco-timing eco-views eco-own-checks` | the revision's stages one by one, on the base's final database |
 
