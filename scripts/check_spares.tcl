@@ -62,7 +62,7 @@ proc is_physical {master} {
 }
 
 # spares by cluster and kind
-set cluster_pattern {^spare_(r[0-9]+c[0-9]+|[a-z]+)_([a-z0-9]+)_([0-9]+)$}
+set cluster_pattern {^spare_(r[0-9]+c[0-9]+|f[0-9]+|[a-z]+)_([a-z0-9]+)_([0-9]+)$}
 set spares {}
 set clusters {}
 set inventory_faults 0
@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![regexp $cluster_pattern $name -> cluster kind index] || ![dict exists $spare_masters $kind] ||
-      !([regexp {^r[0-9]+c[0-9]+$} $cluster] || [dict exists $spare_change $cluster])} {
+      !([regexp {^(r[0-9]+c[0-9]+|f[0-9]+)$} $cluster] || [dict exists $spare_change $cluster])} {
     incr inventory_faults
     fail "inventory: $name is not a spare name of the plan"
     continue

@@ -39,7 +39,7 @@ close $source
 
 set spares {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_(r[0-9]+c[0-9]+|[a-z]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> cluster kind]} {
+  if {[regexp {^spare_(r[0-9]+c[0-9]+|f[0-9]+|[a-z]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> cluster kind]} {
     dict set spares [$inst getName] [list $inst $cluster $kind]
   }
 }
