@@ -82,7 +82,7 @@ release.
      - SIGNOFF PASS (runs 10, 13 and 14); run 17's base with spares passed,
        run 20's clean rebuild did not
      - SIGNOFF PASS (runs 13, 14, and 19 on run 17's base)
-     - not yet: see `What is not signed off`_
+     - SIGNOFF PASS (run 19, on run 17's base, not a release)
 
 Software written for the base writes 0 to ``PACK_CFG[15:12]`` and sees the
 same behaviour on every revision.

@@ -152,8 +152,14 @@ check gave 172.1 ps on the group mask and 173.8 ps on the list pointer, and
 the chains are those of the base (933 or 934 flops on chains 0 to 7, 101 on
 chain 8).
 
-A run with ``--record`` on this database was started to write the
-revision's row; its result is not part of this record.
+``signoff run signoff/mu_sched_metal.toml -j 4 --record`` on the same
+database then wrote the revision's row to ``runs/signoff.csv`` (commit
+76c564f carries it)::
+
+   SIGNOFF PASS mu_sched_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the same figures: setup +16.2 ps, hold +1.0 ps, 0 cells changed, 141
+nets rerouted, power 75.1 mW (estimate), wire length 317,322 um.
 
 .. image:: images/19-metal.png
    :width: 600

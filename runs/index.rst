@@ -217,8 +217,8 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - `18 <18-synthesis-counts.rst>`_
    * - 19
      - 1baab5d, 6726420 (scripts), on run 17's base
-     - both MCS-spread revisions: placement revision signed off, metal-only
-       revision passing every check but record
+     - both MCS-spread revisions signed off on a mixed base: placement
+       revision, and metal-only revision after two fixes
      - +16.2
      - 0
      - +1.0
