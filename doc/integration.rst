@@ -79,8 +79,9 @@ release.
      - every layer may change: cells, fill and wires
      - only M1 to M4 and the vias V1 to V3
    * - sign-off
-     - SIGNOFF PASS (runs 10, 13 and 14); run 17's base with spares passed,
-       run 20's clean rebuild did not
+     - SIGNOFF PASS (runs 10, 13 and 14); with spares: run 17's mixed build
+       passed, run 20's clean rebuild did not, run 21's passed every check
+       but record
      - SIGNOFF PASS (runs 13, 14, and 19 on run 17's base)
      - SIGNOFF PASS (run 19, on run 17's base, not a release)
 
@@ -395,7 +396,10 @@ Release 1.1 is not made. Run 17's base with spare cells passed its sign-off,
 but it is a mixed build (its placement repair ran at the old slew margin),
 and run 20's clean rebuild of the same flow failed the own spare check by
 0.10 um, hold by 0.65 ps and the fast corner's slew by 10.6 ps. The flow was
-fixed for each (commits 4303c2e and 26302f8) and run 21 rebuilds the base.
+fixed for each (commits 4303c2e and 26302f8), and run 21 rebuilt the base
+from a clean checkout with 826 spares: every own check and every sign-off
+check of the design passed, and record failed against the row of run 10,
+which has no spares. Neither revision is built on run 21's base yet.
 On run 17's base, run 19 signed off the placement revision and built the
 metal-only revision, whose figures are given above; the README gives its
 sign-off state.

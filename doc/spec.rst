@@ -1041,8 +1041,13 @@ together with the scan flop of the chains. The inventory stands in
 
 The two change clusters hold one and a half times what the lean MCS-spread
 patch takes of each type near them (see Metal-only revision), and four BUF and
-two INV pairs for hold. The half-diagonal of a grid square is 20.1 um, so
-every standard cell lies within about 21 um of a cluster.
+two INV pairs for hold. The half-diagonal of a grid square is 20.1 um, but a
+square cut by a macro has its cluster off centre, and a clean rebuild left 3
+cells 21.10 um from the nearest cluster (run 20). So wherever a free
+placement point lies more than 19.5 um from every cluster, a general cluster
+of its own is added there, the farthest first, which leaves 1.5 um for
+legalization: in run 21 two were added (826 spares in 44 clusters) and every
+standard cell lies within 20.06 um of a cluster.
 
 The spares are made after global placement, before the chains are stitched,
 and the detailed placer legalizes them with the other cells. Each cluster has

@@ -239,6 +239,18 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 45,121
      - 18,090
      - `20 <20-clean-signoff-1baab5d.rst>`_
+   * - 21
+     - 26302f8 (flow), 76c564f (checks)
+     - base with spares from a clean checkout: every check of the design
+       passes, record failed against run 10's row
+     - +30.9
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 46,121
+     - 18,197
+     - `21 <21-clean-base-spares.rst>`_
 
 Cells are placed standard cells without taps, end caps or fill. Area is the
 instance area with the macros (11,351 um2 of it). Hold is the worst of the

@@ -26,18 +26,20 @@ checks pass; antenna, rebuilt, levels and faults do not apply), with every
 own check passing on both final databases. `signoff run --release` then
 passed on each.
 
-**Release 1.1 is not made.** Run 17's base with 796 spare cells passed its
-sign-off, but it is a mixed build: its placement repair ran at the old slew
-margin of 10% (see run 17's correction). On that base, run 19 built both
-MCS-spread revisions: the placement revision gave SIGNOFF PASS (30 checks
-pass), and the metal-only revision, after two fixes, gave SIGNOFF PASS in
-its first recorded run (29 checks pass; record does not apply to the run
-that writes it), with no cell changed and no mask above M4 changed. Run 20, `make signoff` of commit 1baab5d from a clean
-checkout, rebuilt the base and stopped at the own spare check (3 cells up to
-21.10 um from a cluster, over 21 um); the base's sign-off then failed on
-hold (-0.65 ps at the fast corner) and on the fast corner's slew (330.6 ps).
-Commits 4303c2e and 26302f8 fix the flow for each of these, and run 21 is
-rebuilding the base with them.
+**Release 1.1 is not made.** Run 21 rebuilt the base with 826 spare cells
+from a clean checkout (commit 26302f8's flow, with the own checks of commit
+76c564f): every own check passes, and every sign-off check of the design
+passes; its sign-off failed only on record, whose row came from run 10
+without spares (cell area +3.5%, wire length +3.8%). A recorded run of it
+was started at this landing and is not part of these figures. Run 19 built
+both MCS-spread revisions on run 17's base, a mixed build (see run 17's
+correction): the placement revision gave SIGNOFF PASS (30 checks pass), and
+the metal-only revision, after two fixes, gave SIGNOFF PASS in its first
+recorded run (29 checks pass; record does not apply to the run that writes
+it), with no cell changed and no mask above M4 changed. Neither revision is
+built on run 21's base yet. Run 20, `make signoff` of commit 1baab5d from a
+clean checkout, had found the misses that the flow fixes of commits 4303c2e
+and 26302f8 address.
 
 `signoff/pending` holds no row. The open items are listed under "Closed and
 open".
@@ -53,30 +55,31 @@ metal-only revision's new logic is `eco/mcs_spread_lean.sv`.
 
 Figures of release 1.0 come from run 14 (`make signoff` of commit ac58967
 from a clean checkout and an empty build folder); they equal run 13's. The
-base with spares comes from run 17, a mixed build of commit 749ead5's flow
-(SIGNOFF PASS), and the metal-only revision from run 19 on that base, with
-the scripts of commit 6726420. Run 20's clean rebuild of the base differs
-from run 17's; its misses are under "Closed and open". Figures that rest on
-the SRAMs' abstract, typical-only views are estimates.
+base with spares comes from run 21, `make signoff-base` of commit 26302f8's
+flow from a clean checkout (the own checks of commit 76c564f). The metal-only
+revision comes from run 19 on run 17's base, a mixed build with 796 spares,
+with the scripts of commit 6726420 (SIGNOFF PASS); it is not yet built on
+run 21's base. Figures that rest on the SRAMs' abstract, typical-only views
+are estimates.
 
-| Target | Specification | Base, release 1.0 (run 14) | MCS-spread, release 1.0 (run 14) | Base with spares (run 17, mixed build) | MCS-spread, metal only (run 19 on run 17) |
+| Target | Specification | Base, release 1.0 (run 14) | MCS-spread, release 1.0 (run 14) | Base with spares (run 21, 26302f8 from a clean checkout) | MCS-spread, metal only (run 19 on run 17) |
 | --- | --- | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns), slow corner | setup +33.8 ps SS, +223.0 TT, +294.4 FF | +33.5 ps SS, +222.8 TT, +282.2 FF | setup +16.3 ps SS | setup +16.2 ps SS, +290.2 FF |
-| Hold | no violation, 8 ps uncertainty | +3.3 ps FF, +9.4 TT, +13.6 SS, both modes | +3.3 ps FF, +9.5 TT, +14.6 SS, both modes | +1.4 ps FF, both modes | +1.0 ps FF, +10.3 SS, both modes |
-| Hold buffers | (fewest that meet hold) | 1,324 | none added by the ECO | 1,374 | none added (only spare buffers allowed; none needed) |
-| Shift mode | 100 MHz | setup +4.88 ns | setup +4.88 ns | met | setup +4.89 ns |
+| Core clock | 900 MHz (1.111 ns), slow corner | setup +33.8 ps SS, +223.0 TT, +294.4 FF | +33.5 ps SS, +222.8 TT, +282.2 FF | setup +30.9 ps SS, +245.9 TT, +311.7 FF | setup +16.2 ps SS, +290.2 FF |
+| Hold | no violation, 8 ps uncertainty | +3.3 ps FF, +9.4 TT, +13.6 SS, both modes | +3.3 ps FF, +9.5 TT, +14.6 SS, both modes | +1.0 ps FF, +10.1 TT, +19.0 SS, both modes | +1.0 ps FF, +10.3 SS, both modes |
+| Hold buffers | (fewest that meet hold) | 1,324 | none added by the ECO | 483 and 129 in the flow's two hold repairs (RSZ-0032; 10 ps margin) | none added (only spare buffers allowed; none needed) |
+| Shift mode | 100 MHz | setup +4.88 ns | setup +4.88 ns | setup +4.86 ns | setup +4.89 ns |
 | AHB clock | 400 MHz, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass |
-| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 29.7 ps of the mean arrival (limit 55.6) | met; within 30.1 ps of the mean arrival | met; packer spare flops within 4.8 ps of the mean arrival | met; 0 of 372 port registers over, largest 29.9 ps |
+| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 29.7 ps of the mean arrival (limit 55.6) | met; within 30.1 ps of the mean arrival | met; port registers within 44.7 ps of the mean arrival | met; 0 of 372 port registers over, largest 29.9 ps |
 | Round time | status within LIST_DEPTH + 5 cycles | 43 cycles at LIST_DEPTH 40 (D + 3), workload run | 43 cycles (D + 3), workload run | 43 cycles (D + 3) | 43 cycles (D + 3) |
-| Placed cells | about 50,000 | 44,094 (LIST_DEPTH 40, the top of its range; 42,274 after synthesis), below the plan, neither padded nor cut | 44,362 (50,271 in the reference synthesis of the patched RTL) | 45,026 with 796 spares (1.80% of the other 44,230) | no cell added, removed, moved or resized (sign-off: 0 changed) |
+| Placed cells | about 50,000 | 44,094 (LIST_DEPTH 40, the top of its range; 42,274 after synthesis), below the plan, neither padded nor cut | 44,362 (50,271 in the reference synthesis of the patched RTL) | 46,121 with 826 spares (1.82% of the other 45,295) | no cell added, removed, moved or resized (sign-off: 0 changed) |
 | ECO size | at most 400 instances added or moved | - | 304 added (285 from the netlist patch, 19 repair buffers), 0 moved, 0 resized, 36 removed; 1,402 nets rerouted by the ECO (1,633 nets changed by the sign-off's count) | - | 98 spares bound (12 flops, 86 gates), 141 nets changed, 1,786 um of wire on M2 to M4 |
 | Die area | 35,000 to 35,600 um2 | 214.272 x 165.780 um = 35,522 um2 | the same outline | the same outline | the same outline |
-| Packing loop | 100 ps setup slack, slow corner | 211.4 ps into the loop state (list pointer, from tfb_req_valid); descriptor data beside it 56.4 ps, reported, not judged (`make check-loop`) | 197.7 ps (list pointer, from tfb_req_valid); group mask 228.6, user count 267.3; descriptor data 55.7, not judged | 205.5 ps (list pointer) | 172.1 ps (group mask); list pointer 173.8 ps |
-| Vt mix | SLVT at most 28% | 7.75% | 7.78% | 7.58% | 7.58% (the base's cells; the spares are LVT) |
-| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate); the flow reports no drop figure of its own | 1.82% VDD, 1.80% VSS (estimate) | pass (estimate) | pass (estimate) |
-| Power | (workload run) | 74.7 mW (estimate) | 74.8 mW (estimate) | 75.1 mW (estimate) | 75.1 mW (estimate) |
-| Clock slew | 60 ps | 42.9 ps | 42.9 ps | 49.9 ps (62.1 ps in run 15, before the leaf repeaters) | 49.9 ps (the base's tree, unchanged) |
-| Signal slew | 320 ps | met | met | 271.3 ps SS (332.5 ps in run 15, before the margin of 20%) | 294.9 ps SS, on a changed net |
+| Packing loop | 100 ps setup slack, slow corner | 211.4 ps into the loop state (list pointer, from tfb_req_valid); descriptor data beside it 56.4 ps, reported, not judged (`make check-loop`) | 197.7 ps (list pointer, from tfb_req_valid); group mask 228.6, user count 267.3; descriptor data 55.7, not judged | 194.9 ps (list pointer); group mask 237.4 | 172.1 ps (group mask); list pointer 173.8 ps |
+| Vt mix | SLVT at most 28% | 7.75% | 7.78% | 7.71% | 7.58% (the base's cells; the spares are LVT) |
+| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate); the flow reports no drop figure of its own | 1.82% VDD, 1.80% VSS (estimate) | 1.82% VDD, 1.80% VSS (estimate) | pass (estimate) |
+| Power | (workload run) | 74.7 mW (estimate) | 74.8 mW (estimate) | 75.2 mW (estimate) | 75.1 mW (estimate) |
+| Clock slew | 60 ps | 42.9 ps | 42.9 ps | 40.6 ps | 49.9 ps (the base's tree, unchanged) |
+| Signal slew | 320 ps | met | met | 266.8 ps SS, 268.2 ps FF | 294.9 ps SS, on a changed net |
 | DRC, LVS | clean | pass; LVS with the SRAMs as black boxes | pass; LVS as for the base | pass | pass |
 | Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 926 or 927 flops on chains 0 to 7, 97 on clk_ahb; shift simulation passes | 926 to 931 flops on chains 0 to 7 (5 apart), 97 on clk_ahb; shift simulation passes | 933 or 934 flops on chains 0 to 7, 101 on clk_ahb; shift simulation passes | chains of the base; shift simulation passes |
 | Coverage, mutants | 90% lines and branches; mutant bars | pass | pass, with the test mcs_spread | pass | as the MCS-spread revision; pass |
@@ -97,7 +100,8 @@ Landed towards release 1.1, not yet released:
 
 - spare cells in the base (`flow/spares.tcl`, `flow/spare_plan.tcl`), with
   clusters added wherever a free point lies more than 19.5 um from every
-  cluster (commit 4303c2e, not yet run to the end), the packer's spare flops
+  cluster (commit 4303c2e; run 21: every cell within 20.06 um), the packer's
+  spare flops
   as port registers at the tree step, the own spare check (`make
   check-spares`) with three bad inputs, and the spare map as a hand-off view;
 - the placement revision on the spare base: SIGNOFF PASS in run 19 on run
@@ -116,11 +120,8 @@ Landed towards release 1.1, not yet released:
 
 Open:
 
-- a base with spares from a clean checkout that passes: run 20's failed the
-  own spare check (21.10 um), hold (-0.65 ps, fast corner, a shift path from
-  a spare flop) and slew (330.6 ps at the fast corner on a 96-load net);
-  run 21 rebuilds it with a hold margin of 10 ps, a fanout limit of 64 and
-  the reach clusters;
+- the base's recorded sign-off run on run 21 and its row in
+  `runs/signoff.csv`;
 - both revisions on the new base;
 - release 1.1: one clean `make signoff` of all three revisions, and tag
   `v1.1`.
