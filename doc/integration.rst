@@ -80,8 +80,7 @@ release.
      - only M1 to M4 and the vias V1 to V3
    * - sign-off
      - SIGNOFF PASS (runs 10, 13 and 14); with spares: run 17's mixed build
-       passed, run 20's clean rebuild did not, run 21's passed every check
-       but record
+       passed, run 20's clean rebuild did not, run 21's did (recorded run)
      - SIGNOFF PASS (runs 13, 14, and 19 on run 17's base)
      - SIGNOFF PASS (run 19, on run 17's base, not a release)
 
@@ -398,8 +397,9 @@ and run 20's clean rebuild of the same flow failed the own spare check by
 0.10 um, hold by 0.65 ps and the fast corner's slew by 10.6 ps. The flow was
 fixed for each (commits 4303c2e and 26302f8), and run 21 rebuilt the base
 from a clean checkout with 826 spares: every own check and every sign-off
-check of the design passed, and record failed against the row of run 10,
-which has no spares. Neither revision is built on run 21's base yet.
+check of the design passed, record failed against the row of run 10,
+which has no spares, and the recorded run that wrote its new row gave
+SIGNOFF PASS. Neither revision is built on run 21's base yet.
 On run 17's base, run 19 signed off the placement revision and built the
 metal-only revision, whose figures are given above; the README gives its
 sign-off state.

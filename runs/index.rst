@@ -242,7 +242,8 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
    * - 21
      - 26302f8 (flow), 76c564f (checks)
      - base with spares from a clean checkout: every check of the design
-       passes, record failed against run 10's row
+       passes; record failed against run 10's row, and the recorded run
+       gave SIGNOFF PASS
      - +30.9
      - 0
      - +1.0

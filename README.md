@@ -30,8 +30,10 @@ passed on each.
 from a clean checkout (commit 26302f8's flow, with the own checks of commit
 76c564f): every own check passes, and every sign-off check of the design
 passes; its sign-off failed only on record, whose row came from run 10
-without spares (cell area +3.5%, wire length +3.8%). A recorded run of it
-was started at this landing and is not part of these figures. Run 19 built
+without spares (cell area +3.5%, wire length +3.8%), and its recorded run
+then gave SIGNOFF PASS (27 checks pass; lock does not apply in the clean
+clone, record not in the run that writes it). `runs/signoff.csv` now holds
+run 21's row for `mu_sched`. Run 19 built
 both MCS-spread revisions on run 17's base, a mixed build (see run 17's
 correction): the placement revision gave SIGNOFF PASS (30 checks pass), and
 the metal-only revision, after two fixes, gave SIGNOFF PASS in its first
@@ -120,8 +122,6 @@ Landed towards release 1.1, not yet released:
 
 Open:
 
-- the base's recorded sign-off run on run 21 and its row in
-  `runs/signoff.csv`;
 - both revisions on the new base;
 - release 1.1: one clean `make signoff` of all three revisions, and tag
   `v1.1`.
