@@ -79,6 +79,11 @@ proc top_layer {net} {
 
 # A signal joins at the nearest of its net and the buffered copies of it whose wires stay on
 # M1 to M4, because a net with wires above M4 would change those masks when it is routed again.
+# Where every such copy has a wire above M4, the signal joins at the nearest inverted copy (an
+# inverter's output on the net or on a buffered copy) whose wires stay on M1 to M4, through a
+# spare inverter that the patch gains. On run 21's base the candidate's MCS bit 0 left its
+# register with one wire on M5, and its inverter's output stayed on M1 to M4.
+# Returns the net and 1 where it is inverted.
 proc low_copy {net cluster_point} {
   set copies [list $net]
   for {set index 0} {$index < [llength $copies]} {incr index} {
@@ -89,28 +94,39 @@ proc low_copy {net cluster_point} {
       }
     }
   }
-  lassign $cluster_point x y
-  set best NULL
-  set best_distance inf
+  set inverted {}
   foreach copy $copies {
-    if {[top_layer $copy] > 4} {
-      continue
-    }
-    set distance 0
-    set driving [$copy getFirstOutput]
-    if {$driving ne "NULL"} {
-      lassign [center [$driving getInst]] driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    }
-    if {$distance < $best_distance} {
-      set best $copy
-      set best_distance $distance
+    foreach iterm [$copy getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend inverted [net_of $inst Y]
+      }
     }
   }
-  if {$best eq "NULL"} {
-    fail "[$net getName] and its buffered copies all have wires above M4."
+  lassign $cluster_point x y
+  foreach polarity {0 1} candidates [list $copies $inverted] {
+    set best NULL
+    set best_distance inf
+    foreach copy $candidates {
+      if {[top_layer $copy] > 4} {
+        continue
+      }
+      set distance 0
+      set driving [$copy getFirstOutput]
+      if {$driving ne "NULL"} {
+        lassign [center [$driving getInst]] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      }
+      if {$distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+    if {$best ne "NULL"} {
+      return [list $best $polarity]
+    }
   }
-  return $best
+  fail "[$net getName], its buffered copies and their inverted copies all have wires above M4."
 }
 
 # core reset
@@ -357,7 +373,21 @@ dict for {port net} $joins {
     continue
   }
   set cluster [expr {$port in {start decide_valid_n mode_n} || [string match mcs_n* $port] ? "packer" : "cfg"}]
-  set copy [low_copy $net [dict get $cluster_center $cluster]]
+  lassign [low_copy $net [dict get $cluster_center $cluster]] copy inverted
+  if {$inverted} {
+    # the port's net is driven by a new inverter of the patch, whose input joins the copy
+    set cell "join_inv_[string map {[ _ ] {}} $port]"
+    set input "inverted_$port"
+    dict set cells $cell [dict get $spare_masters inv]
+    dict set pins $cell [list A $input Y $port]
+    dict set driver $port $cell
+    dict lappend loads $input [list $cell A]
+    dict set side $cell $cluster
+    dict unset joins $port
+    dict set joins $input $copy
+    utl::info FLW 1005 "$port joins at [$copy getName], an inverted copy of [$net getName], through the patch's inverter $cell: every copy at its own polarity has a wire above M4."
+    continue
+  }
   if {$copy ne $net} {
     utl::info FLW 1004 "$port joins at [$copy getName], a buffered copy of [$net getName]."
   }
