@@ -323,7 +323,8 @@ put only the two gates of the gated accept on the loop.
        into the patched database. The splice fails if any other net's
        wiring changes or a changed net had wires above M4. A join signal
        whose net has wires above M4 joins at a buffered copy of itself that
-       stays on M1 to M4. M5 to M9 and the vias V4 to V8 are held by the
+       stays on M1 to M4, or else at such an inverted copy through a spare
+       inverter that the patch gains. M5 to M9 and the vias V4 to V8 are held by the
        frozen check.
      - the metal-only revision's frozen check with those layers: in run 19
        it found no change in the base layers, the clock tree or on V4 to M9,

@@ -107,7 +107,9 @@ and changes only wires and vias on M1 to M4:
 #. Each of its cells is bound to the nearest free spare of its type, change
    clusters first, and the spares' inputs are moved from their tie nets to
    the new nets. Spare flops keep their clock leaf and their place on the
-   scan chain (``make metal-patch``).
+   scan chain (``make metal-patch``). A base signal is read from its net
+   or a buffered copy that has no wire above M4, or else from such an
+   inverted copy through a spare inverter.
 #. The changed nets are routed in a scratch session with every other net
    held, and spliced into the patched database, which then goes through the
    flow's final report and GDS steps (``make metal-route``).

@@ -1188,7 +1188,12 @@ register-by-register equivalence failed on bits 15:12 (run 19).
 
 Each signal joins at the nearest of its net and the buffered copies of it
 whose wires stay on M1 to M4, because a net that is routed again loses its
-upper wires. Each patch cell is bound to the nearest free spare of its type,
+upper wires. Where every such copy has a wire above M4, the signal joins at
+the nearest inverted copy (an inverter's output on the net or on a buffered
+copy) whose wires stay on M1 to M4, through an inverter that the patch gains
+and binds to a spare. On run 21's base this takes ``mcs_n[0]``: the QN net of
+``u_packer.cand_q[6]`` has one wire on M5, and the output of the base's
+inverter on it stays on M1 to M4. Each patch cell is bound to the nearest free spare of its type,
 in its change cluster first: the field, its read-back and their cones at
 ``cfg``, the rest at ``packer``. The span copy and group minimum take only
 the packer cluster's flops, which the tree step placed as port registers.
