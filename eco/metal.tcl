@@ -328,8 +328,28 @@ proc output_by_pad {inst} {
 if {![dict size $pads]} {
   fail "The base's power grid has no via with an M3 pad."
 }
+# A bound spare's inputs leave their tie net, which is then routed again; a tie net with wires
+# above M4 would lose them and change those masks (run 22: two of the packer cluster's tie-low
+# nets reach M5, and the splice stopped), so the spares on such a net are left out too.
+proc on_high_tie {inst} {
+  global tie_top
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || ![regexp {_tie(hi|lo)_} [$net getName]]} {
+      continue
+    }
+    if {![info exists tie_top([$net getName])]} {
+      set tie_top([$net getName]) [top_layer $net]
+    }
+    if {$tie_top([$net getName]) > 4} {
+      return 1
+    }
+  }
+  return 0
+}
 set free {}
 set by_pad {}
+set by_tie {}
 foreach inst [$block getInsts] {
   if {[$inst getName] in $excluded} {
     continue
@@ -338,11 +358,16 @@ foreach inst [$block getInsts] {
     lappend by_pad [$inst getName]
     continue
   }
+  if {[string match spare_* [$inst getName]] && ![regexp {_tie(hi|lo)_} [$inst getName]] && [on_high_tie $inst]} {
+    lappend by_tie [$inst getName]
+    continue
+  }
   if {[regexp {^spare_([a-z0-9]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> cluster kind] && $kind ni {tiehi tielo}} {
     dict lappend free $kind [list $cluster $inst]
   }
 }
 utl::info FLW 1010 "[llength $by_pad] spares left out, their output pin within 0.2 um of a grid via's M3 pad: [lsort $by_pad]"
+utl::info FLW 1011 "[llength $by_tie] spares left out, an input on a tie net with wires above M4: [lsort $by_tie]"
 set cluster_center {}
 foreach {cluster} {packer cfg} {
   set sum_x 0
@@ -538,6 +563,7 @@ proc base_net {net} {
 # Spare inputs leave their tie nets. The clock, scan enable and scan input of a spare flop
 # stay as the base has them.
 set used {}
+set lost {}
 set tie_nets {}
 dict for {cell inst} $bound {
   foreach iterm [$inst getITerms] {
@@ -561,6 +587,9 @@ dict for {cell inst} $bound {
     }
     set target [base_net $net]
     if {$old ne $target} {
+      if {$old ne "NULL"} {
+        dict set lost [$old getName] 1
+      }
       $iterm disconnect
       $iterm connect $target
     }
@@ -570,6 +599,7 @@ dict for {cell inst} $bound {
 dict for {port register} $readback {
   set iterm [$register findITerm D]
   dict set changed [[$iterm getNet] getName] [$iterm getNet]
+  dict set lost [[$iterm getNet] getName] 1
   $iterm disconnect
   $iterm connect [base_net $port]
 }
@@ -578,6 +608,7 @@ foreach iterm $accept_loads {
   $iterm connect [base_net accept]
 }
 dict set changed u_packer.mimo_accept [dict get $joins mimo_accept]
+dict set lost u_packer.mimo_accept 1
 
 # Tie nets keep their tie cells, even with no load left: a tie cell whose output net went
 # would leave the netlist, and the sign-off counts it as removed (run 19: 3 cells). Such a net
@@ -591,15 +622,25 @@ dict for {cell inst} $bound {
   }
 }
 
-# changed nets lose their wires, for the route session of their own
+# Changed nets that lost a pin lose their wires, for the route session of their own. A net that
+# only gained pins, as a join net or a spare flop's output does, keeps its wires, and the route
+# session adds the branches to its new pins: on run 22's base the round start's join net, with
+# 22 base loads in the packer, routed again whole, left spacing violations with its neighbours
+# that 20 iterations did not clear.
 set list [open $::env(RESULTS_DIR)/5_metal_nets.txt w]
+set kept 0
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+    if {[dict exists $lost $name]} {
+      odb::dbWire_destroy [$net getWire]
+    } else {
+      incr kept
+    }
   }
   puts $list $name
 }
 close $list
+utl::info FLW 1006 "$kept changed nets that only gained pins keep their wires."
 
 # binding as the spare map records it
 # Flops are named by the reference netlist's registers, gates by the patch netlist's cells.

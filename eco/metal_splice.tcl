@@ -159,6 +159,17 @@ set check_box [list \
   [expr {min([$die xMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin)}] \
   [expr {min([$die yMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin)}]]
 set output $::env(MU_METAL_OUTPUT)
+# The changed nets that only gained pins come with their base wires, and the router's rule check
+# keeps the shapes that it read at its first call after their wire is destroyed (run 22: a short
+# between a new wire and the old wire of a kept net that the splice had replaced). So every
+# changed net loses its wires before that first call, and the check before the splice sees the
+# patched design without them.
+foreach name $changed {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set violations_before [rule_check $check_box ${output}_drc_patched.rpt]
 
 # scratch route in a database of its own
