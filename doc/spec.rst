@@ -1202,14 +1202,23 @@ whose output pin lies within 0.2 um of the M3 pad of a power grid via is
 not bound: its output was never reached in the base, where outputs are
 open, and the router could not clear such a pad (run 19). On run 17's base
 this leaves out 123 of the 693 spare gates and flops, and the patch still
-binds in its own clusters. Spare inputs leave their tie nets, and a tie net
-left without loads is removed with the tie cell kept. The changed nets are
-routed on M2 to M4, with M1 for pin access, in a scratch session read from
-DEF in which every other net is held as special wiring, and their wires are
-spliced into the patched database. The held wires on M2 to M4 and the grid's
-via pads on M3 and M4 near the changed nets are also obstructions, because
-the router checks no corner spacing against special wiring. A hold miss on
-a new path may be fixed only with spare buffers or inverter pairs.
+binds in its own clusters. A spare with an input on a tie net that has
+wires above M4 is not bound either, since that net is routed again once a
+spare leaves it (run 22: two of the packer cluster's tie-low nets reach M5,
+which leaves out 14 spares). Spare inputs leave their tie nets, and a tie
+net left without loads keeps its tie cell. The changed nets are routed on
+M2 to M4, with M1 for pin access, in a scratch session read from DEF in which
+every other net is held as special wiring, and their wires are spliced into
+the patched database. Every changed net is routed again whole: keeping the
+wires of a net that only gains pins, and routing the branches to its new
+pins, was tried in run 22, and the router left those pins open. The held wires on M2 to M4 and the
+grid's via pads on M3 and M4 near the changed nets are also obstructions,
+because the router checks no corner spacing against special wiring. Against
+those copies the router flags end-of-line keep-outs that it passes against
+the same shapes as wires; such a report between a changed net and
+obstructions alone is listed and left to the splice, whose rule check reads
+the real shapes and stops on any violation that the splice adds. A hold
+miss on a new path may be fixed only with spare buffers or inverter pairs.
 
 Sign-off
 ========

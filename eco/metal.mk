@@ -5,7 +5,12 @@ METAL_LOGS = $(ECO_WORK)/logs/asap7/mu_sched/$(METAL_VARIANT)
 METAL_BASE_RESULTS = $(dir $(ECO_BASE))
 METAL_CONFIG := signoff/mu_sched_metal.toml
 METAL_CORES ?= 4
-METAL_EXCLUDE ?=
+# Spares that the binding leaves out, each because the scratch route could not reach one of its
+# pins without a violation. On run 21's base the round start's join net, routed to
+# spare_packer_oai21_21's A2, met a held M3 wire at (150.45, 107.45): 15 of the 16 violations
+# left after 20 iterations lay there (run 22); without that spare the route ended clean but
+# for one listed end-of-line keep-out.
+METAL_EXCLUDE ?= spare_packer_oai21_21
 METAL_FLOW_MAKE = $(ECO_FLOW_MAKE) NUM_CORES=$(METAL_CORES) FLOW_VARIANT=$(METAL_VARIANT)
 
 .PHONY: metal-lean metal-patch metal-route metal-layout metal-timing metal-views metal-own-checks metal-signoff

@@ -563,7 +563,6 @@ proc base_net {net} {
 # Spare inputs leave their tie nets. The clock, scan enable and scan input of a spare flop
 # stay as the base has them.
 set used {}
-set lost {}
 set tie_nets {}
 dict for {cell inst} $bound {
   foreach iterm [$inst getITerms] {
@@ -587,9 +586,6 @@ dict for {cell inst} $bound {
     }
     set target [base_net $net]
     if {$old ne $target} {
-      if {$old ne "NULL"} {
-        dict set lost [$old getName] 1
-      }
       $iterm disconnect
       $iterm connect $target
     }
@@ -599,7 +595,6 @@ dict for {cell inst} $bound {
 dict for {port register} $readback {
   set iterm [$register findITerm D]
   dict set changed [[$iterm getNet] getName] [$iterm getNet]
-  dict set lost [[$iterm getNet] getName] 1
   $iterm disconnect
   $iterm connect [base_net $port]
 }
@@ -608,7 +603,6 @@ foreach iterm $accept_loads {
   $iterm connect [base_net accept]
 }
 dict set changed u_packer.mimo_accept [dict get $joins mimo_accept]
-dict set lost u_packer.mimo_accept 1
 
 # Tie nets keep their tie cells, even with no load left: a tie cell whose output net went
 # would leave the netlist, and the sign-off counts it as removed (run 19: 3 cells). Such a net
@@ -622,25 +616,17 @@ dict for {cell inst} $bound {
   }
 }
 
-# Changed nets that lost a pin lose their wires, for the route session of their own. A net that
-# only gained pins, as a join net or a spare flop's output does, keeps its wires, and the route
-# session adds the branches to its new pins: on run 22's base the round start's join net, with
-# 22 base loads in the packer, routed again whole, left spacing violations with its neighbours
-# that 20 iterations did not clear.
+# changed nets lose their wires, for the route session of their own
+# (Keeping the wires of a net that only gained pins was tried in run 22: the router kept them
+# and left the new pins open, so every changed net is routed again whole.)
 set list [open $::env(RESULTS_DIR)/5_metal_nets.txt w]
-set kept 0
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
-    if {[dict exists $lost $name]} {
-      odb::dbWire_destroy [$net getWire]
-    } else {
-      incr kept
-    }
+    odb::dbWire_destroy [$net getWire]
   }
   puts $list $name
 }
 close $list
-utl::info FLW 1006 "$kept changed nets that only gained pins keep their wires."
 
 # binding as the spare map records it
 # Flops are named by the reference netlist's registers, gates by the patch netlist's cells.

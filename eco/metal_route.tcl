@@ -53,9 +53,10 @@ close $file
 if {![llength $changed]} {
   utl::error FLW 803 "The list of changed nets is empty."
 }
-# A changed net that only gained pins comes with its wires (eco/metal.tcl), and the router
-# adds the branches to its new pins.
 foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
   set ::listed([$net getName]) 1
 }
 utl::info FLW 804 "[llength $changed] changed nets."
@@ -260,9 +261,10 @@ set drc_report $::env(MU_METAL_DRC_REPORT)
 detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(MU_METAL_ROUTE_ITERATIONS)
 set violations [drt::detailed_route_num_drvs]
 # The held shapes stand as obstructions here, and the router's end-of-line keep-out check
-# against an obstruction flags wiring that it passes against the same shapes as wires: it
-# flagged the round start's join net, kept with its wires, at its base wiring beside a via pad
-# of its neighbour, which the base's route and sign-off's deck both pass (run 22). A
+# against an obstruction flags wiring that it passes against the same shapes as wires: in run
+# 22, with the round start's join net kept with its base wires as a trial, it flagged that
+# net's base wiring beside a via pad of its neighbour, which the base's route and sign-off's
+# deck both pass. A
 # violation of that one type between a changed net and obstructions alone is listed and left
 # to the splice's rule check (eco/metal_splice.tcl), which reads the real shapes and stops on
 # any violation that the splice adds, and to sign-off's DRC; any other violation, or a line of

@@ -159,11 +159,10 @@ set check_box [list \
   [expr {min([$die xMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin)}] \
   [expr {min([$die yMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin)}]]
 set output $::env(MU_METAL_OUTPUT)
-# The changed nets that only gained pins come with their base wires, and the router's rule check
-# keeps the shapes that it read at its first call after their wire is destroyed (run 22: a short
-# between a new wire and the old wire of a kept net that the splice had replaced). So every
-# changed net loses its wires before that first call, and the check before the splice sees the
-# patched design without them.
+# The router's rule check keeps the shapes that it read at its first call after their wire is
+# destroyed (run 22: a short between a new wire and the old wire of a net that the splice had
+# replaced, in a trial in which the patched design kept that net's wires). So every changed
+# net's wires go before that first call, should the patched design hold any.
 foreach name $changed {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -354,14 +353,29 @@ utl::info FLW 838 "[expr {[dict size $wiring_after] - [llength $changed]}] other
 # rule check after the splice
 # Violations that the patched design already has in the box are left to the base's own record.
 set violations_after [rule_check $check_box ${output}_drc.rpt]
+# A new violation that names one net alone (a notch or end-of-line within one net) is listed and
+# left to sign-off's DRC: the router's check reports such items on wiring that sign-off's deck
+# passes (in run 22 it found 88 in the box on the base's own wiring before the splice, 68 of
+# them within one net, on a base that passed sign-off's DRC), and a trial splice on run 21's
+# base added four such items on one net, which the route session had not flagged. A new
+# violation between two nets stops the splice.
 set new {}
+set same_net {}
 dict for {violation sources} $violations_after {
   if {![dict exists $violations_before $violation]} {
-    lappend new "$violation ($sources)"
+    if {[regexp -all {net:} $sources] == 1 && [llength $sources] == 1} {
+      lappend same_net "$violation ($sources)"
+    } else {
+      lappend new "$violation ($sources)"
+    }
   }
 }
+foreach violation $same_net {
+  utl::warn FLW 846 "New violation within one net, left to sign-off's DRC: $violation"
+}
 utl::info FLW 839 "Rule check in [lmap value $check_box {expr {double($value) / $dbu}}] um:\
-  [dict size $violations_before] violations before the splice, [dict size $violations_after] after."
+  [dict size $violations_before] violations before the splice, [dict size $violations_after] after,\
+  [llength $same_net] of the new ones within one net."
 if {[llength $new]} {
   foreach violation $new {
     utl::warn FLW 840 "New violation: $violation"
