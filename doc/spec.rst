@@ -1217,7 +1217,12 @@ because the router checks no corner spacing against special wiring. Against
 those copies the router flags end-of-line keep-outs that it passes against
 the same shapes as wires; such a report between a changed net and
 obstructions alone is listed and left to the splice, whose rule check reads
-the real shapes and stops on any violation that the splice adds. A hold
+the real shapes and stops on any violation between two nets that the splice
+adds. A new violation within one net is listed and left to sign-off's DRC,
+since the router's check reports such items on the base's own wiring (68 in
+the checked box in run 22). A spare whose pin the route could not reach
+without a violation is named in the make variable ``METAL_EXCLUDE`` and not
+bound: on run 21's base, ``spare_packer_oai21_21`` (run 22). A hold
 miss on a new path may be fixed only with spare buffers or inverter pairs.
 
 Sign-off
