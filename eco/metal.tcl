@@ -524,6 +524,68 @@ while {[llength $waiting]} {
   set waiting $next
 }
 
+# repeaters on long patch nets
+# A bound cell drives its loads from where its spare stands, and the spares are x1 cells: on run
+# 21's base an inverter of the field's cone beside cfg_regs drove a NAND2 in the packer cluster
+# over about 120 um, with 326 ps of slew at the slow corner against the specification's 320 ps
+# (run 22). A patch net whose driver lies more than 60 um from a load of it gets a spare buffer,
+# the nearest free one to the middle of the way from the driver to its far loads, and the far
+# loads move to the buffer's output.
+set repeat_reach [expr {60 * $dbu}]
+set repeaters 0
+dict for {net cell} $driver {
+  if {![dict exists $bound $cell] || ![dict exists $loads $net]} {
+    continue
+  }
+  lassign [center [dict get $bound $cell]] driver_x driver_y
+  set far {}
+  foreach load [dict get $loads $net] {
+    lassign [center [dict get $bound [lindex $load 0]]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $repeat_reach} {
+      lappend far $load
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    lassign [center [dict get $bound [lindex $load 0]]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set far_x [expr {$sum_x / [llength $far]}]
+  set far_y [expr {$sum_y / [llength $far]}]
+  set repeater "repeat_$repeaters"
+  set output "${net}_far"
+  incr repeaters
+  dict set cells $repeater [dict get $spare_masters buf]
+  dict set pins $repeater [list A $net Y $output]
+  dict set driver $output $repeater
+  dict set side $repeater none
+  set kept {}
+  foreach load [dict get $loads $net] {
+    if {$load ni $far} {
+      lappend kept $load
+    }
+  }
+  dict set loads $net [concat $kept [list [list $repeater A]]]
+  dict set loads $output $far
+  foreach load $far {
+    lassign $load load_cell load_pin
+    set load_pins {}
+    foreach {pin pin_net} [dict get $pins $load_cell] {
+      lappend load_pins $pin [expr {$pin eq $load_pin ? $output : $pin_net}]
+    }
+    dict set pins $load_cell $load_pins
+  }
+  set inst [bind $repeater [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]]
+  dict set bound $repeater $inst
+  utl::info FLW 1007 "[$inst getName] repeats $net for [llength $far] loads over [format %.1f [expr {(abs($far_x - $driver_x) + abs($far_y - $driver_y)) / double($dbu)}]] um."
+}
+utl::info FLW 1008 "$repeaters repeaters on long patch nets."
+
 # nets of the patch in the base
 # Join ports map to base nets and flop outputs to the spare's own QN net, which also carries
 # its scan link. Every other patch net is new.
