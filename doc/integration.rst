@@ -17,10 +17,11 @@ Revisions
 =========
 
 Release 1.0 has the base without spares and the placement revision on it
-(run 14). The columns with spares come from run 19, which built both
-MCS-spread revisions on run 17's base; that base is a mixed build (see run
-17's correction), so these columns show what the procedures give, not a
-release.
+(run 14). The columns with spares come from run 22, which rebuilt the base
+with spares from a clean checkout (as run 21) and built both MCS-spread
+revisions on it, each signed off in a recorded run; release 1.1 is not made
+yet, so they show what the procedures give on the base that release 1.1 is
+to carry.
 
 .. list-table::
    :header-rows: 1
@@ -47,25 +48,25 @@ release.
        (``spare_cfg_flop_*``, ``spare_packer_flop_*``); the spare map gives
        each one's role
    * - cells
-     - 44,094 (release 1.0); 45,026 with 796 spares (run 17)
-     - 304 added, 36 removed (release 1.0); 307 added, 36 removed on the
-       spare base (run 19), spares left unused
-     - none added, removed, moved or resized; 98 spares bound (run 19)
+     - 44,094 (release 1.0); 46,121 with 826 spares (runs 21 and 22)
+     - 304 added, 36 removed (release 1.0); 294 added, 36 removed on the
+       spare base (run 22), spares left unused
+     - none added, removed, moved or resized; 99 spares bound (run 22)
    * - setup slack, slow corner
-     - +33.8 ps (release 1.0); +16.3 ps (run 17)
-     - +33.5 ps; +16.0 ps (run 19)
-     - +16.2 ps (run 19)
+     - +33.8 ps (release 1.0); +30.9 ps (runs 21 and 22)
+     - +33.5 ps; +30.9 ps (run 22)
+     - +30.9 ps (run 22, from the revision's timing stage)
    * - hold slack, fast corner
-     - +3.3 ps; +1.4 ps (run 17)
-     - +3.3 ps; +1.2 ps (run 19)
-     - +1.0 ps (run 19)
+     - +3.3 ps; +1.0 ps (runs 21 and 22)
+     - +3.3 ps; +1.7 ps (run 22)
+     - +1.2 ps (run 22, from the revision's timing stage)
    * - packing loop slack
-     - 211.4 ps; 205.5 ps (run 17)
-     - 197.7 ps; 101.3 ps on the group mask (run 19)
-     - 172.1 ps on the group mask, 173.8 ps on the list pointer (run 19)
+     - 211.4 ps; 194.9 ps (runs 21 and 22)
+     - 197.7 ps; 168.5 ps on the list pointer (run 22)
+     - 156.5 ps on the list pointer, 165.2 ps on the group mask (run 22)
    * - scan chains 0 to 7
      - 926 or 927 flops; 933 or 934 with spares
-     - 926 to 931 flops; 933 to 938 (run 19)
+     - 926 to 931 flops; 933 to 938 (run 22)
      - those of the base: a bound spare flop keeps its place on its chain
    * - ports, pins, outline, clock tree
      - as below
@@ -73,16 +74,18 @@ release.
        base's final database; the 12 new flops are new sinks on existing
        clock leaves
      - the same, and the frozen check also finds no change in the cells
-       and their places (base layers) or on V4 to M9 (run 19)
+       and their places (base layers) or on V4 to M9 (run 19; run 22
+       METAL_FROZEN_PLACEHOLDER)
    * - masks
      - as below
      - every layer may change: cells, fill and wires
      - only M1 to M4 and the vias V1 to V3
    * - sign-off
      - SIGNOFF PASS (runs 10, 13 and 14); with spares: run 17's mixed build
-       passed, run 20's clean rebuild did not, run 21's did (recorded run)
-     - SIGNOFF PASS (runs 13, 14, and 19 on run 17's base)
-     - SIGNOFF PASS (run 19, on run 17's base, not a release)
+       passed, run 20's clean rebuild did not, run 21's did (recorded run),
+       and run 22's repeat passed its record against run 21's row
+     - SIGNOFF PASS (runs 13 and 14); with spares: run 22 (recorded run)
+     - METAL_SIGNOFF_CELL
 
 Software written for the base writes 0 to ``PACK_CFG[15:12]`` and sees the
 same behaviour on every revision.
@@ -109,7 +112,8 @@ and changes only wires and vias on M1 to M4:
    the new nets. Spare flops keep their clock leaf and their place on the
    scan chain (``make metal-patch``). A base signal is read from its net
    or a buffered copy that has no wire above M4, or else from such an
-   inverted copy through a spare inverter.
+   inverted copy through a spare inverter. A patch net that runs over
+   60 um from its driver gets a spare buffer on the way.
 #. The changed nets are routed in a scratch session with every other net
    held, and spliced into the patched database, which then goes through the
    flow's final report and GDS steps (``make metal-route``).
@@ -119,13 +123,16 @@ and changes only wires and vias on M1 to M4:
 Hold misses on new paths are fixed with spare buffers or inverter pairs only.
 A spare whose output pin lies within 0.2 um of a power grid via's M3 pad is
 not bound, because its output was never routed to in the base and the
-router cannot clear such a pad; on run 17's base that leaves out 123 of the
-693 spare gates and flops. A change that rewires a register's D input must
+router cannot clear such a pad. A spare with an input on a tie net that has
+wires above M4 is not bound either, since that net is routed again, and a
+spare whose pin the route could not reach cleanly is named in
+``METAL_EXCLUDE``. On run 22's base that leaves out 114, 14 and 1 of the 719
+spare gates and flops. A change that rewires a register's D input must
 give it the same next state as the reference netlist in every code of the
 register's inputs, unused state codes included, because the sign-off proves
 equivalence register by register. The MCS-spread rule is the one such change
-prepared so far (``mu_sched_metal``); run 19 routed it clean on run 17's
-base with no mask above M4 changed.
+prepared so far (``mu_sched_metal``); run 22 built it on the base with
+spares, binding 99 spares and changing 144 nets on M2 to M4.
 
 Clocks
 ======
@@ -401,10 +408,11 @@ fixed for each (commits 4303c2e and 26302f8), and run 21 rebuilt the base
 from a clean checkout with 826 spares: every own check and every sign-off
 check of the design passed, record failed against the row of run 10,
 which has no spares, and the recorded run that wrote its new row gave
-SIGNOFF PASS. Neither revision is built on run 21's base yet.
-On run 17's base, run 19 signed off the placement revision and built the
-metal-only revision, whose figures are given above; the README gives its
-sign-off state.
+SIGNOFF PASS. Run 22 repeated that base from a clean checkout with the
+same figures and built both revisions on it; the metal-only revision needed
+four script fixes on this base (see run 22's record). Release 1.1 needs one
+clean ``make signoff`` of all three from a commit that holds the rows of
+run 22.
 
 LVS compares the GDS with the database with the SRAMs as black boxes: the kit
 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins

@@ -1197,6 +1197,10 @@ inverter on it stays on M1 to M4. Each patch cell is bound to the nearest free s
 in its change cluster first: the field, its read-back and their cones at
 ``cfg``, the rest at ``packer``. The span copy and group minimum take only
 the packer cluster's flops, which the tree step placed as port registers.
+A patch net whose driver lies more than 60 um from one of its loads gets a
+spare buffer, the free one nearest the middle of the way to its far loads,
+since an x1 spare cannot drive that far within the slew limit (run 22: 326
+ps on a field net from ``cfg`` to ``packer``; four such nets on that base).
 A bound spare keeps its name, and the spare map records its use. A spare
 whose output pin lies within 0.2 um of the M3 pad of a power grid via is
 not bound: its output was never reached in the base, where outputs are

@@ -252,6 +252,31 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 46,121
      - 18,197
      - `21 <21-clean-base-spares.rst>`_
+   * - 22
+     - 8bc7be6 (base, placement revision); d2ecf78 to 9cd1714 (metal-only
+       revision's scripts)
+     - make signoff from a clean checkout: base as run 21 (SIGNOFF PASS,
+       record against run 21's row); placement revision on it, recorded
+       run SIGNOFF PASS
+     - +30.9
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 46,379
+     - 18,232
+     - `22 <22-revisions-on-run-21.rst>`_
+   * - 22
+     - 9cd1714 (scripts), on run 22's base
+     - metal-only revision on the base with spares: METAL_ROW_PLACEHOLDER
+     - +30.9
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 46,121
+     - 18,197
+     - `22 <22-revisions-on-run-21.rst>`_
 
 Cells are placed standard cells without taps, end caps or fill. Area is the
 instance area with the macros (11,351 um2 of it). Hold is the worst of the

@@ -27,21 +27,17 @@ own check passing on both final databases. `signoff run --release` then
 passed on each.
 
 **Release 1.1 is not made.** Run 21 rebuilt the base with 826 spare cells
-from a clean checkout (commit 26302f8's flow, with the own checks of commit
-76c564f): every own check passes, and every sign-off check of the design
-passes; its sign-off failed only on record, whose row came from run 10
-without spares (cell area +3.5%, wire length +3.8%), and its recorded run
-then gave SIGNOFF PASS (27 checks pass; lock does not apply in the clean
-clone, record not in the run that writes it). `runs/signoff.csv` now holds
-run 21's row for `mu_sched`. Run 19 built
-both MCS-spread revisions on run 17's base, a mixed build (see run 17's
-correction): the placement revision gave SIGNOFF PASS (30 checks pass), and
-the metal-only revision, after two fixes, gave SIGNOFF PASS in its first
-recorded run (29 checks pass; record does not apply to the run that writes
-it), with no cell changed and no mask above M4 changed. Neither revision is
-built on run 21's base yet. Run 20, `make signoff` of commit 1baab5d from a
-clean checkout, had found the misses that the flow fixes of commits 4303c2e
-and 26302f8 address.
+from a clean checkout, and run 22, `make signoff` of commit 8bc7be6 from a
+clean checkout, repeated it with the same figures: SIGNOFF PASS for
+`mu_sched`, with record passing against run 21's row in `runs/signoff.csv`.
+Run 22 then built both MCS-spread revisions on that base. The placement
+revision gave SIGNOFF PASS in a recorded run (28 checks pass; lock and record
+do not apply there), and `runs/signoff.csv` holds its new row. The metal-only
+revision needed script fixes on this base (commits d2ecf78, f803480, 9cd1714
+and METAL_COMMIT_PLACEHOLDER), run by hand in the same clone:
+METAL_STATUS_PLACEHOLDER Release 1.1 still needs one uninterrupted `make
+signoff` of all three revisions from a clean checkout of a commit that holds
+all three rows.
 
 `signoff/pending` holds no row. The open items are listed under "Closed and
 open".
@@ -106,39 +102,48 @@ Landed towards release 1.1, not yet released:
   spare flops
   as port registers at the tree step, the own spare check (`make
   check-spares`) with three bad inputs, and the spare map as a hand-off view;
-- the placement revision on the spare base: SIGNOFF PASS in run 19 on run
-  17's base (307 cells added, none moved, spares unused); DRT-1231 came back
-  on another pin and the route's retry session cleared it;
+- the placement revision on the spare base: SIGNOFF PASS in run 22's
+  recorded run on the base as run 21 and 22 built it (294 cells added, none
+  moved, spares unused; loop 168.5 ps); DRT-1231 came back on a third pin
+  and the route's retry session cleared it;
 - the metal-only revision: the lean patch and its synthesis onto the spare
-  types, the binding (spares beside a grid via pad left out, the read-back
+  types, the binding (spares beside a grid via pad or on a tie net that
+  reaches M5 left out, joins at an inverted copy through a spare inverter
+  where every copy reaches M5, repeaters on long patch nets, the read-back
   gated by the response register's hold term), the scratch route with every
   other net and the grid's via pads held, the splice, `make metal-picture`,
-  and `signoff/mu_sched_metal.toml`; in run 19 it gave SIGNOFF PASS on
-  run 17's base (frozen with no change in the cells or on V4 to M9,
-  equivalence with the reference netlist and the RTL, 0 cells changed);
+  and `signoff/mu_sched_metal.toml`; METAL_CLOSED_PLACEHOLDER
 - review rows SR1 to SR5 in `doc/design_review.rst`;
 - the cause of the reference synthesis's 50,271 cells (run 18): the flat
   mapping of the untouched sorters, with the same settings.
 
 Open:
 
-- both revisions on the new base;
-- release 1.1: one clean `make signoff` of all three revisions, and tag
+METAL_OPEN_PLACEHOLDER- release 1.1: one clean `make signoff` of all three revisions from a
+  commit that holds their rows, `signoff run --release` on each, and tag
   `v1.1`.
 
 Known weaknesses: the packer's copy of the span is functionally redundant with
 the register field (an equivalent mutant was seen in extra draws); the cell
-count is below the planned 50,000; the base flow was not reproducible across
-runs 17 and 20 because run 17's configuration changed during the run, and
-the stage record took the new content; the placement revision's group-mask
-loop kept 101.3 ps in run 19, 1.3 ps above the 100 ps bar, because the
-repair put seven buffers in series on a row register that the new logic
-reads; the metal-only binding leaves out 123 of 693 spare gates and flops
-whose outputs lie beside grid via pads, which the spare plan does not
-avoid; the ECO adds about 300 instances where the plan expected about 60,
-because the reference netlist's cones of the read-back bits, and of the new
-logic that reads the packer's row registers, are copied whole; the cause of
-DRT-1231 is not known.
+count is below the planned 50,000; a stage record written after its inputs
+changed during a run marks a mixed build as current (run 17), and nothing
+but not editing during a run guards against it; the metal-only binding
+leaves out spares whose outputs lie beside grid via pads (114 of 719 spare
+gates and flops on run 22's base) or whose inputs hang on a tie net that
+reaches M5 (14), which the spare plan does not avoid; the router's check
+against the scratch route's obstruction copies reports end-of-line items
+that it passes against the real wires, and its check on the spliced design
+reports items within one net on wiring that sign-off's DRC passes, so both
+kinds are listed and left to the splice's check and to sign-off's DRC;
+keeping the wires of a changed net that only gains pins left its new pins
+open, so every changed net is routed again whole, which met a held wire at
+one spare's pin (excluded by name); the ECO adds about 300 instances where
+the plan expected about 60, because the reference netlist's cones of the
+read-back bits, and of the new logic that reads the packer's row registers,
+are copied whole; the cause of DRT-1231 is not known (three different pins
+in runs 11 to 22); in run 19, on run 17's base, the placement revision's
+group-mask loop kept only 101.3 ps, after the repair put seven buffers in
+series on a row register (182.1 ps in run 22).
 
 ## Release 1.0
 
