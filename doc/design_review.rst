@@ -331,7 +331,10 @@ put only the two gates of the gated accept on the loop.
        with 141 nets rerouted on M1 to M4; the run record lists the changed
        layers. The scratch route also holds the power grid's M3 and M4 via
        pads near the changed nets, and the binding leaves out spares whose
-       output pin lies beside one (run 19)
+       output pin lies beside one (run 19); on run 22's base it also leaves
+       out spares on a tie net that reaches M5, and joins a signal whose
+       every copy reaches M5 at an inverted copy (run 22: frozen passed with 0 changes on V4 to M9, 152 nets
+       rerouted)
    * - SR2
      - The span copy and group minimum load on the round start, which comes
        from ``tfb_req_valid``, so they are port registers, which sign-off
@@ -344,7 +347,7 @@ put only the two gates of the gated accept on the loop.
      - the spare check's arrival offsets on the base (run 15: 12 flops
        within 4.0 ps of the mean; run 17: 4.8 ps), and the sign-off port
        check on the metal-only revision (run 19: 0 of 372 port registers
-       over the budget)
+       over the budget; run 22: 0 of 372, largest 44.7 ps)
    * - SR3
      - A spare flop bound to ``u_packer.group_min_q[0]`` and renamed shows
        in the frozen check as one cell and clock sink removed and one added,
@@ -353,7 +356,7 @@ put only the two gates of the gated accept on the loop.
      - The used spares keep their names, and the spare map records each
        binding. Equivalence matches renamed registers.
      - the frozen and equivalence checks of the metal-only revision: in
-       run 19 frozen passed with the names kept, and equivalence with the
+       runs 19 and 22 frozen passed with the names kept, and equivalence with the
        reference netlist and with the RTL passed once the read-back was
        gated by the response register's hold term; before that it failed on
        ``host_resp_rdata[15:12]``, which the OR alone set on unused codes of
@@ -383,5 +386,5 @@ put only the two gates of the gated accept on the loop.
        scan flop (placed directly, as scan insertion does), and four BUF and
        two INV pairs in each change cluster for hold.
      - the spare check's count by type (run 15), and the metal-only
-       revision's hold at the fast corner (run 19: +1.0 ps with no spare
-       buffer needed)
+       revision's hold at the fast corner (run 19: +1.0 ps; run 22: +1.2
+       ps; no spare buffer needed for hold)

@@ -51,19 +51,19 @@ to carry.
      - 44,094 (release 1.0); 46,121 with 826 spares (runs 21 and 22)
      - 304 added, 36 removed (release 1.0); 294 added, 36 removed on the
        spare base (run 22), spares left unused
-     - none added, removed, moved or resized; 99 spares bound (run 22)
+     - none added, removed, moved or resized; 103 spares bound (run 22)
    * - setup slack, slow corner
      - +33.8 ps (release 1.0); +30.9 ps (runs 21 and 22)
      - +33.5 ps; +30.9 ps (run 22)
-     - +30.9 ps (run 22, from the revision's timing stage)
+     - +30.9 ps (run 22)
    * - hold slack, fast corner
      - +3.3 ps; +1.0 ps (runs 21 and 22)
      - +3.3 ps; +1.7 ps (run 22)
-     - +1.2 ps (run 22, from the revision's timing stage)
+     - +1.2 ps (run 22)
    * - packing loop slack
      - 211.4 ps; 194.9 ps (runs 21 and 22)
      - 197.7 ps; 168.5 ps on the list pointer (run 22)
-     - 156.5 ps on the list pointer, 165.2 ps on the group mask (run 22)
+     - 154.9 ps on the list pointer, 170.4 ps on the group mask (run 22)
    * - scan chains 0 to 7
      - 926 or 927 flops; 933 or 934 with spares
      - 926 to 931 flops; 933 to 938 (run 22)
@@ -74,8 +74,7 @@ to carry.
        base's final database; the 12 new flops are new sinks on existing
        clock leaves
      - the same, and the frozen check also finds no change in the cells
-       and their places (base layers) or on V4 to M9 (run 19; run 22
-       METAL_FROZEN_PLACEHOLDER)
+       and their places (base layers) or on V4 to M9 (runs 19 and 22)
    * - masks
      - as below
      - every layer may change: cells, fill and wires
@@ -85,7 +84,7 @@ to carry.
        passed, run 20's clean rebuild did not, run 21's did (recorded run),
        and run 22's repeat passed its record against run 21's row
      - SIGNOFF PASS (runs 13 and 14); with spares: run 22 (recorded run)
-     - METAL_SIGNOFF_CELL
+     - SIGNOFF PASS (run 22, recorded run)
 
 Software written for the base writes 0 to ``PACK_CFG[15:12]`` and sees the
 same behaviour on every revision.
@@ -132,7 +131,7 @@ give it the same next state as the reference netlist in every code of the
 register's inputs, unused state codes included, because the sign-off proves
 equivalence register by register. The MCS-spread rule is the one such change
 prepared so far (``mu_sched_metal``); run 22 built it on the base with
-spares, binding 99 spares and changing 144 nets on M2 to M4.
+spares, binding 103 spares and changing 152 nets on M2 to M4.
 
 Clocks
 ======

@@ -253,8 +253,7 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 18,197
      - `21 <21-clean-base-spares.rst>`_
    * - 22
-     - 8bc7be6 (base, placement revision); d2ecf78 to 9cd1714 (metal-only
-       revision's scripts)
+     - 8bc7be6 (base, placement revision)
      - make signoff from a clean checkout: base as run 21 (SIGNOFF PASS,
        record against run 21's row); placement revision on it, recorded
        run SIGNOFF PASS
@@ -267,8 +266,9 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 18,232
      - `22 <22-revisions-on-run-21.rst>`_
    * - 22
-     - 9cd1714 (scripts), on run 22's base
-     - metal-only revision on the base with spares: METAL_ROW_PLACEHOLDER
+     - fe9b9fd (scripts), on run 22's base
+     - metal-only revision on the base with spares: recorded run SIGNOFF
+       PASS after script fixes in four commits; 103 spares bound, no cell changed
      - +30.9
      - 0
      - +1.2

@@ -34,18 +34,18 @@ mu_sched_eco,timed_endpoints,41679
 mu_sched_eco,wire_length_um,326753
 mu_sched_metal,bench_list_depth,40
 mu_sched_metal,bench_round_cycles_max,43
-mu_sched_metal,cell_area_um2,6734.36
+mu_sched_metal,cell_area_um2,6846.48
 mu_sched_metal,core_area_um2,33898.8
 mu_sched_metal,die_area_um2,35522
 mu_sched_metal,excepted_endpoints,1792
 mu_sched_metal,exceptions,15
-mu_sched_metal,hold_slack_ns,0.000973
+mu_sched_metal,hold_slack_ns,0.001161
 mu_sched_metal,max_delays_ns,13.611
 mu_sched_metal,metal_cells_changed,0
 mu_sched_metal,period_ns,1.111
-mu_sched_metal,power_mw,75.11
+mu_sched_metal,power_mw,75.1658
 mu_sched_metal,round_cycles_over_depth,3
-mu_sched_metal,setup_slack_ns,0.016163
+mu_sched_metal,setup_slack_ns,0.030938
 mu_sched_metal,synth_cells,50271
-mu_sched_metal,timed_endpoints,41635
-mu_sched_metal,wire_length_um,317322
+mu_sched_metal,timed_endpoints,41641
+mu_sched_metal,wire_length_um,324080

@@ -34,8 +34,11 @@ Run 22 then built both MCS-spread revisions on that base. The placement
 revision gave SIGNOFF PASS in a recorded run (28 checks pass; lock and record
 do not apply there), and `runs/signoff.csv` holds its new row. The metal-only
 revision needed script fixes on this base (commits d2ecf78, f803480, 9cd1714
-and METAL_COMMIT_PLACEHOLDER), run by hand in the same clone:
-METAL_STATUS_PLACEHOLDER Release 1.1 still needs one uninterrupted `make
+and fe9b9fd), run by hand in the same clone: with them it gave SIGNOFF PASS
+in a recorded run (28 checks pass; lock and record do not apply there): no
+cell changed, no change on V4 to M9 or in the cells, equivalence with the
+reference netlist and the RTL proved, and `runs/signoff.csv` holds its new
+row. Release 1.1 still needs one uninterrupted `make
 signoff` of all three revisions from a clean checkout of a commit that holds
 all three rows.
 
@@ -54,33 +57,34 @@ metal-only revision's new logic is `eco/mcs_spread_lean.sv`.
 Figures of release 1.0 come from run 14 (`make signoff` of commit ac58967
 from a clean checkout and an empty build folder); they equal run 13's. The
 base with spares comes from run 21, `make signoff-base` of commit 26302f8's
-flow from a clean checkout (the own checks of commit 76c564f). The metal-only
-revision comes from run 19 on run 17's base, a mixed build with 796 spares,
-with the scripts of commit 6726420 (SIGNOFF PASS); it is not yet built on
-run 21's base. Figures that rest on the SRAMs' abstract, typical-only views
+flow from a clean checkout (the own checks of commit 76c564f); run 22 repeated
+it from commit 8bc7be6 with the same figures. Both MCS-spread
+revisions with spares come from run 22, on that base as run 22 rebuilt it:
+the placement revision from commit 8bc7be6, the metal-only revision with
+the scripts of commit fe9b9fd. Figures that rest on the SRAMs' abstract, typical-only views
 are estimates.
 
-| Target | Specification | Base, release 1.0 (run 14) | MCS-spread, release 1.0 (run 14) | Base with spares (run 21, 26302f8 from a clean checkout) | MCS-spread, metal only (run 19 on run 17) |
-| --- | --- | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns), slow corner | setup +33.8 ps SS, +223.0 TT, +294.4 FF | +33.5 ps SS, +222.8 TT, +282.2 FF | setup +30.9 ps SS, +245.9 TT, +311.7 FF | setup +16.2 ps SS, +290.2 FF |
-| Hold | no violation, 8 ps uncertainty | +3.3 ps FF, +9.4 TT, +13.6 SS, both modes | +3.3 ps FF, +9.5 TT, +14.6 SS, both modes | +1.0 ps FF, +10.1 TT, +19.0 SS, both modes | +1.0 ps FF, +10.3 SS, both modes |
-| Hold buffers | (fewest that meet hold) | 1,324 | none added by the ECO | 483 and 129 in the flow's two hold repairs (RSZ-0032; 10 ps margin) | none added (only spare buffers allowed; none needed) |
-| Shift mode | 100 MHz | setup +4.88 ns | setup +4.88 ns | setup +4.86 ns | setup +4.89 ns |
-| AHB clock | 400 MHz, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass |
-| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 29.7 ps of the mean arrival (limit 55.6) | met; within 30.1 ps of the mean arrival | met; port registers within 44.7 ps of the mean arrival | met; 0 of 372 port registers over, largest 29.9 ps |
-| Round time | status within LIST_DEPTH + 5 cycles | 43 cycles at LIST_DEPTH 40 (D + 3), workload run | 43 cycles (D + 3), workload run | 43 cycles (D + 3) | 43 cycles (D + 3) |
-| Placed cells | about 50,000 | 44,094 (LIST_DEPTH 40, the top of its range; 42,274 after synthesis), below the plan, neither padded nor cut | 44,362 (50,271 in the reference synthesis of the patched RTL) | 46,121 with 826 spares (1.82% of the other 45,295) | no cell added, removed, moved or resized (sign-off: 0 changed) |
-| ECO size | at most 400 instances added or moved | - | 304 added (285 from the netlist patch, 19 repair buffers), 0 moved, 0 resized, 36 removed; 1,402 nets rerouted by the ECO (1,633 nets changed by the sign-off's count) | - | 98 spares bound (12 flops, 86 gates), 141 nets changed, 1,786 um of wire on M2 to M4 |
-| Die area | 35,000 to 35,600 um2 | 214.272 x 165.780 um = 35,522 um2 | the same outline | the same outline | the same outline |
-| Packing loop | 100 ps setup slack, slow corner | 211.4 ps into the loop state (list pointer, from tfb_req_valid); descriptor data beside it 56.4 ps, reported, not judged (`make check-loop`) | 197.7 ps (list pointer, from tfb_req_valid); group mask 228.6, user count 267.3; descriptor data 55.7, not judged | 194.9 ps (list pointer); group mask 237.4 | 172.1 ps (group mask); list pointer 173.8 ps |
-| Vt mix | SLVT at most 28% | 7.75% | 7.78% | 7.71% | 7.58% (the base's cells; the spares are LVT) |
-| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate); the flow reports no drop figure of its own | 1.82% VDD, 1.80% VSS (estimate) | 1.82% VDD, 1.80% VSS (estimate) | pass (estimate) |
-| Power | (workload run) | 74.7 mW (estimate) | 74.8 mW (estimate) | 75.2 mW (estimate) | 75.1 mW (estimate) |
-| Clock slew | 60 ps | 42.9 ps | 42.9 ps | 40.6 ps | 49.9 ps (the base's tree, unchanged) |
-| Signal slew | 320 ps | met | met | 266.8 ps SS, 268.2 ps FF | 294.9 ps SS, on a changed net |
-| DRC, LVS | clean | pass; LVS with the SRAMs as black boxes | pass; LVS as for the base | pass | pass |
-| Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 926 or 927 flops on chains 0 to 7, 97 on clk_ahb; shift simulation passes | 926 to 931 flops on chains 0 to 7 (5 apart), 97 on clk_ahb; shift simulation passes | 933 or 934 flops on chains 0 to 7, 101 on clk_ahb; shift simulation passes | chains of the base; shift simulation passes |
-| Coverage, mutants | 90% lines and branches; mutant bars | pass | pass, with the test mcs_spread | pass | as the MCS-spread revision; pass |
+| Target | Specification | Base, release 1.0 (run 14) | MCS-spread, release 1.0 (run 14) | Base with spares (run 21, 26302f8 from a clean checkout) | MCS-spread by placement, with spares (run 22) | MCS-spread, metal only (run 22) |
+| --- | --- | --- | --- | --- | --- | --- |
+| Core clock | 900 MHz (1.111 ns), slow corner | setup +33.8 ps SS, +223.0 TT, +294.4 FF | +33.5 ps SS, +222.8 TT, +282.2 FF | setup +30.9 ps SS, +245.9 TT, +311.7 FF | setup +30.9 ps SS, +217.1 TT, +272.2 FF | setup +30.9 ps SS, +218.3 TT, +292.0 FF |
+| Hold | no violation, 8 ps uncertainty | +3.3 ps FF, +9.4 TT, +13.6 SS, both modes | +3.3 ps FF, +9.5 TT, +14.6 SS, both modes | +1.0 ps FF, +10.1 TT, +19.0 SS, both modes | +1.7 ps FF, +7.5 TT, +14.0 SS, both modes | +1.2 ps FF, +10.3 TT, +19.3 SS, both modes |
+| Hold buffers | (fewest that meet hold) | 1,324 | none added by the ECO | 483 and 129 in the flow's two hold repairs (RSZ-0032; 10 ps margin) | none added by the ECO (9 buffers from the repair of the joined nets) | none added (only spare buffers allowed; none needed for hold) |
+| Shift mode | 100 MHz | setup +4.88 ns | setup +4.88 ns | setup +4.86 ns | setup +4.85 ns | setup +4.86 ns |
+| AHB clock | 400 MHz, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass |
+| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 29.7 ps of the mean arrival (limit 55.6) | met; within 30.1 ps of the mean arrival | met; port registers within 44.7 ps of the mean arrival | met; port registers within 44.8 ps of the mean arrival | met; port registers within 44.7 ps of the mean arrival |
+| Round time | status within LIST_DEPTH + 5 cycles | 43 cycles at LIST_DEPTH 40 (D + 3), workload run | 43 cycles (D + 3), workload run | 43 cycles (D + 3) | 43 cycles (D + 3) | 43 cycles (D + 3) |
+| Placed cells | about 50,000 | 44,094 (LIST_DEPTH 40, the top of its range; 42,274 after synthesis), below the plan, neither padded nor cut | 44,362 (50,271 in the reference synthesis of the patched RTL) | 46,121 with 826 spares (1.82% of the other 45,295) | 46,379 (294 added, 36 removed; spares unused) | no cell added, removed, moved or resized (sign-off: 0 changed) |
+| ECO size | at most 400 instances added or moved | - | 304 added (285 from the netlist patch, 19 repair buffers), 0 moved, 0 resized, 36 removed; 1,402 nets rerouted by the ECO (1,633 nets changed by the sign-off's count) | - | 294 added (285 from the netlist patch, 9 repair buffers), 0 moved, 0 resized, 36 removed; 1,372 nets rerouted by the ECO (1,634 changed by the sign-off's count) | 103 spares bound (12 flops, 86 gates and a join inverter of the patch, 4 repeaters), 152 nets changed, 2,261 um of wire on M2 to M4 |
+| Die area | 35,000 to 35,600 um2 | 214.272 x 165.780 um = 35,522 um2 | the same outline | the same outline | the same outline | the same outline |
+| Packing loop | 100 ps setup slack, slow corner | 211.4 ps into the loop state (list pointer, from tfb_req_valid); descriptor data beside it 56.4 ps, reported, not judged (`make check-loop`) | 197.7 ps (list pointer, from tfb_req_valid); group mask 228.6, user count 267.3; descriptor data 55.7, not judged | 194.9 ps (list pointer); group mask 237.4 | 168.5 ps (list pointer); group mask 182.1 | 154.9 ps (list pointer); group mask 170.4 |
+| Vt mix | SLVT at most 28% | 7.75% | 7.78% | 7.71% | 7.73% | 7.71% (the base's cells; the spares are LVT) |
+| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate); the flow reports no drop figure of its own | 1.82% VDD, 1.80% VSS (estimate) | 1.82% VDD, 1.80% VSS (estimate) | 1.82% (estimate) | 1.82% VDD, 1.80% VSS (estimate) |
+| Power | (workload run) | 74.7 mW (estimate) | 74.8 mW (estimate) | 75.2 mW (estimate) | 75.2 mW (estimate) | 75.2 mW (estimate) |
+| Clock slew | 60 ps | 42.9 ps | 42.9 ps | 40.6 ps | 43.7 ps | 40.6 ps (the base's tree, unchanged) |
+| Signal slew | 320 ps | met | met | 266.8 ps SS, 268.2 ps FF | 266.8 ps SS, 268.1 ps FF | 266.8 ps SS, 268.2 ps FF |
+| DRC, LVS | clean | pass; LVS with the SRAMs as black boxes | pass; LVS as for the base | pass | pass | pass |
+| Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 926 or 927 flops on chains 0 to 7, 97 on clk_ahb; shift simulation passes | 926 to 931 flops on chains 0 to 7 (5 apart), 97 on clk_ahb; shift simulation passes | 933 or 934 flops on chains 0 to 7, 101 on clk_ahb; shift simulation passes | 933 to 938 flops on chains 0 to 7, 101 on clk_ahb; shift simulation passes | chains of the base; shift simulation passes |
+| Coverage, mutants | 90% lines and branches; mutant bars | pass | pass, with the test mcs_spread | pass | pass, with the test mcs_spread | as the MCS-spread revision; pass |
 
 ## Closed and open
 
@@ -112,14 +116,16 @@ Landed towards release 1.1, not yet released:
   where every copy reaches M5, repeaters on long patch nets, the read-back
   gated by the response register's hold term), the scratch route with every
   other net and the grid's via pads held, the splice, `make metal-picture`,
-  and `signoff/mu_sched_metal.toml`; METAL_CLOSED_PLACEHOLDER
+  and `signoff/mu_sched_metal.toml`; SIGNOFF PASS in run 22's recorded run on
+  the base with spares (103 spares bound, 152 nets changed on M2 to M4,
+  loop 154.9 ps);
 - review rows SR1 to SR5 in `doc/design_review.rst`;
 - the cause of the reference synthesis's 50,271 cells (run 18): the flat
   mapping of the untouched sorters, with the same settings.
 
 Open:
 
-METAL_OPEN_PLACEHOLDER- release 1.1: one clean `make signoff` of all three revisions from a
+- release 1.1: one clean `make signoff` of all three revisions from a
   commit that holds their rows, `signoff run --release` on each, and tag
   `v1.1`.
 
