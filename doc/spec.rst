@@ -1224,7 +1224,11 @@ obstructions alone is listed and left to the splice, whose rule check reads
 the real shapes and stops on any violation between two nets that the splice
 adds. A new violation within one net is listed and left to sign-off's DRC,
 since the router's check reports such items on the base's own wiring (68 in
-the checked box in run 22). A spare whose pin the route could not reach
+the checked box in run 22). Both filters read the router's report record by
+record, and a line outside a record, a report that cannot be read, a count
+that differs from the router's, or two records of the same type, layer and
+box stop the stage. ``make test-drc-filter`` runs them on good and bad
+reports in ``tests/cases/`` and fails if a bad one passes. A spare whose pin the route could not reach
 without a violation is named in the make variable ``METAL_EXCLUDE`` and not
 bound: on run 21's base, ``spare_packer_oai21_21`` (run 22). A hold
 miss on a new path may be fixed only with spare buffers or inverter pairs.

@@ -5,6 +5,7 @@
 # guides (DRT-0155), and with those removed it crashed, so a database given as input is written to
 # DEF first in a session of its own.
 set_thread_count $::env(MU_METAL_THREADS)
+source [file join [file dirname [info script]] drc_filter.tcl]
 set work $::env(MU_METAL_WORK)
 file mkdir $work
 
@@ -270,38 +271,18 @@ set violations [drt::detailed_route_num_drvs]
 # any violation that the splice adds, and to sign-off's DRC; any other violation, or a line of
 # the report that does not parse, stops the stage here.
 if {$violations} {
-  set file [open $drc_report]
-  set lines [split [read $file] \n]
-  close $file
-  set left {}
-  set other 0
-  set count 0
-  for {set index 0} {$index < [llength $lines]} {incr index} {
-    set line [lindex $lines $index]
-    if {[string trim $line] eq ""} {
-      continue
-    }
-    if {![regexp {^violation type: (.+)$} $line -> type] ||
-        ![regexp {^\tsrcs: (.*)$} [lindex $lines [incr index]] -> sources] ||
-        ![regexp {^\tbbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
-          [lindex $lines [incr index]] -> x1 y1 x2 y2 layer]} {
-      utl::error FLW 814 "Line [expr {$index + 1}] of $drc_report does not parse: [lindex $lines $index]"
-    }
-    incr count
-    set nets [regexp -all -inline {net:\S+} $sources]
-    set rest [string trim [regsub -all {net:\S+|obstruction:} $sources ""]]
-    if {$type eq "Lef58EolKeepOut" && [llength $nets] == 1 && $rest eq "" &&
-        [info exists ::listed([string range [lindex $nets 0] 4 end])]} {
-      lappend left "[string range [lindex $nets 0] 4 end] on $layer at ($x1, $y1)"
-    } else {
-      incr other
-    }
+  if {[catch {drc_report_read $drc_report} listed_violations]} {
+    utl::error FLW 814 "Route report: $listed_violations"
   }
-  if {$count != $violations} {
-    utl::error FLW 815 "$drc_report lists $count violations, the router counted $violations."
+  if {[llength $listed_violations] != $violations} {
+    utl::error FLW 815 "$drc_report lists [llength $listed_violations] violations, the router counted $violations."
   }
-  if {$other} {
-    utl::error FLW 808 "Detailed route of the changed nets left $violations violations, $other of them not an end-of-line keep-out against obstructions alone ($drc_report)."
+  lassign [drc_route_split $listed_violations [array names ::listed]] left other
+  if {[llength $other]} {
+    foreach violation $other {
+      utl::warn FLW 817 "Route violation: $violation"
+    }
+    utl::error FLW 808 "Detailed route of the changed nets left $violations violations, [llength $other] of them not an end-of-line keep-out against obstructions alone ($drc_report)."
   }
   utl::warn FLW 816 "Left to the splice's rule check: [llength $left] end-of-line keep-outs between a changed net and held shapes, flagged against their obstruction copies: [join $left {; }]."
 }

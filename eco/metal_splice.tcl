@@ -1,6 +1,7 @@
 # The changed nets' wires from the scratch route (eco/metal_route.tcl) are copied into the
 # patched database, which keeps every other net's wires and vias as they are.
 set_thread_count $::env(MU_METAL_THREADS)
+source [file join [file dirname [info script]] drc_filter.tcl]
 set patched $::env(MU_METAL_PATCHED)
 if {[file extension $patched] eq ".odb"} {
   read_db $patched
@@ -104,23 +105,15 @@ proc unlisted {names listed} {
   }
 }
 
-# router's own rule check in a box around the changed nets, one line per violation
+# router's own rule check in a box around the changed nets, keyed by type, layer and box
 proc rule_check {box file} {
   file delete $file
   drt::check_drc -box $box -output_file $file
   if {![file exists $file]} {
     utl::error FLW 820 "The rule check wrote no report $file."
   }
-  set stream [open $file]
-  set text [read $stream]
-  close $stream
-  set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = (\([^\n]*\)) on Layer (\S+)}
-  set violations {}
-  foreach {- type sources box layer} [regexp -all -inline $pattern $text] {
-    dict set violations "$type on $layer at $box" [string trim $sources]
-  }
-  if {[regexp -all {violation type:} $text] != [dict size $violations]} {
-    utl::error FLW 821 "Lines of $file were not read."
+  if {[catch {drc_keyed [drc_report_read $file]} violations]} {
+    utl::error FLW 821 "Rule check report: $violations"
   }
   return $violations
 }
@@ -359,17 +352,7 @@ set violations_after [rule_check $check_box ${output}_drc.rpt]
 # them within one net, on a base that passed sign-off's DRC), and a trial splice on run 21's
 # base added four such items on one net, which the route session had not flagged. A new
 # violation between two nets stops the splice.
-set new {}
-set same_net {}
-dict for {violation sources} $violations_after {
-  if {![dict exists $violations_before $violation]} {
-    if {[regexp -all {net:} $sources] == 1 && [llength $sources] == 1} {
-      lappend same_net "$violation ($sources)"
-    } else {
-      lappend new "$violation ($sources)"
-    }
-  }
-}
+lassign [drc_splice_new $violations_before $violations_after] same_net new
 foreach violation $same_net {
   utl::warn FLW 846 "New violation within one net, left to sign-off's DRC: $violation"
 }

@@ -167,7 +167,7 @@ Python 3 with docutils.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, documents, bench with mutants and coverage, own checks, flow through placement, floorplan check and early sign-off |
+| `make ci` | the test command: lint, documents, the rule-report filters, bench with mutants and coverage, own checks, flow through placement, floorplan check and early sign-off |
 | `make sim TEST=workload` | one bench run in Verilator (`AHB_PERIOD_NS=10` for another fabric clock) |
 | `make bench` | `signoff run` on lock, design and bench |
 | `make flow-synth flow-floorplan flow-place` | the flow stage by stage, in `build/flow/` |
@@ -177,6 +177,7 @@ Python 3 with docutils.
 | `make eco-function` | the MCS-spread revision's patched sources, bench, mutants and coverage |
 | `make signoff` | `signoff-base`, the reference synthesis, then both MCS-spread revisions side by side: by placement (`make eco-revision`) and by metal only (`make metal-revision`) |
 | `make metal-lean metal-patch metal-route metal-timing metal-views metal-own-checks metal-picture` | the metal-only revision's stages one by one, on the base's final database, and its layout picture with the bound spares and changed wires |
+| `make test-drc-filter` | the metal-only revision's filters of the router's rule reports, on good and bad reports in `tests/cases/` |
 | `make check-spares spare-map` | the spare check and the spare map on the base's final database |
 | `make eco-place eco-route eco-timing eco-views eco-own-checks` | the revision's stages one by one, on the base's final database |
 
