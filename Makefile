@@ -81,6 +81,7 @@ own-checks-bad: own-checks-bad-placed
 	@$(call expect_failure,check-loop-bad,FAIL loop: worst slack)
 	@$(call expect_failure,check-loop-bad-names,FAIL loop: user count: no register named)
 	@$(call expect_failure,check-spares-bad-arrival,FAIL clock arrival: spare_packer_flop_0 is)
+	@$(call expect_failure,check-opens-bad,FAIL opens: 1 drivers .* whose wiring misses a load (opens_case_buffer/A))
 
 # A check that measures a miss listed in signoff/pending under its target's name lets the rest go on.
 # One that can't run still stops here.
@@ -103,6 +104,7 @@ own-checks: flow-final
 	$(MAKE) check-floorplan CHECK_DB=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) check-join
 	$(MAKE) check-spares
+	$(MAKE) check-opens
 	@$(call listed_miss,check-loop,FAIL loop: worst slack)
 	$(MAKE) own-checks-bad
 

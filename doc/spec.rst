@@ -1215,7 +1215,12 @@ M2 to M4, with M1 for pin access, in a scratch session read from DEF in which
 every other net is held as special wiring, and their wires are spliced into
 the patched database. Every changed net is routed again whole: keeping the
 wires of a net that only gains pins, and routing the branches to its new
-pins, was tried in run 22, and the router left those pins open. The held wires on M2 to M4 and the
+pins, was tried in run 22, and the router left those pins open. ``make
+check-opens`` looks for such pins on every final database, the base's and
+both revisions': the timer reports a driver as partially unannotated when
+the extracted parasitics of its net miss a load pin, and the check fails on
+any such driver and on any unannotated driver whose net has a load. Its bad
+input adds a load that no wire reaches. The held wires on M2 to M4 and the
 grid's via pads on M3 and M4 near the changed nets are also obstructions,
 because the router checks no corner spacing against special wiring. Against
 those copies the router flags end-of-line keep-outs that it passes against

@@ -103,6 +103,7 @@ eco-own-checks:
 	$(ECO_OWN) check-slvt SLVT_INPUT=$(ECO_RESULTS)/6_final.odb
 	$(ECO_OWN) check-floorplan CHECK_DB=$(ECO_RESULTS)/6_final.odb
 	$(ECO_OWN) check-loop LOOP_ODB=$(ECO_RESULTS)/6_final.odb LOOP_SPEF=$(ECO_RESULTS)/6_final.spef
+	$(ECO_OWN) check-opens OPENS_ODB=$(ECO_RESULTS)/6_final.odb OPENS_SPEF=$(ECO_RESULTS)/6_final.spef
 
 # the revision from the base's final database: reference synthesis, layout patch, timing
 # report, views and the whole sign-off run of the revision

@@ -76,6 +76,7 @@ metal-own-checks:
 	$(METAL_OWN) check-slvt SLVT_INPUT=$(METAL_RESULTS)/6_final.odb
 	$(METAL_OWN) check-floorplan CHECK_DB=$(METAL_RESULTS)/6_final.odb
 	$(METAL_OWN) check-loop LOOP_ODB=$(METAL_RESULTS)/6_final.odb LOOP_SPEF=$(METAL_RESULTS)/6_final.spef
+	$(METAL_OWN) check-opens OPENS_ODB=$(METAL_RESULTS)/6_final.odb OPENS_SPEF=$(METAL_RESULTS)/6_final.spef
 
 # the revision from the base's final database and the reference netlist of eco-synth
 .PHONY: metal-revision

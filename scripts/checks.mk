@@ -130,3 +130,19 @@ check-loop-bad:
 
 check-loop-bad-names:
 	$(call LOOP_RUN,LOOP_CASE=tests/cases/loop_renamed.tcl)
+
+# open pins, by the extracted parasitics of the routed database; the bad input adds a load
+# that no wire reaches
+OPENS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+OPENS_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+OPENS_RUN = libs="$$($(FLOW_MAKE) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
+  test -n "$$libs" || { echo "FAIL opens: the flow gives no SLOW_LIB_FILES"; exit 1; }; \
+  OPENS_ODB=$(OPENS_ODB) OPENS_SPEF=$(OPENS_SPEF) OPENS_LIBS="$$libs" $(1) \
+  openroad -no_splash -threads 4 -exit scripts/check_opens.tcl
+
+.PHONY: check-opens check-opens-bad
+check-opens:
+	$(call OPENS_RUN)
+
+check-opens-bad:
+	$(call OPENS_RUN,CHECK_CASE=tests/cases/opens_extra_load.tcl)

@@ -171,7 +171,7 @@ Python 3 with docutils.
 | `make sim TEST=workload` | one bench run in Verilator (`AHB_PERIOD_NS=10` for another fabric clock) |
 | `make bench` | `signoff run` on lock, design and bench |
 | `make flow-synth flow-floorplan flow-place` | the flow stage by stage, in `build/flow/` |
-| `make check-reset-x check-slvt check-scan check-loop` | own checks; `make own-checks-bad` shows each failing on a bad input |
+| `make check-reset-x check-slvt check-scan check-loop check-opens` | own checks; `make own-checks-bad` shows each failing on a bad input |
 | `make flow-cts flow-route flow-final flow-views` | clock tree, routing, GDS and the hand-off views |
 | `make signoff-base` | the base's flow to GDS, its views, the own checks and its whole sign-off run |
 | `make eco-function` | the MCS-spread revision's patched sources, bench, mutants and coverage |
