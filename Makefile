@@ -58,6 +58,11 @@ include scripts/spares.mk
 test-drc-filter:
 	openroad -no_init -no_splash -exit scripts/test_drc_filter.tcl
 
+# the stage records on a small tree of their own, with an edit during a run
+.PHONY: test-stage-stamps
+test-stage-stamps:
+	python3 scripts/test_stage_stamps.py
+
 # a bad input must fail its check with the check's own message
 expect_failure = mkdir -p build/checks && ! $(MAKE) --no-print-directory $(1) > build/checks/$(1).log 2>&1 && grep -q "$(2)" build/checks/$(1).log && echo "$(1): failed as expected"
 
@@ -92,7 +97,7 @@ listed_miss = mkdir -p build/checks && $(MAKE) --no-print-directory $(1) 2>&1 | 
 early:
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
-ci: lint docs test-drc-filter function check-reset-x check-scan-case flow-synth flow-floorplan flow-place check-floorplan early own-checks-bad-placed
+ci: lint docs test-drc-filter test-stage-stamps function check-reset-x check-scan-case flow-synth flow-floorplan flow-place check-floorplan early own-checks-bad-placed
 	$(MAKE) check-slvt SLVT_INPUT=$(FLOW_RESULTS)/3_place.odb
 
 # the project's own scripts on the final database, and their bad inputs

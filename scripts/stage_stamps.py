@@ -4,8 +4,11 @@
 make compares dates, and a fresh checkout dates every file anew. Before a flow stage runs,
 'check' compares each stage's input hash with the one recorded after its last run: stages
 up to the first change get their outputs re-dated in their old order, so make skips them,
-and the outputs of the changed stage and all later ones are removed. 'record' stores the
-hashes of the stages whose results exist.
+and the outputs of the changed stage and all later ones are removed. 'check' also keeps the
+hashes that it saw in stamps/pending. 'record' stores the hashes of the stages whose results
+exist, but only up to the first stage whose inputs differ from the pending ones: an input
+edited while the stages ran would leave outputs made from a mix of old and new files, so that
+stage and all later ones get no stamp, and 'record' fails, and the next run redoes them.
 """
 
 import glob
@@ -61,7 +64,8 @@ def check(work):
     stamps = os.path.join(work, "stamps")
     changed = False
     kept = []
-    for stage, digest in stage_hashes():
+    hashes = stage_hashes()
+    for stage, digest in hashes:
         stamp = os.path.join(stamps, stage)
         recorded = open(stamp).read().strip() if os.path.exists(stamp) else None
         files = outputs(work, stage)
@@ -75,6 +79,10 @@ def check(work):
             os.remove(stamp)
         if files:
             print(f"stage {stage}: inputs changed, {len(files)} outputs removed")
+    os.makedirs(stamps, exist_ok=True)
+    with open(os.path.join(stamps, "pending"), "w") as handle:
+        for stage, digest in hashes:
+            handle.write(f"{stage} {digest}\n")
     kept.sort(key=os.path.getmtime)
     start = time.time()
     for rank, path in enumerate(kept):
@@ -85,11 +93,32 @@ def check(work):
 
 def record(work):
     stamps = os.path.join(work, "stamps")
-    os.makedirs(stamps, exist_ok=True)
+    pending_file = os.path.join(stamps, "pending")
+    if not os.path.exists(pending_file):
+        sys.exit(f"stage_stamps: {pending_file} is missing, so the stages ran without a check; nothing recorded")
+    pending = {}
+    with open(pending_file) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 2:
+                sys.exit(f"stage_stamps: unparsed line in {pending_file}: {line.rstrip()}")
+            pending[fields[0]] = fields[1]
+    os.remove(pending_file)
+    changed = None
     for stage, digest in stage_hashes():
+        stamp = os.path.join(stamps, stage)
+        if changed is None and pending.get(stage) != digest:
+            changed = stage
+        if changed is not None:
+            if os.path.exists(stamp):
+                os.remove(stamp)
+            continue
         if outputs(work, stage):
-            with open(os.path.join(stamps, stage), "w") as handle:
+            with open(stamp, "w") as handle:
                 handle.write(digest + "\n")
+    if changed is not None:
+        sys.exit(f"stage_stamps: inputs of stage {changed} changed while the stages ran; "
+                 f"stage {changed} and later are not recorded and will be redone")
 
 
 if __name__ == "__main__":

@@ -131,9 +131,7 @@ Open:
 
 Known weaknesses: the packer's copy of the span is functionally redundant with
 the register field (an equivalent mutant was seen in extra draws); the cell
-count is below the planned 50,000; a stage record written after its inputs
-changed during a run marks a mixed build as current (run 17), and nothing
-but not editing during a run guards against it; the metal-only binding
+count is below the planned 50,000; the metal-only binding
 leaves out spares whose outputs lie beside grid via pads (114 of 719 spare
 gates and flops on run 22's base) or whose inputs hang on a tie net that
 reaches M5 (14), which the spare plan does not avoid; the router's check
@@ -167,7 +165,7 @@ Python 3 with docutils.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, documents, the rule-report filters, bench with mutants and coverage, own checks, flow through placement, floorplan check and early sign-off |
+| `make ci` | the test command: lint, documents, the rule-report filters, the stage records, bench with mutants and coverage, own checks, flow through placement, floorplan check and early sign-off |
 | `make sim TEST=workload` | one bench run in Verilator (`AHB_PERIOD_NS=10` for another fabric clock) |
 | `make bench` | `signoff run` on lock, design and bench |
 | `make flow-synth flow-floorplan flow-place` | the flow stage by stage, in `build/flow/` |
@@ -183,7 +181,10 @@ Python 3 with docutils.
 
 `build/` is a local folder (a link to a cache folder works) and is never
 committed. A flow stage whose inputs are unchanged in content is kept, whatever
-the files' dates.
+the files' dates. If a stage's inputs change while the flow runs, the stage
+and all later ones are not recorded as done, the run stops, and the next run
+redoes them (in run 17 such an edit had left a mixed build marked as
+current); `make test-stage-stamps` shows this on a small tree.
 
 ## Documents
 
