@@ -17,11 +17,11 @@ Revisions
 =========
 
 Release 1.0 has the base without spares and the placement revision on it
-(run 14). The columns with spares come from run 22, which rebuilt the base
+(run 14). The columns with spares are release 1.1: run 22 rebuilt the base
 with spares from a clean checkout (as run 21) and built both MCS-spread
-revisions on it, each signed off in a recorded run; release 1.1 is not made
-yet, so they show what the procedures give on the base that release 1.1 is
-to carry.
+revisions on it, each signed off in a recorded run, and run 23, release
+1.1's one ``make signoff`` from a clean checkout, repeated every figure
+quoted here.
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +82,11 @@ to carry.
    * - sign-off
      - SIGNOFF PASS (runs 10, 13 and 14); with spares: run 17's mixed build
        passed, run 20's clean rebuild did not, run 21's did (recorded run),
-       and run 22's repeat passed its record against run 21's row
+       and runs 22 and 23 passed their record against run 21's row;
+       release 1.1 (run 23)
      - SIGNOFF PASS (runs 13 and 14); with spares: run 22 (recorded run)
-     - SIGNOFF PASS (run 22, recorded run)
+       and release 1.1 (run 23)
+     - SIGNOFF PASS (run 22, recorded run) and release 1.1 (run 23)
 
 Software written for the base writes 0 to ``PACK_CFG[15:12]`` and sees the
 same behaviour on every revision.
@@ -130,8 +132,8 @@ spare gates and flops. A change that rewires a register's D input must
 give it the same next state as the reference netlist in every code of the
 register's inputs, unused state codes included, because the sign-off proves
 equivalence register by register. The MCS-spread rule is the one such change
-prepared so far (``mu_sched_metal``); run 22 built it on the base with
-spares, binding 103 spares and changing 152 nets on M2 to M4.
+prepared so far (``mu_sched_metal``); runs 22 and 23 built it on the base
+with spares, binding 103 spares and changing 152 nets on M2 to M4.
 
 Clocks
 ======
@@ -399,19 +401,17 @@ Release 1.0 (commit ac58967) is signed off: in run 14, one ``make signoff``
 from a clean checkout built both of its revisions and gave SIGNOFF PASS for
 each, and ``signoff run --release`` passed on each.
 
-Release 1.1 is not made. Run 17's base with spare cells passed its sign-off,
-but it is a mixed build (its placement repair ran at the old slew margin),
-and run 20's clean rebuild of the same flow failed the own spare check by
-0.10 um, hold by 0.65 ps and the fast corner's slew by 10.6 ps. The flow was
-fixed for each (commits 4303c2e and 26302f8), and run 21 rebuilt the base
-from a clean checkout with 826 spares: every own check and every sign-off
-check of the design passed, record failed against the row of run 10,
-which has no spares, and the recorded run that wrote its new row gave
-SIGNOFF PASS. Run 22 repeated that base from a clean checkout with the
-same figures and built both revisions on it; the metal-only revision needed
-four script fixes on this base (see run 22's record). Release 1.1 needs one
-clean ``make signoff`` of all three from a commit that holds the rows of
-run 22.
+Release 1.1 (commit 8b35d00) is signed off: in run 23, one ``make
+signoff`` from a clean checkout built the base with spares and both
+MCS-spread revisions on it, gave SIGNOFF PASS for each with record passing
+against the rows of runs 21 and 22, and ``signoff run --release`` passed on
+each. The way there: run 17's base with spare cells passed its sign-off but
+was a mixed build (its placement repair ran at the old slew margin); run
+20's clean rebuild failed the own spare check by 0.10 um, hold by 0.65 ps
+and the fast corner's slew by 10.6 ps; the flow was fixed for each (commits
+4303c2e and 26302f8); run 21 rebuilt the base from a clean checkout; run 22
+repeated it and built both revisions on it, the metal-only revision after
+four script fixes (see run 22's record).
 
 LVS compares the GDS with the database with the SRAMs as black boxes: the kit
 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins

@@ -277,6 +277,42 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 46,121
      - 18,197
      - `22 <22-revisions-on-run-21.rst>`_
+   * - 23
+     - 8b35d00 (release 1.1)
+     - make signoff from a clean checkout: base SIGNOFF PASS with record
+       against run 21's row; --release passes
+     - +30.9
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 46,121
+     - 18,197
+     - `23 <23-release-1.1.rst>`_
+   * - 23
+     - 8b35d00 (release 1.1)
+     - same run: placement revision SIGNOFF PASS with record against run
+       22's row; --release passes
+     - +30.9
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 46,379
+     - 18,232
+     - `23 <23-release-1.1.rst>`_
+   * - 23
+     - 8b35d00 (release 1.1)
+     - same run: metal-only revision SIGNOFF PASS with record against run
+       22's row; --release passes
+     - +30.9
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 46,121
+     - 18,197
+     - `23 <23-release-1.1.rst>`_
 
 Cells are placed standard cells without taps, end caps or fill. Area is the
 instance area with the macros (11,351 um2 of it). Hold is the worst of the

@@ -12,11 +12,12 @@ at 900 MHz (SS, 0.63 V, 100 C), with 11 SRAM macros.
 
 ![routed layout, cells coloured by unit](runs/images/10-final.png)
 
-Release 1.0 builds two revisions: the base (`mu_sched`) and the MCS-spread
-revision (`mu_sched_eco`), made from the base's routed database by an ECO
-stage. Work towards release 1.1 adds spare cells to the base and a third
-revision, `mu_sched_metal`, that makes the MCS-spread rule from the base's
-final database by changing wires and vias only.
+Release 1.1 builds three revisions: the base (`mu_sched`), with 826 spare
+cells for metal-only changes; the MCS-spread revision made from the base's
+routed database by an ECO stage that may place cells (`mu_sched_eco`); and
+the MCS-spread revision made from the base's final database by changing
+wires and vias only, on spare cells (`mu_sched_metal`). Release 1.0 built
+the first two, on a base without spares.
 
 **Release 1.0 (commit ac58967, tag `v1.0`) is signed off.** Run 14 is one
 uninterrupted `make signoff` of it from a clean checkout and an empty build
@@ -26,21 +27,15 @@ checks pass; antenna, rebuilt, levels and faults do not apply), with every
 own check passing on both final databases. `signoff run --release` then
 passed on each.
 
-**Release 1.1 is not made.** Run 21 rebuilt the base with 826 spare cells
-from a clean checkout, and run 22, `make signoff` of commit 8bc7be6 from a
-clean checkout, repeated it with the same figures: SIGNOFF PASS for
-`mu_sched`, with record passing against run 21's row in `runs/signoff.csv`.
-Run 22 then built both MCS-spread revisions on that base. The placement
-revision gave SIGNOFF PASS in a recorded run (28 checks pass; lock and record
-do not apply there), and `runs/signoff.csv` holds its new row. The metal-only
-revision needed script fixes on this base (commits d2ecf78, f803480, 9cd1714
-and fe9b9fd), run by hand in the same clone: with them it gave SIGNOFF PASS
-in a recorded run (28 checks pass; lock and record do not apply there): no
-cell changed, no change on V4 to M9 or in the cells, equivalence with the
-reference netlist and the RTL proved, and `runs/signoff.csv` holds its new
-row. Release 1.1 still needs one uninterrupted `make
-signoff` of all three revisions from a clean checkout of a commit that holds
-all three rows.
+**Release 1.1 (commit 8b35d00, tag `v1.1`) is signed off.** Run 23 is one
+uninterrupted `make signoff` of it from a clean checkout and an empty build
+folder (3 h 39 min). It gave SIGNOFF PASS for `mu_sched` (28 checks pass;
+lock, frozen, antenna, rebuilt, levels and faults do not apply), for
+`mu_sched_eco` (29 checks pass) and for `mu_sched_metal` (29 checks pass;
+lock, antenna, rebuilt, levels and faults do not apply to either), with
+record passing against the rows of runs 21 and 22 in `runs/signoff.csv`
+and every own check passing on the three final databases. `signoff run
+--release` then passed on each. Every figure equals those of runs 21 and 22.
 
 `signoff/pending` holds no row. The open items are listed under "Closed and
 open".
@@ -55,21 +50,19 @@ metal-only revision's new logic is `eco/mcs_spread_lean.sv`.
 ## Targets and results
 
 Figures of release 1.0 come from run 14 (`make signoff` of commit ac58967
-from a clean checkout and an empty build folder); they equal run 13's. The
-base with spares comes from run 21, `make signoff-base` of commit 26302f8's
-flow from a clean checkout (the own checks of commit 76c564f); run 22 repeated
-it from commit 8bc7be6 with the same figures. Both MCS-spread
-revisions with spares come from run 22, on that base as run 22 rebuilt it:
-the placement revision from commit 8bc7be6, the metal-only revision with
-the scripts of commit fe9b9fd. Figures that rest on the SRAMs' abstract, typical-only views
-are estimates.
+from a clean checkout and an empty build folder); they equal run 13's.
+Figures of release 1.1 come from run 23 (`make signoff` of commit 8b35d00
+from a clean checkout and an empty build folder), read from its sign-off
+reports and own checks; the base's equal runs 21 and 22, and the two
+revisions' equal run 22's. Figures that rest on the SRAMs' abstract,
+typical-only views are estimates.
 
-| Target | Specification | Base, release 1.0 (run 14) | MCS-spread, release 1.0 (run 14) | Base with spares (run 21, 26302f8 from a clean checkout) | MCS-spread by placement, with spares (run 22) | MCS-spread, metal only (run 22) |
+| Target | Specification | Base, release 1.0 (run 14) | MCS-spread, release 1.0 (run 14) | Base, release 1.1 (run 23) | MCS-spread by placement, release 1.1 (run 23) | MCS-spread, metal only, release 1.1 (run 23) |
 | --- | --- | --- | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns), slow corner | setup +33.8 ps SS, +223.0 TT, +294.4 FF | +33.5 ps SS, +222.8 TT, +282.2 FF | setup +30.9 ps SS, +245.9 TT, +311.7 FF | setup +30.9 ps SS, +217.1 TT, +272.2 FF | setup +30.9 ps SS, +218.3 TT, +292.0 FF |
+| Core clock | 900 MHz (1.111 ns), slow corner | setup +33.8 ps SS, +223.0 TT, +294.4 FF | +33.5 ps SS, +222.8 TT, +282.2 FF | setup +30.9 ps SS, +245.9 TT, +311.7 FF | setup +30.9 ps SS, +228.6 TT, +311.5 FF | setup +30.9 ps SS, +218.3 TT, +307.9 FF |
 | Hold | no violation, 8 ps uncertainty | +3.3 ps FF, +9.4 TT, +13.6 SS, both modes | +3.3 ps FF, +9.5 TT, +14.6 SS, both modes | +1.0 ps FF, +10.1 TT, +19.0 SS, both modes | +1.7 ps FF, +7.5 TT, +14.0 SS, both modes | +1.2 ps FF, +10.3 TT, +19.3 SS, both modes |
 | Hold buffers | (fewest that meet hold) | 1,324 | none added by the ECO | 483 and 129 in the flow's two hold repairs (RSZ-0032; 10 ps margin) | none added by the ECO (9 buffers from the repair of the joined nets) | none added (only spare buffers allowed; none needed for hold) |
-| Shift mode | 100 MHz | setup +4.88 ns | setup +4.88 ns | setup +4.86 ns | setup +4.85 ns | setup +4.86 ns |
+| Shift mode | 100 MHz | setup +4.88 ns | setup +4.88 ns | setup +4.86 ns | setup +4.86 ns | setup +4.86 ns |
 | AHB clock | 400 MHz, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass |
 | Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 29.7 ps of the mean arrival (limit 55.6) | met; within 30.1 ps of the mean arrival | met; port registers within 44.7 ps of the mean arrival | met; port registers within 44.8 ps of the mean arrival | met; port registers within 44.7 ps of the mean arrival |
 | Round time | status within LIST_DEPTH + 5 cycles | 43 cycles at LIST_DEPTH 40 (D + 3), workload run | 43 cycles (D + 3), workload run | 43 cycles (D + 3) | 43 cycles (D + 3) | 43 cycles (D + 3) |
@@ -78,7 +71,7 @@ are estimates.
 | Die area | 35,000 to 35,600 um2 | 214.272 x 165.780 um = 35,522 um2 | the same outline | the same outline | the same outline | the same outline |
 | Packing loop | 100 ps setup slack, slow corner | 211.4 ps into the loop state (list pointer, from tfb_req_valid); descriptor data beside it 56.4 ps, reported, not judged (`make check-loop`) | 197.7 ps (list pointer, from tfb_req_valid); group mask 228.6, user count 267.3; descriptor data 55.7, not judged | 194.9 ps (list pointer); group mask 237.4 | 168.5 ps (list pointer); group mask 182.1 | 154.9 ps (list pointer); group mask 170.4 |
 | Vt mix | SLVT at most 28% | 7.75% | 7.78% | 7.71% | 7.73% | 7.71% (the base's cells; the spares are LVT) |
-| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate); the flow reports no drop figure of its own | 1.82% VDD, 1.80% VSS (estimate) | 1.82% VDD, 1.80% VSS (estimate) | 1.82% (estimate) | 1.82% VDD, 1.80% VSS (estimate) |
+| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate); the flow reports no drop figure of its own | 1.82% VDD, 1.80% VSS (estimate) | 1.82% VDD, 1.80% VSS (estimate) | 1.82% VDD, 1.80% VSS (estimate) | 1.82% VDD, 1.80% VSS (estimate) |
 | Power | (workload run) | 74.7 mW (estimate) | 74.8 mW (estimate) | 75.2 mW (estimate) | 75.2 mW (estimate) | 75.2 mW (estimate) |
 | Clock slew | 60 ps | 42.9 ps | 42.9 ps | 40.6 ps | 43.7 ps | 40.6 ps (the base's tree, unchanged) |
 | Signal slew | 320 ps | met | met | 266.8 ps SS, 268.2 ps FF | 266.8 ps SS, 268.1 ps FF | 266.8 ps SS, 268.2 ps FF |
@@ -98,42 +91,45 @@ the own checks on both final databases, coverage and mutants in CI; the
 MCS-spread revision's patch, model, bench run, function sign-off and ECO on
 the routed base with the frozen check, the instance goal and equivalence.
 
-Landed towards release 1.1, not yet released:
+Closed in release 1.1, the three revisions signed off from one `make
+signoff` (run 23):
 
 - spare cells in the base (`flow/spares.tcl`, `flow/spare_plan.tcl`), with
   clusters added wherever a free point lies more than 19.5 um from every
-  cluster (commit 4303c2e; run 21: every cell within 20.06 um), the packer's
-  spare flops
-  as port registers at the tree step, the own spare check (`make
-  check-spares`) with three bad inputs, and the spare map as a hand-off view;
-- the placement revision on the spare base: SIGNOFF PASS in run 22's
-  recorded run on the base as run 21 and 22 built it (294 cells added, none
-  moved, spares unused; loop 168.5 ps); DRT-1231 came back on a third pin
-  and the route's retry session cleared it;
+  cluster (every cell within 20.06 um), the packer's spare flops as port
+  registers at the tree step, the own spare check (`make check-spares`)
+  with three bad inputs, and the spare map as a hand-off view;
+- the placement revision on the spare base: 294 cells added, none moved,
+  spares unused, loop 168.5 ps; DRT-1231 came back on a pin of a base flop
+  and the route's retry session cleared it, as in run 22;
 - the metal-only revision: the lean patch and its synthesis onto the spare
   types, the binding (spares beside a grid via pad or on a tie net that
   reaches M5 left out, joins at an inverted copy through a spare inverter
   where every copy reaches M5, repeaters on long patch nets, the read-back
   gated by the response register's hold term), the scratch route with every
-  other net and the grid's via pads held, the splice, `make metal-picture`,
-  and `signoff/mu_sched_metal.toml`; SIGNOFF PASS in run 22's recorded run on
-  the base with spares (103 spares bound, 152 nets changed on M2 to M4,
-  loop 154.9 ps);
+  other net and the grid's via pads held, the splice, its rule-report
+  filters with their test on good and bad reports (`make
+  test-drc-filter`), `make metal-picture`, and
+  `signoff/mu_sched_metal.toml`: 103 spares bound, 152 nets changed on M2
+  to M4, no cell changed, no change on V4 to M9, loop 154.9 ps;
+- the own open-pin check (`make check-opens`) on the three final
+  databases, with its bad input;
 - review rows SR1 to SR5 in `doc/design_review.rst`;
 - the cause of the reference synthesis's 50,271 cells (run 18): the flat
   mapping of the untouched sorters, with the same settings.
 
-Open:
+After release 1.1 (not in a full run yet): the stage records refuse a build
+whose inputs changed while the flow ran (commit 1fdfbbe; `make
+test-stage-stamps`, and CI's flow through placement, ran with it).
 
-- release 1.1: one clean `make signoff` of all three revisions from a
-  commit that holds their rows, `signoff run --release` on each, and tag
-  `v1.1`.
+Open: no item of the specification's targets is open. The known weaknesses
+below stay listed.
 
 Known weaknesses: the packer's copy of the span is functionally redundant with
 the register field (an equivalent mutant was seen in extra draws); the cell
 count is below the planned 50,000; the metal-only binding
 leaves out spares whose outputs lie beside grid via pads (114 of 719 spare
-gates and flops on run 22's base) or whose inputs hang on a tie net that
+gates and flops on the base of runs 21 to 23) or whose inputs hang on a tie net that
 reaches M5 (14), which the spare plan does not avoid; the router's check
 against the scratch route's obstruction copies reports end-of-line items
 that it passes against the real wires, and its check on the spliced design
@@ -145,9 +141,18 @@ one spare's pin (excluded by name); the ECO adds about 300 instances where
 the plan expected about 60, because the reference netlist's cones of the
 read-back bits, and of the new logic that reads the packer's row registers,
 are copied whole; the cause of DRT-1231 is not known (three different pins
-in runs 11 to 22); in run 19, on run 17's base, the placement revision's
+in runs 11 to 23; the retry session clears it); in run 19, on run 17's base, the placement revision's
 group-mask loop kept only 101.3 ps, after the repair put seven buffers in
-series on a row register (182.1 ps in run 22).
+series on a row register (182.1 ps in runs 22 and 23).
+
+## Release 1.1
+
+Release 1.1 is commit 8b35d00 (tag `v1.1`). One `make signoff` of it from a
+clean checkout (run 23) gives SIGNOFF PASS for `mu_sched`, `mu_sched_eco`
+and `mu_sched_metal`, every own check passes on the three final databases,
+and `signoff run --release` passes on each. The commits after it change the
+stage records (1fdfbbe), documents and run records. What the release rests
+on is under "Closed and open".
 
 ## Release 1.0
 
