@@ -394,7 +394,8 @@ written with them at the row of the word 3. The sounding engine therefore
 writes words 0 to 2 of a half-row, in any order, before its word 3 and before
 any word of another row in the same half. A staged word is not cleared, so a
 word that was not written since the last flush of its half keeps the content
-it had then. Staged words that no word 3 follows are not written.
+it had then. Staged words that no word 3 follows are not written. Staged
+words are also kept through a core reset.
 
 ``snd_wr_last`` ends the sounding on whichever word it is transferred. The
 last write of a sounding should be a word 3 or 7. On any other word, the
@@ -680,7 +681,12 @@ a request transferred in that cycle is served first. With nothing pending and
 room in the queue, ready is 1 again in cycle n+4, so a new round can start
 one cycle after the previous status is on ``tfb_desc_data``. Each pending item
 keeps ready low for 2 cycles and the refetch that follows for 15 more, so a
-single item costs 17 cycles. One round is in progress at a time, and
+single item costs 17 cycles. An item that becomes pending while the packer
+refetches, the first fetch after a core reset included, is applied after that
+fetch in a new window with a new refetch, so ready stays low for 17 cycles
+more. At the rated ``clk_ahb`` a request held valid is taken after each
+window. With a faster ``clk_ahb``, configuration accesses can follow closely
+enough to hold ready low while they continue. One round is in progress at a time, and
 ``ROUND_COUNT`` counts a round in the cycle its status descriptor is formed,
 one cycle before it enters the output queue.
 
@@ -976,11 +982,13 @@ reset pin's change, the first rising clock edge after it being the first.
      - After ``rst_core_n`` rises
    * - ``qm_upd_ready``, ``mac_air_ready``, ``snd_wr_ready``
      - 0
-     - 1 no later than the eighth rising ``clk_core`` edge
+     - sampled 1 at the eighth rising ``clk_core`` edge at the latest
    * - ``tfb_req_ready``
      - 0
-     - 1 from the sixteenth rising ``clk_core`` edge, once the packer has
-       fetched its first entries
+     - rises at the sixteenth rising ``clk_core`` edge and is first sampled 1
+       at the seventeenth, once the packer has fetched its first entries.
+       Each configuration access that reaches the core during this first
+       fetch delays the rise by 17 cycles.
    * - ``tfb_desc_valid``
      - 0, and waiting descriptors are discarded
      - 0 until a round is requested

@@ -481,7 +481,7 @@ which is asserted with ``rst_core_n`` itself. Without the gate, a register
 would still show 1 at the first clock edge of the reset, and a transfer at
 that edge would be lost.
 
-A core reset alone clears every core register. The scan stops, the sorters
+A core reset alone clears every core control register. The scan stops, the sorters
 and both list pairs become empty, the share and the charged airtime return to
 0, the active score set returns to A, the output queue is emptied and a round
 in progress is abandoned without a status descriptor. The valid/ready ports
@@ -710,7 +710,8 @@ while it is backlogged. The fairness run checks this with D + 8 backlogged
 stations of weight 4 and one of weight 1, each on RU242. Over 48 scans, each
 followed by one downlink OFDMA round and 100 us of airtime charged to every
 station served, no weight-4 station may wait more than 6 rounds for service
-and the weight-1 station no more than 18.
+and the weight-1 station no more than 18. A wait is a run of consecutive
+rounds in which the station is not served.
 
 Sorting and lists
 -----------------
@@ -821,7 +822,10 @@ access, which ``cfg_regs`` performs in the cycle of its grant. When nothing is
 pending any more, the packer fetches entries 0 to 2 of both lists, their
 score rows and their budgets again, which takes 13 cycles, and raises ready
 one cycle later. With k items applied, ready is low for 2k + 15 cycles, or 17
-cycles for a single item. After a core reset the same fetch runs first, so
+cycles for a single item. An item that becomes pending while the packer
+refetches, the first fetch after a core reset included, is applied after that
+fetch in a new window with a new refetch, so ready stays low for 17 cycles
+more. After a core reset the same fetch runs first, so
 ``tfb_req_ready`` rises at the sixteenth ``clk_core`` edge after the release
 of ``rst_core_n``.
 
@@ -1169,7 +1173,10 @@ register-by-register equivalence failed on bits 15:12 (run 19).
    * - Patch port
      - Base signal
    * - ``rst``
-     - ``core_rst``, the AO21 behind the core reset synchronizer
+     - ``core_rst``, the AO21 behind the core reset synchronizer. It is 1 in
+       core reset and clears the field at the next ``clk_core`` edge. The
+       span copy and the group minimum are loaded at the round start and have
+       no reset.
    * - ``threshold_load``, ``pack_cfg_selected``
      - the kept nets of ``cfg_regs``
    * - ``wdata_n[3:0]``
@@ -1177,7 +1184,8 @@ register-by-register equivalence failed on bits 15:12 (run 19).
    * - ``rdata_base[3:0]``, ``rdata[3:0]``
      - the old and new D nets of ``u_cfg_regs.host_resp_rdata[15:12]``
    * - ``hold``
-     - the hold term of those four bits' D logic (the A1 net of bit 12's
+     - 1 while the response register keeps its value. It is the hold term of
+       those four bits' D logic (the A1 net of bit 12's
        OA211, which every bit's D gate takes)
    * - ``start``, ``mimo_accept``
      - the kept nets of the packer; the loads of ``mimo_accept`` move to
