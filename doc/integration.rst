@@ -165,9 +165,13 @@ the specified frequencies.
 Port timing
 -----------
 
-Every input lands on a register and every output leaves one. The block keeps
-the remainder of the cycle after the budgets below, which are measured from
-the mean clock arrival at its port registers. The chip's clock tree must
+Every input lands on a register and every output leaves one, except for the
+core reset's gates. ``qm_upd_ready``, ``mac_air_ready``, ``snd_wr_ready``,
+``tfb_req_ready`` and ``tfb_desc_valid`` each also fall through a gate when
+``rst_core_n`` is asserted, and these five paths from ``rst_core_n`` are timed
+within its budget and theirs. The block keeps the remainder of the cycle
+after the budgets below, which are measured from the mean clock arrival at
+its port registers. The chip's clock tree must
 deliver each clock to the block's clock pin with the latency that the chip
 timing assumes for the other end of each interface.
 
@@ -198,7 +202,11 @@ timing assumes for the other end of each interface.
      - south
      - ``clk_ahb``
      - 1,250 ps in and out
-   * - clocks, ``rst_core_n``, ``scan_``
+   * - core reset (``rst_core_n``)
+     - south
+     - ``clk_core``
+     - 150 ps in
+   * - clocks, ``scan_``
      - south
      -
      - ``scan_in``, ``scan_out`` and ``scan_en`` 4 ns in shift
@@ -209,8 +217,11 @@ stronger and that each output sees at most 4 fF.
 Resets
 ======
 
-``rst_core_n`` may be asserted at any time, and the block releases it
-through its own synchronizer. ``rst_ahb_n`` must be asserted and released on
+While ``clk_core`` runs, ``rst_core_n`` must be asserted within 150 ps after a
+rising ``clk_core`` edge, as a reset controller on that clock does. The
+assertion takes the five handshake outputs low before the next edge. With
+``clk_core`` stopped it may be asserted at any time. It may be released at
+any time, because the block releases the reset through its own synchronizer. ``rst_ahb_n`` must be asserted and released on
 rising ``clk_ahb`` edges, as the AHB-Lite fabric does, because the front end
 uses it directly as a synchronous reset. It is timed as an AHB input.
 

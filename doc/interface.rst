@@ -19,7 +19,8 @@ Ports
 
 Budgets are the delay outside the block, measured from the mean clock
 arrival at the port registers. Every input lands on a register and every
-output leaves one.
+output leaves one, except that five handshake outputs also fall through a
+gate of the core reset (Transfer rules).
 
 .. list-table::
    :header-rows: 1
@@ -46,9 +47,10 @@ output leaves one.
    * - ``rst_core_n``
      - in
      - 1
-     - none
-     - none
-     - core reset, active low, asynchronous assertion
+     - ``clk_core``
+     - 150 ps
+     - core reset, active low, asserted within 150 ps after a rising
+       ``clk_core`` edge, released at any time
    * - ``rst_ahb_n``
      - in
      - 1
@@ -266,8 +268,11 @@ A valid/ready transfer happens on a rising ``clk_core`` edge at which valid
 and ready are both 1. Once a sender asserts valid, it keeps valid and its data
 unchanged until the transfer. The block obeys this on ``tfb_desc`` and
 requires it on its inputs. A ready may be 1 before valid is. Every ready
-output of the block is a register, so it never depends on the valid of the
-same cycle. Input bits not named in a format are ignored.
+output of the block is a register gated by the core reset, so it never
+depends on the valid of the same cycle. The assertion of ``rst_core_n``
+takes ``qm_upd_ready``, ``mac_air_ready``, ``snd_wr_ready``,
+``tfb_req_ready`` and ``tfb_desc_valid`` to 0 within the cycle, so no
+transfer happens at the next rising ``clk_core`` edge. Input bits not named in a format are ignored.
 
 The AHB-Lite slave takes a transfer when ``ahb_hsel`` and ``ahb_hready`` are 1
 and ``ahb_htrans`` is NONSEQ or SEQ. SEQ is treated as NONSEQ, so a burst is
@@ -291,7 +296,10 @@ Station word
 ------------
 
 Station s is held as a 128-bit word. Its fields are written by the host, and
-the queue counts, the debt and ``sound_valid`` are also changed by the block.
+the queue counts, the debt, ``sound_valid`` and ``share_due`` are also changed
+by the block. A whole-word write stores ``share_due`` as written, and a
+host-fields write keeps it. Software writes ``share_due`` as 0 when it gives
+a station number to a new client.
 
 .. list-table::
    :header-rows: 1
@@ -334,9 +342,13 @@ the queue counts, the debt and ``sound_valid`` are also changed by the block.
    * - 122
      - ``enable``
      - station takes part in scans
-   * - 127:123
+   * - 126:123
      - reserved
      - stored as written
+   * - 127
+     - ``share_due``
+     - the last scan counted the station in W, so the next scan adds
+       ``weight`` x q to its debt
 
 Access categories are numbered 0 BK, 1 BE, 2 VI and 3 VO. A queue count is in
 units of 256 bytes, rounded up and saturating at 511, so a byte count b gives
@@ -526,8 +538,9 @@ A scan visits stations 0 to 511 in order. A station is backlogged when
 ``enable`` is 1 and any of its eight queue counts is non-zero. For every
 station the scan does the following:
 
-#. If the station is backlogged, its debt becomes the saturated sum of the
-   debt and ``weight`` x q, where q is the share in ``SHARE``.
+#. If ``share_due`` is 1, the debt becomes the saturated sum of the debt and
+   ``weight`` x q, where q is the share in ``SHARE``.
+#. ``share_due`` becomes 1 if the station is backlogged and 0 otherwise.
 #. If ``sound_set`` differs from the active set at the time the station is
    read, ``sound_valid`` becomes 0.
 #. The word is written back with these changes.
@@ -542,9 +555,10 @@ entries when fewer stations were offered.
 After the last station of a scan is read, the charged accumulator A is taken
 and cleared. With W the sum of the weights of the stations this scan found
 backlogged, and R the remainder kept from the previous scan, the dividend is
-min(A + R, 2^32 - 1). When W is 0, the new q and R are 0. Otherwise the new q
-is min(dividend div W, 2^24 - 1) and the new R is dividend mod W. The next
-scan uses the new q. After a core reset q, R and A are 0.
+min(A + R, 2^32 - 1). When W is 0, the new q is 0 and the new R is the
+dividend. Otherwise the new q is min(dividend div W, 2^24 - 1) and the new R
+is dividend mod W. The next scan uses the new q, which it adds to exactly the
+stations that this scan counted in W. After a core reset q, R and A are 0.
 
 A scan's lists replace the front lists at the next list swap, which the
 packer makes between rounds. When a scan ends before the lists of the
@@ -673,8 +687,8 @@ the status last. When ``tfb_desc_ready`` is 0 they wait in the output queue,
 which holds at most 517 descriptors, 512 of them in its overflow macros. No
 descriptor is dropped or reordered.
 
-``tfb_req_ready`` is a register. It is 1 only while the packer is idle with
-its prefetched entries valid, and it follows a room flag that is 1 when at
+``tfb_req_ready`` is a register, gated by the core reset. It is 1 only while
+the packer is idle with its prefetched entries valid, and it follows a room flag that is 1 when at
 most 512 - (D + 1) descriptors wait in the overflow macros. A pending list
 swap, score-set swap or configuration access lowers it at the next edge, and
 a request transferred in that cycle is served first. With nothing pending and
@@ -878,8 +892,8 @@ OKAY.
 A station command acts on station ``STA_NUM``. A read word loads the
 station's word into ``STA_DATA0`` to ``STA_DATA3``. A write whole word writes
 all 128 bits from ``STA_DATA0`` to ``STA_DATA3``, including the debt and the
-queue counts. A write host fields writes bits 7:0 and 127:104 and keeps bits
-103:8. The AHB write of ``STA_CMD`` completes only after the command has been
+queue counts. A write host fields writes bits 7:0 and 126:104 and keeps bits
+127 and 103:8. The AHB write of ``STA_CMD`` completes only after the command has been
 carried out on the station bank.
 
 Writes of ``PACK_CFG``, ``DURATION_DL`` and ``DURATION_UL`` and every access
@@ -973,6 +987,8 @@ Reset behaviour at the ports
 A reset of one domain leaves the other domain working. No port accepts a
 transfer while the logic behind it is in reset. Edges are counted from the
 reset pin's change, the first rising clock edge after it being the first.
+``rst_core_n`` falls within 150 ps after a rising ``clk_core`` edge, and the
+core handshake outputs are 0 from the next edge on.
 
 .. list-table:: Core reset (``rst_core_n``)
    :header-rows: 1

@@ -140,6 +140,11 @@ The port budgets are the specification's limits. They are measured from the
 mean clock arrival at the port registers, so the insertion delay does not
 enter. Every input lands on a register and every output leaves one. What
 remains inside is the wire and buffering between the pin and that register.
+The five handshake outputs that the core reset gates have a second path, from
+``rst_core_n`` through the gate. ``rst_core_n``
+has a budget of 150 ps on ``clk_core``, so the path keeps 1,111 - 33 - 150 -
+610 = 318 ps to ``snd_wr_ready``, which is the shortest, and more to the
+others.
 
 .. list-table:: Port budgets, planned
    :header-rows: 1
@@ -189,8 +194,12 @@ maximum delay of one destination period without clock latency (1,111 ps
 towards the core, 2,500 ps back), with hold not checked on the same paths.
 A toggle passes four stages at the destination before the held data is
 used, so that data has been stable for at least three destination periods
-when it is sampled. ``rst_core_n`` is bounded in the same way by one core
-period.
+when it is sampled. The paths from ``rst_core_n`` to registers, through the
+synchronizer's clear to the core registers' reset and to the fabric copy of
+the synchronizer, are bounded in the same way by one core period. A core
+register can therefore enter reset one cycle early or late, which no port
+shows, because the gated outputs refuse every transfer from the first edge
+of the reset.
 
 Packing loop
 ------------
@@ -436,7 +445,7 @@ Clocks, resets and modes
      - AHB-Lite front end and its side of the crossing
    * - ``rst_core_n``
      - reset, active low
-     - asynchronous assertion, synchronized release
+     - asserted within 150 ps after a ``clk_core`` edge, synchronized release
      - held by the tester
      - core domain
    * - ``rst_ahb_n``
@@ -476,10 +485,13 @@ Resets of one domain
 A reset of one domain leaves the other domain working. No port accepts a
 transfer while the logic behind it is in reset. The ready of every core
 valid/ready input and the valid of the descriptor output are registers that
-reset to 0, and each is also gated by the core reset synchronizer's output,
-which is asserted with ``rst_core_n`` itself. Without the gate, a register
-would still show 1 at the first clock edge of the reset, and a transfer at
-that edge would be lost.
+reset to 0, and each is also gated by ``rst_core_n`` and by the core reset
+synchronizer's output. Without the gate, a register would still show 1 at
+the first clock edge of the reset, and a transfer at that edge would be lost.
+The reset controller asserts ``rst_core_n`` on a ``clk_core`` edge, so the
+gated outputs fall within that cycle on a path from the pin that is timed
+against the port budgets. The synchronizer's output keeps them at 0 until the
+release has passed it, even after a pulse shorter than a cycle.
 
 A core reset alone clears every core control register. The scan stops, the sorters
 and both list pairs become empty, the share and the charged airtime return to
@@ -665,9 +677,14 @@ operations on one station are always applied one after the other.
 The scan reads station 2k from bank 0 and station 2k+1 from bank 1 in
 consecutive cycles, so an unstalled scan reads one station a cycle and takes
 512 cycles plus the pipeline. When a queue update, an airtime report or a
-host command waits for the same bank, the arbiter gives the read slot to the
-scan and to the waiting operation in turn. Under saturating update traffic a
-scan therefore takes at most about 1,024 cycles. The three update sources are
+host command waits for the slot that the scan needs, the arbiter gives the
+read slots to the scan and to the waiting operations in turn, counted over
+the slots of both banks. It keeps a balance, limited to one slot either way,
+that rises with each slot issued to an update and falls with each slot issued
+to the scan. A slot that both want goes to the update only when the scan is
+one slot ahead. The scan needs the two banks alternately, so under saturating
+update traffic it still reads in half of all slots, and a scan takes at most
+about 1,024 read cycles. The three update sources are
 served round-robin, and each has a two-entry input buffer so that its ready
 stays a register.
 
@@ -682,8 +699,9 @@ following in its read-modify-write:
 
 * It treats the station as backlogged when it is enabled and has any non-zero
   queue count in either direction.
-* It adds weight x q to the debt of a backlogged station, saturating at both
-  rails of the 24-bit signed debt.
+* It adds weight x q to the debt of a station whose ``share_due`` bit is 1,
+  saturating at both rails of the 24-bit signed debt. It then sets
+  ``share_due`` to 1 if the station is backlogged and to 0 otherwise.
 * It clears ``sound_valid`` when ``sound_set`` differs from the active set,
   because such a tag refers to the shadow set.
 * It writes the word back and forms the key (the debt plus 2^23).
@@ -694,16 +712,21 @@ following in its read-modify-write:
 The share q replaces a fixed quantum. Airtime reports add the airtime used to
 a charged accumulator A as well as subtracting it from the station's debt.
 After the last station of a scan is read, A is taken and cleared, and later
-reports count for the next scan. The dividend is A plus the remainder R of
-the previous division, saturated to 32 bits. W is the sum of the weights of
-the stations that this scan found backlogged. When W is 0, q and R become 0.
-Otherwise q is the dividend divided by W, limited to 2^24 - 1, and R is the
-dividend modulo W. A serial divider produces one quotient bit a cycle. The
-next scan takes the new q when it starts, and q, R and A are 0 after reset.
-``SCAN_COUNT`` counts a scan when both its copy and its division have ended.
+reports count for the next scan. The dividend is A plus the carry R, saturated
+to 32 bits. W is the sum of the weights of the stations that this scan found
+backlogged, which are the stations whose ``share_due`` it set. When W is 0,
+q becomes 0 and R takes the whole dividend. Otherwise q is the dividend
+divided by W, limited to 2^24 - 1, and R is the dividend modulo W. A serial
+divider produces one quotient bit a cycle. The next scan takes the new q when
+it starts and adds weight x q to exactly the stations counted in W. q, R and
+A are 0 after reset. ``SCAN_COUNT`` counts a scan when both its copy and its
+division have ended.
 
-The airtime shared out in each scan equals the airtime charged, so the sum of
-all debts stays constant apart from saturation and the carried remainder.
+The airtime shared out therefore equals the airtime charged, whatever the
+backlogged set does from one scan to the next. When a division ends, the
+airtime that has been charged and not yet given out is exactly its dividend,
+q x W + R, plus what A has collected since it was taken, apart from
+saturation at a rail and host writes of a debt, a weight or ``share_due``.
 Debts therefore do not drift towards either rail, and a station that is idle
 keeps its debt. A station of weight w receives about w / W of the airtime
 while it is backlogged. The fairness run checks this with D + 8 backlogged
@@ -1273,7 +1296,7 @@ is closed in the flow, not in the logic. After the freeze, an RTL change needs
 a reason from a report, a review or a failing test, written in its commit and
 in a run record.
 
-Two changes were made after the freeze.
+Five changes were made after the freeze.
 
 * The review of the late change (design review, finding ER1) showed that the
   revision could not join the base through copies of whole register cones
@@ -1284,5 +1307,14 @@ Two changes were made after the freeze.
   of 1.0 and 10 ns, failed: a descriptor and an airtime report were
   transferred at the first ``clk_core`` edge after ``rst_core_n`` fell,
   because the port registers reset only at that edge. The core handshakes are
-  now gated by the core reset synchronizer's output (see Resets of one
-  domain).
+  now gated by the core reset (see Resets of one domain).
+* The arbiter's turn between the scan and the updates is one balance over
+  the slots of both banks, because a turn per bank let saturating updates
+  take two slots in three (see Station banks).
+* The ``share_due`` bit gives each scan's share to the stations its divisor
+  counted, and a scan with W of 0 carries its whole dividend, because the
+  airtime given out has to equal the airtime charged whatever the backlogged
+  set does (see Scan and share).
+* The handshake gate also takes ``rst_core_n``, asserted on a ``clk_core``
+  edge, because the timing check does not follow the synchronizer's clear
+  arc (see Resets of one domain).

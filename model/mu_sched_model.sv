@@ -45,6 +45,10 @@ package mu_sched_model_pkg;
     return w[122];
   endfunction
 
+  function automatic bit word_share_due(bit [127:0] w);
+    return w[127];
+  endfunction
+
   function automatic bit [127:0] word_set_debt(bit [127:0] w, int debt);
     w[31:8] = debt[23:0];
     return w;
@@ -339,16 +343,18 @@ package mu_sched_model_pkg;
       station[s] = w;
     endfunction
 
+    // share_due is kept with the block-owned fields in 103:8
     function void host_write_fields(int s, bit [127:0] w);
       note_touch(s);
       station[s][7:0] = w[7:0];
-      station[s][127:104] = w[127:104];
+      station[s][126:104] = w[126:104];
     endfunction
 
     // per-station scan step: returns the written-back word
     function bit [127:0] scan_word(bit [127:0] w, bit [23:0] q, output bit backlogged);
       backlogged = word_enable(w) && (word_any_queue(w, 0) || word_any_queue(w, 1));
-      if (backlogged) w = word_set_debt(w, sat24(longint'(word_debt(w)) + longint'(word_weight(w)) * longint'(q)));
+      if (word_share_due(w)) w = word_set_debt(w, sat24(longint'(word_debt(w)) + longint'(word_weight(w)) * longint'(q)));
+      w[127] = backlogged;
       if (w[118] != active_set) w[117] = 0;
       return w;
     endfunction
@@ -430,6 +436,8 @@ package mu_sched_model_pkg;
             v = scan_word(variants[s][k], share_next, backlogged_variant);
             if (backlogged_variant != backlogged)
               $error("model: concurrent update on station %0d changed its backlogged state during a scan", s);
+            if (word_share_due(variants[s][k]) != word_share_due(station[s]))
+              $error("model: concurrent write on station %0d changed share_due during a scan", s);
             if (word_debt(v) > 4194303 || word_debt(v) < -4194304 || word_debt(w) > 4194303 || word_debt(w) < -4194304)
               $error("model: concurrent update on station %0d too near the debt rails", s);
             e = word_entry(s, v);
@@ -437,10 +445,10 @@ package mu_sched_model_pkg;
               if (word_enable(v) && word_any_queue(v, d)) begin
                 result.pool[d].push_back(e);
                 result.pool_ambiguous[d].push_back(1);
+                result.resolved[d] = 0;
               end
             end
           end
-          for (int d = 0; d < 2; d++) result.resolved[d] = 0;
         end
         if (backlogged) weight_sum += word_weight(station[s]);
         station[s] = w;
@@ -460,7 +468,7 @@ package mu_sched_model_pkg;
       share_last = share_next;
       if (weight_sum == 0) begin
         share_next = 0;
-        remainder = 0;
+        remainder = dividend;
       end else begin
         share_next = ((dividend / weight_sum) > SHARE_MAX) ? 24'(SHARE_MAX) : 24'(dividend / weight_sum);
         remainder = dividend % weight_sum;
