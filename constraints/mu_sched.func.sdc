@@ -81,11 +81,19 @@ set_input_delay {*}$ahb_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ahb_outside -max 1250 [get_ports {scan_out[8]}]
 set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[8]}]
 
-# rst_core_n is asserted asynchronously and released through the reset synchronizers of both
-# domains, so it is bounded by one core period instead of being timed against a clock
-set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]
+# core reset, south
+# The reset controller changes rst_core_n within 150 ps of a clk_core edge. Its assertion takes
+# the five handshake outputs low through their gates, so those paths are timed against the
+# partners' budgets like any port.
+set_input_delay {*}$core_outside -max 150 [get_ports rst_core_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
+
+# A register reached through the synchronizer's clear may enter reset one cycle early or late,
+# which no port shows because the outputs refuse every transfer from the first edge of the
+# reset. The fabric copy of the synchronizer is asynchronous to clk_core. Both are bounded by one
+# core period.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n] -to [all_registers]
+set_false_path -hold -from [get_ports rst_core_n] -to [all_registers]
 
 # launching registers of the host crossing, which starts every path between the two clocks
 proc crossing_registers {clock} {

@@ -6,7 +6,8 @@ package mu_pkg;
 
   // station word, one per station in the banks
   typedef struct packed {
-    logic [4:0] reserved;
+    logic share_due;
+    logic [3:0] reserved;
     logic enable;
     logic [2:0] ru_class;
     logic sound_set;

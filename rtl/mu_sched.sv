@@ -55,6 +55,7 @@ module mu_sched
 
   logic core_rst_n;
   logic core_rst;
+  logic handshake_enable;
 
   // host path
   logic request_valid;
@@ -170,12 +171,15 @@ module mu_sched
   assign core_rst = ~core_rst_n;
 
   // The handshakes drop as the core reset is asserted. Their registers reset only at the next
-  // clock edge, and a transfer at that edge would be lost.
-  assign qm_upd_ready = upd_ready & core_rst_n;
-  assign mac_air_ready = air_ready & core_rst_n;
-  assign snd_wr_ready = score_write_ready & core_rst_n;
-  assign tfb_req_ready = request_ready & core_rst_n;
-  assign tfb_desc_valid = descriptor_valid & core_rst_n;
+  // clock edge, and a transfer at that edge would be lost. The pin itself, asserted on a clock
+  // edge, gives the timed path to each port, and the synchronizer output keeps the gate closed
+  // through a pulse shorter than a cycle.
+  assign handshake_enable = rst_core_n & core_rst_n;
+  assign qm_upd_ready = upd_ready & handshake_enable;
+  assign mac_air_ready = air_ready & handshake_enable;
+  assign snd_wr_ready = score_write_ready & handshake_enable;
+  assign tfb_req_ready = request_ready & handshake_enable;
+  assign tfb_desc_valid = descriptor_valid & handshake_enable;
 
   // chains are stitched after synthesis
   assign scan_out = '0;

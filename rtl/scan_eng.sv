@@ -54,7 +54,7 @@ module scan_eng
   logic [31:0] charged_q;
   logic [32:0] charged_sum;
   logic [32:0] dividend_sum;
-  logic [16:0] carry_q;
+  logic [31:0] carry_q;
   logic [KEY_BITS-1:0] share_q_q;
   logic [KEY_BITS-1:0] share_next_q;
 
@@ -146,7 +146,7 @@ module scan_eng
 
   // weight sum and charged airtime
   assign charged_sum = {1'b0, charged_q} + {13'd0, charge_time};
-  assign dividend_sum = {1'b0, charged_q} + {16'd0, carry_q};
+  assign dividend_sum = {1'b0, charged_q} + {1'b0, carry_q};
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -176,7 +176,7 @@ module scan_eng
       divide_run_q <= 1'b0;
       divide_finish_q <= 1'b0;
       divide_step_q <= 5'd0;
-      carry_q <= 17'd0;
+      carry_q <= 32'd0;
       share_next_q <= '0;
     end else begin
       divide_finish_q <= divide_run_q & (&divide_step_q);
@@ -189,11 +189,14 @@ module scan_eng
           divide_run_q <= 1'b0;
         end
       end
+      // with nothing backlogged no station is owed a share, so the whole dividend is carried
+      if (offer_last_q && weight_sum_q == 17'd0) begin
+        carry_q <= dividend_sum[32] ? 32'hffff_ffff : dividend_sum[31:0];
+      end
       if (divide_finish_q && divisor_q == 17'd0) begin
-        carry_q <= 17'd0;
         share_next_q <= '0;
       end else if (divide_finish_q) begin
-        carry_q <= remainder_q;
+        carry_q <= {15'd0, remainder_q};
         share_next_q <= |shift_q[31:KEY_BITS] ? {KEY_BITS{1'b1}} : shift_q[KEY_BITS-1:0];
       end
     end

@@ -169,7 +169,7 @@ module sta_bank
 
   always_comb begin
     delta = 34'sd0;
-    if (word_scan_q && backlogged) begin
+    if (word_scan_q && word_q.share_due) begin
       delta = {2'b00, accrual};
     end
     if (word_air_q) begin
@@ -224,6 +224,9 @@ module sta_bank
   always_comb begin
     new_word = update_word_q;
     new_word.debt = debt_new;
+    if (update_scan_q) begin
+      new_word.share_due = update_backlogged_q;
+    end
     if (update_scan_q && update_stale_q) begin
       new_word.sound_valid = 1'b0;
     end

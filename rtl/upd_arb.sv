@@ -52,7 +52,8 @@ module upd_arb
   logic [8:0] access_station_q;
   logic host_issued_q;
   logic [1:0] turn_q;
-  logic [1:0] update_first_q;
+  logic scan_ahead_q;
+  logic update_ahead_q;
 
   logic [8:0] queue_station;
   logic [8:0] air_station;
@@ -64,7 +65,6 @@ module upd_arb
   logic [2:0] pick;
   logic any_update;
   logic grant_update;
-  logic contested;
   logic [8:0] next_station;
   logic [26:0] next_argument;
 
@@ -131,10 +131,11 @@ module upd_arb
     endcase
   end
 
-  // scan against updates, alternating per bank
+  // scan against updates, in turn over the slots of both banks
+  // The balance counts every issued slot, not only contested ones, because the scan needs
+  // the banks alternately and loses the other bank's slot whenever it loses a contest.
   assign any_update = |wants;
-  assign contested = any_update & scan_wants;
-  assign grant_update = any_update & (~scan_wants | update_first_q[slot_bank]);
+  assign grant_update = any_update & (~scan_wants | scan_ahead_q);
   assign scan_grant = scan_wants & ~grant_update;
   assign queue_pop = grant_update & pick[0];
   assign air_pop = grant_update & pick[1];
@@ -170,7 +171,8 @@ module upd_arb
       access_valid_q <= 1'b0;
       host_issued_q <= 1'b0;
       turn_q <= 2'd0;
-      update_first_q <= 2'b00;
+      scan_ahead_q <= 1'b0;
+      update_ahead_q <= 1'b0;
     end else begin
       phase_q <= ~phase_q;
       issue_valid <= scan_grant | grant_update;
@@ -187,8 +189,13 @@ module upd_arb
       if (grant_update) begin
         turn_q <= pick[0] ? 2'd1 : pick[1] ? 2'd2 : 2'd0;
       end
-      if (contested) begin
-        update_first_q[slot_bank] <= ~update_first_q[slot_bank];
+      if (grant_update) begin
+        scan_ahead_q <= 1'b0;
+        update_ahead_q <= ~scan_ahead_q;
+      end
+      if (scan_grant) begin
+        scan_ahead_q <= ~update_ahead_q;
+        update_ahead_q <= 1'b0;
       end
     end
   end

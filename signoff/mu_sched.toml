@@ -20,11 +20,16 @@ name = "shift"
 sdc = ["constraints/mu_sched.shift.sdc"]
 
 # ports that the specification adds to the locked budgets: the fabric reset is timed as an
-# AHB input, scan ports have their own budgets, and every functional port keeps its
-# functional budget in shift mode
+# AHB input and the core reset against clk_core, scan ports have their own budgets, and every
+# functional port keeps its functional budget in shift mode
 [[timing.port]]
 name = "rst_ahb_n"
 input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 0.15]
 
 [[timing.port]]
 name = "scan_*"
@@ -79,7 +84,7 @@ load_ff = 4.0
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "the core reset asserts asynchronously and is released through a two-stage reset synchronizer in each domain"
+reason = "the core reset is released through a two-stage reset synchronizer in each domain; its only other loads are the gates of the five core handshake outputs"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -36,6 +36,11 @@ name = "rst_ahb_n"
 input_ns = [0.0, 1.25]
 
 [[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
@@ -86,7 +91,7 @@ load_ff = 4.0
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "the core reset asserts asynchronously and is released through a two-stage reset synchronizer in each domain"
+reason = "the core reset is released through a two-stage reset synchronizer in each domain; its only other loads are the gates of the five core handshake outputs"
 
 [[crossing]]
 scheme = "synchroniser"
