@@ -388,3 +388,65 @@ put only the two gates of the gated accept on the loop.
      - the spare check's count by type (run 15), and the metal-only
        revision's hold at the fast corner (run 19: +1.0 ps; run 22: +1.2
        ps; no spare buffer needed for hold)
+
+Faults found at the ports of release 1.1
+========================================
+
+Three faults were shown at the ports of release 1.1, two by directed bench
+runs and one by reading the constraints. Each changed the architecture, so
+each is kept here with its case and fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - PR1
+     - 16 stations backlogged, the rest disabled. During a scan the queue
+       manager offers an update to a disabled even station and the MAC a
+       report to a disabled odd station in every cycle. The turn bit of each
+       bank hands the slot that the scan needs to an update, then the scan
+       waits a slot for its bank, so it reads one station in three cycles
+       and takes about 1,590 cycles from the ``CTRL`` write to the
+       ``SCAN_COUNT`` read, against about 1,100.
+     - medium
+     - One balance over the slots of both banks, limited to one slot either
+       way. A slot that both want goes to the update only when the scan is
+       one slot ahead, so the scan reads in half of all slots.
+     - ``scan_contention`` (the scan's time with an update and a report on
+       every slot, held to the quiet time plus 512 cycles and the polling
+       interval)
+   * - PR2
+     - 300 stations of weight 100. The backlogged set alternates between
+       station 0 alone and all 300. A scan's share, divided by that scan's W,
+       was given to the stations backlogged in the next scan, so the debts
+       gained 300 times the airtime charged when the set grew and lost it
+       when it shrank. After 30 scans 281 debts were at the upper rail, where
+       their keys tie and the lowest station numbers take every list. A scan
+       with W of 0 also dropped its dividend.
+     - high
+     - ``share_due`` marks the stations counted in W, and the next scan gives
+       weight x q to exactly those. With W of 0 the whole dividend is
+       carried.
+     - ``share_balance`` (six scans with backlogged sets of 300, 1, 300, none,
+       300 and 1 stations; after each, the sum of all debts equals the start
+       less q x W + R)
+   * - PR3
+     - ``rst_core_n`` falls a few tens of ps before a ``clk_core`` edge. The
+       five handshake outputs, gated only by the reset synchronizer's output,
+       fall inside the partners' setup and hold window. The path passes the
+       synchronizer's clear arc, which the timing check does not follow, and
+       the reset had no budget on ``clk_core``.
+     - high
+     - ``rst_core_n`` is asserted within 150 ps after a rising ``clk_core``
+       edge and gates the five outputs directly, besides the synchronizer's
+       output, which keeps them closed after a pulse shorter than a cycle.
+       The paths from the pin to the outputs are timed against the port
+       budgets.
+     - the bench's reset runs (every assertion 100 ps after an edge, and a
+       check of the 150 ps rule), and the sign-off's timing of the paths from
+       ``rst_core_n`` to the five outputs in the run record of the layout

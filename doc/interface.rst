@@ -933,7 +933,8 @@ either order and that both results are correct.
        station, the update is seen by the scan's accrual, tag clearing and
        list entry. Applied after, it is applied to the word the scan wrote
        back and is seen by the next scan. Near a debt rail the two orders can
-       give different debts.
+       give different debts. A whole-word write applied after the scan
+       replaces the ``share_due`` that the scan wrote with the written value.
    * - airtime report at the end of a scan
      - The airtime counts in the share of exactly one of the two scans.
    * - host whole-word write against a queue update or airtime report for
