@@ -133,14 +133,28 @@ proc low_copy {net cluster_point} {
 # The reset synchronizer's last stage feeds an AO21 that gives core_rst (scan_mode selects
 # the pin) and an AOI21 that gives its complement. The patch takes the AO21's output.
 set reset_stage [find_register {u_core_reset.stage2_q$}]
-set reset_net NULL
+# The handshake gate has an AO21 of its own on the same stage, with another B input, so the
+# AO21 is the one whose inputs its complement shares.
+set ao21s {}
+set complement_b {}
 foreach iterm [[net_of $reset_stage QN] getITerms] {
-  if {[$iterm isInputSignal] && [string match AO21x* [[[$iterm getInst] getMaster] getName]]} {
-    set reset_net [net_of [$iterm getInst] Y]
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  switch -glob [[$inst getMaster] getName] {
+    AO21x* { lappend ao21s $inst }
+    AOI21x* { lappend complement_b [net_of $inst B] }
+  }
+}
+set reset_net NULL
+foreach inst $ao21s {
+  if {[net_of $inst B] in $complement_b} {
+    set reset_net [net_of $inst Y]
   }
 }
 if {$reset_net eq "NULL"} {
-  fail "No AO21 behind the core reset synchronizer."
+  fail "No AO21 behind the core reset synchronizer shares its inputs with an AOI21."
 }
 
 # joins to the base
@@ -154,21 +168,41 @@ set joins [dict create \
   mimo_accept [named_net u_packer.mimo_accept] \
   decide_valid_n [net_of [find_register {u_packer.decide_valid_q$}] QN] \
   mode_n [net_of [find_register {u_packer.mode_q$}] QN]]
-# The read-back takes the kept select and the response register's hold term: bit 12's D is an
-# OA211 whose A1 holds the register and whose B is NAND2(QN, A1).
+# The read-back takes the kept select and the response register's hold term, the net that is
+# ANDed with the register's own QN in its D logic: a pair of the D gate itself (AOI21, AOI211),
+# or a NAND2 that feeds it (an OA211 D gate). Synthesis has given both forms.
 dict set joins pack_cfg_selected [named_net u_cfg_regs.pack_cfg_selected]
 set register [find_register "u_cfg_regs.host_resp_rdata\[12\]\$"]
+set own [root_net [net_of $register QN]]
 set gate [driver_of [net_of $register D]]
-if {$gate eq "NULL" || ![string match OA211x* [[$gate getMaster] getName]]} {
-  fail "The D input of [$register getName] is not driven by an OA211."
+if {$gate eq "NULL"} {
+  fail "The D input of [$register getName] has no driver."
 }
-set nand [driver_of [net_of $gate B]]
-if {$nand eq "NULL" || ![string match NAND2x* [[$nand getMaster] getName]] ||
-    [lsort [list [[net_of $nand A] getName] [[net_of $nand B] getName]]] ne
-    [lsort [list [[net_of $register QN] getName] [[net_of $gate A1] getName]]]} {
-  fail "The D logic of [$register getName] holds it otherwise than through OA211 A1."
+set candidates [list $gate]
+foreach iterm [$gate getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [driver_of [$iterm getNet]] ne "NULL"} {
+    lappend candidates [driver_of [$iterm getNet]]
+  }
 }
-set hold_net [net_of $gate A1]
+set hold_net NULL
+foreach candidate $candidates {
+  set pairs {}
+  switch -glob [[$candidate getMaster] getName] {
+    AOI21x* - AOI211x* { set pairs {{A1 A2}} }
+    NAND2x* { set pairs {{A B}} }
+  }
+  foreach pair $pairs {
+    lassign $pair first second
+    if {[root_net [net_of $candidate $first]] eq $own} {
+      set hold_net [net_of $candidate $second]
+    } elseif {[root_net [net_of $candidate $second]] eq $own} {
+      set hold_net [net_of $candidate $first]
+    }
+  }
+}
+if {$hold_net eq "NULL"} {
+  fail "The D logic of [$register getName] holds it through no AND with its own QN."
+}
 # the other bits' D gates take the same hold term
 for {set bit 13} {$bit < 16} {incr bit} {
   set register [find_register "u_cfg_regs.host_resp_rdata\[$bit\]\$"]
