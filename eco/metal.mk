@@ -10,8 +10,9 @@ METAL_CORES ?= 4
 # spare_packer_oai21_21's A2, met a held M3 wire at (150.45, 107.45): 15 of the 16 violations
 # left after 20 iterations lay there (run 22); without that spare the route ended clean but
 # for one listed end-of-line keep-out. On run 24's base a held M2 wire passes over the output
-# pins of spare_r4c4_xnor2_0 and spare_cfg_nand2_0, and the route left a short at each.
-METAL_EXCLUDE ?= spare_packer_oai21_21 spare_r4c4_xnor2_0 spare_cfg_nand2_0
+# pins of spare_r4c4_xnor2_0, spare_cfg_nand2_0 and spare_cfg_nand2_1, and the route left a
+# short or a spacing violation at each.
+METAL_EXCLUDE ?= spare_packer_oai21_21 spare_r4c4_xnor2_0 spare_cfg_nand2_0 spare_cfg_nand2_1
 METAL_FLOW_MAKE = $(ECO_FLOW_MAKE) NUM_CORES=$(METAL_CORES) FLOW_VARIANT=$(METAL_VARIANT)
 
 .PHONY: metal-lean metal-patch metal-route metal-layout metal-timing metal-views metal-own-checks metal-signoff
