@@ -381,9 +381,21 @@ proc on_high_tie {inst} {
   }
   return 0
 }
+# A bound spare's output net gains loads and is routed again whole, so a spare flop whose scan
+# link the base routed above M4 is left out as well (run 24: spare_packer_flop_1_qn).
+proc on_high_output {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [top_layer $net] > 4} {
+      return 1
+    }
+  }
+  return 0
+}
 set free {}
 set by_pad {}
 set by_tie {}
+set by_output {}
 foreach inst [$block getInsts] {
   if {[$inst getName] in $excluded} {
     continue
@@ -396,12 +408,17 @@ foreach inst [$block getInsts] {
     lappend by_tie [$inst getName]
     continue
   }
+  if {[string match spare_* [$inst getName]] && ![regexp {_tie(hi|lo)_} [$inst getName]] && [on_high_output $inst]} {
+    lappend by_output [$inst getName]
+    continue
+  }
   if {[regexp {^spare_([a-z0-9]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> cluster kind] && $kind ni {tiehi tielo}} {
     dict lappend free $kind [list $cluster $inst]
   }
 }
 utl::info FLW 1010 "[llength $by_pad] spares left out, their output pin within 0.2 um of a grid via's M3 pad: [lsort $by_pad]"
 utl::info FLW 1011 "[llength $by_tie] spares left out, an input on a tie net with wires above M4: [lsort $by_tie]"
+utl::info FLW 1013 "[llength $by_output] spares left out, an output net with wires above M4: [lsort $by_output]"
 set cluster_center {}
 foreach {cluster} {packer cfg} {
   set sum_x 0
