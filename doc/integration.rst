@@ -16,12 +16,11 @@ what differs between them and how far each is signed off.
 Revisions
 =========
 
-Release 1.0 has the base without spares and the placement revision on it
-(run 14). The columns with spares are release 1.1: run 22 rebuilt the base
-with spares from a clean checkout (as run 21) and built both MCS-spread
-revisions on it, each signed off in a recorded run, and run 23, release
-1.1's one ``make signoff`` from a clean checkout, repeated every figure
-quoted here.
+The figures below come from run 24, which built the three revisions of the
+current RTL: the base with spares from a clean checkout of commit 2daaba4,
+and both MCS-spread revisions on it from commit 7650290 onward, in the same
+build folder. Each revision's sign-off passed, the base's after its row in
+``runs/signoff.csv`` was recorded from this run (see What is not signed off).
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +39,7 @@ quoted here.
      - also MCS within the span of the group's lowest accepted MCS
      - as the placement revision
    * - registers
-     - 7,527 (release 1.0), with spares 61 spare flops more
+     - 7,542 by the sign-off's count
      - 12 more: four field flops beside ``cfg_regs``, and the packer's copy
        of the span and the 4-bit group minimum, as new cells with the
        reference netlist's names
@@ -48,24 +47,24 @@ quoted here.
        (``spare_cfg_flop_*``, ``spare_packer_flop_*``); the spare map gives
        each one's role
    * - cells
-     - 44,094 (release 1.0); 46,121 with 826 spares (runs 21 and 22)
+     - 45,916 with 826 spares (run 24)
      - 304 added, 36 removed (release 1.0); 294 added, 36 removed on the
        spare base (run 22), spares left unused
      - none added, removed, moved or resized; 103 spares bound (run 22)
    * - setup slack, slow corner
-     - +33.8 ps (release 1.0); +30.9 ps (runs 21 and 22)
+     - +31.6 ps
      - +33.5 ps; +30.9 ps (run 22)
      - +30.9 ps (run 22)
    * - hold slack, fast corner
-     - +3.3 ps; +1.0 ps (runs 21 and 22)
+     - +1.7 ps
      - +3.3 ps; +1.7 ps (run 22)
      - +1.2 ps (run 22)
    * - packing loop slack
-     - 211.4 ps; 194.9 ps (runs 21 and 22)
+     - 150.4 ps on the list pointer, 244.0 ps on the group mask
      - 197.7 ps; 168.5 ps on the list pointer (run 22)
      - 154.9 ps on the list pointer, 170.4 ps on the group mask (run 22)
    * - scan chains 0 to 7
-     - 926 or 927 flops; 933 or 934 with spares
+     - 935 or 936 flops
      - 926 to 931 flops; 933 to 938 (run 22)
      - those of the base: a bound spare flop keeps its place on its chain
    * - ports, pins, outline, clock tree
@@ -124,11 +123,11 @@ and changes only wires and vias on M1 to M4:
 Hold misses on new paths are fixed with spare buffers or inverter pairs only.
 A spare whose output pin lies within 0.2 um of a power grid via's M3 pad is
 not bound, because its output was never routed to in the base and the
-router cannot clear such a pad. A spare with an input on a tie net that has
-wires above M4 is not bound either, since that net is routed again, and a
-spare whose pin the route could not reach cleanly is named in
-``METAL_EXCLUDE``. On run 22's base that leaves out 114, 14 and 1 of the 719
-spare gates and flops. A change that rewires a register's D input must
+router cannot clear such a pad. A spare with an input on a tie net, or an
+output net, that has wires above M4 is not bound either, since that net is
+routed again, and a spare whose pin the route could not reach cleanly is
+named in ``METAL_EXCLUDE``. On run 24's base that leaves out 141, 8, 4 and 4
+of the 719 spare gates and flops. A change that rewires a register's D input must
 give it the same next state as the reference netlist in every code of the
 register's inputs, unused state codes included, because the sign-off proves
 equivalence register by register. The MCS-spread rule is the one such change

@@ -1240,8 +1240,10 @@ this leaves out 123 of the 693 spare gates and flops, and the patch still
 binds in its own clusters. A spare with an input on a tie net that has
 wires above M4 is not bound either, since that net is routed again once a
 spare leaves it (run 22: two of the packer cluster's tie-low nets reach M5,
-which leaves out 14 spares). Spare inputs leave their tie nets, and a tie
-net left without loads keeps its tie cell. The changed nets are routed on
+which leaves out 14 spares). For the same reason a spare whose output net
+has wires above M4 is not bound, which catches spare flops whose scan link
+the base routed that high (run 24: four). Spare inputs leave their tie
+nets, and a tie net left without loads keeps its tie cell. The changed nets are routed on
 M2 to M4, with M1 for pin access, in a scratch session read from DEF in which
 every other net is held as special wiring, and their wires are spliced into
 the patched database. Every changed net is routed again whole: keeping the
