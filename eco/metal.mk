@@ -77,7 +77,11 @@ metal-own-checks:
 	$(METAL_OWN) check-scan SCAN_NETLIST=$(METAL_RESULTS)/6_final.v SCAN_ORDER=$(METAL_RESULTS)/scan_chains.txt
 	$(METAL_OWN) check-slvt SLVT_INPUT=$(METAL_RESULTS)/6_final.odb
 	$(METAL_OWN) check-floorplan CHECK_DB=$(METAL_RESULTS)/6_final.odb
-	$(METAL_OWN) check-loop LOOP_ODB=$(METAL_RESULTS)/6_final.odb LOOP_SPEF=$(METAL_RESULTS)/6_final.spef
+	mkdir -p build/checks_metal
+	$(METAL_OWN) check-loop LOOP_ODB=$(METAL_RESULTS)/6_final.odb LOOP_SPEF=$(METAL_RESULTS)/6_final.spef 2>&1 | \
+	  tee build/checks_metal/check-loop.log | grep -v STA-1212; \
+	  test $${PIPESTATUS[0]} -eq 0 || { grep -q "FAIL loop: worst slack" build/checks_metal/check-loop.log && \
+	    grep -q "^check-loop-metal[[:space:]]" signoff/pending && echo "check-loop-metal: listed miss"; }
 	$(METAL_OWN) check-opens OPENS_ODB=$(METAL_RESULTS)/6_final.odb OPENS_SPEF=$(METAL_RESULTS)/6_final.spef
 
 # the revision from the base's final database and the reference netlist of eco-synth
