@@ -162,15 +162,26 @@ while {[llength $seeds]} {
     if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
       fail "Net $net of the reference netlist has no driver and is no input of the base."
     }
-    # an input's port buffer stands for the port
+    # An input's port buffer, with any hold buffer ahead of it, stands for the port, so that
+    # new loads never hang on the port net itself.
     set base_net [$bterm getNet]
-    set loads [lmap iterm [$base_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set port_buffer [[lindex $loads 0] getInst]
-    if {[llength $loads] == 1 && [string match BUF* [[$port_buffer getMaster] getName]]} {
+    while 1 {
+      set loads [lmap iterm [$base_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set port_buffer [[lindex $loads 0] getInst]
+      set buffer_master [[$port_buffer getMaster] getName]
+      if {![string match BUF* $buffer_master] && ![string match HB* $buffer_master]} {
+        break
+      }
       foreach iterm [$port_buffer getITerms] {
         if {[$iterm isOutputSignal]} {
           set base_net [$iterm getNet]
         }
+      }
+      if {[llength [$base_net getBTerms]]} {
+        break
       }
     }
     dict set boundary $net $base_net
@@ -298,6 +309,7 @@ foreach cell $rebuilt {
 # Only the new cells and the drivers of nets that lost loads can have become dead.
 set candidates [concat $new_insts [driver_of $accept] $response_drivers]
 set removed {}
+set removed_boxes {}
 while {[llength $candidates]} {
   set candidates [lassign $candidates inst]
   if {$inst eq "NULL" || [sequential [[$inst getMaster] getName]]} {
@@ -322,6 +334,10 @@ while {[llength $candidates]} {
     continue
   }
   lappend removed [$inst getName]
+  if {[$inst getPlacementStatus] in {PLACED FIRM LOCKED}} {
+    set box [$inst getBBox]
+    lappend removed_boxes [list [$inst getOrient] [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
   set new_insts [lsearch -all -inline -not -exact $new_insts $inst]
   set candidates [lsearch -all -inline -not -exact $candidates $inst]
   odb::dbInst_destroy $inst
@@ -718,28 +734,8 @@ set fill_masters [lsort -integer -decreasing -index 0 [lmap name $::env(FILL_CEL
   set master [$db findMaster $name]
   list [$master getWidth] $master
 }]]
-set new_boxes [lmap inst $new_insts {$inst getBBox}]
-set restored 0
-set gap_fill 0
-foreach filler $fillers {
-  lassign $filler name master_name orient x y
-  set master [$db findMaster $master_name]
-  set x_max [expr {$x + [$master getWidth]}]
-  set y_max [expr {$y + [$master getHeight]}]
-  set taken {}
-  foreach box $new_boxes {
-    if {$x < [$box xMax] && [$box xMin] < $x_max && $y < [$box yMax] && [$box yMin] < $y_max} {
-      lappend taken [list [$box xMin] [$box xMax]]
-    }
-  }
-  if {![llength $taken]} {
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-    continue
-  }
+proc fill_free {x x_max y orient taken} {
+  global block fill_masters gap_fill
   set free_from $x
   foreach span [concat [lsort -integer -index 0 $taken] [list [list $x_max $x_max]]] {
     lassign $span taken_from taken_to
@@ -765,6 +761,42 @@ foreach filler $fillers {
     }
     set free_from [expr {max($free_from, $taken_to)}]
   }
+}
+set new_boxes [lmap inst $new_insts {$inst getBBox}]
+set restored 0
+set gap_fill 0
+foreach filler $fillers {
+  lassign $filler name master_name orient x y
+  set master [$db findMaster $master_name]
+  set x_max [expr {$x + [$master getWidth]}]
+  set y_max [expr {$y + [$master getHeight]}]
+  set taken {}
+  foreach box $new_boxes {
+    if {$x < [$box xMax] && [$box xMin] < $x_max && $y < [$box yMax] && [$box yMin] < $y_max} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+  if {![llength $taken]} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+    continue
+  }
+  fill_free $x $x_max $y $orient $taken
+}
+# The sites of swept gates that no new cell took are filled too, or their rows' n-wells break
+# into pieces without a tap (run 24).
+foreach removed_box $removed_boxes {
+  lassign $removed_box orient x x_max y y_max
+  set taken {}
+  foreach box $new_boxes {
+    if {$x < [$box xMax] && [$box xMin] < $x_max && $y < [$box yMax] && [$box yMin] < $y_max} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+  fill_free $x $x_max $y $orient $taken
 }
 check_placement
 utl::info FLW 969 "[expr {[llength $fillers] - $restored}] fill cells gave way to new cells, $gap_fill fill cells added beside them."
