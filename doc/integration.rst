@@ -48,24 +48,23 @@ build folder. Each revision's sign-off passed, the base's after its row in
        each one's role
    * - cells
      - 45,916 with 826 spares (run 24)
-     - 304 added, 36 removed (release 1.0); 294 added, 36 removed on the
-       spare base (run 22), spares left unused
-     - none added, removed, moved or resized; 103 spares bound (run 22)
+     - 302 added, 32 removed, spares left unused
+     - none added, removed, moved or resized; 102 spares bound
    * - setup slack, slow corner
      - +31.6 ps
-     - +33.5 ps; +30.9 ps (run 22)
-     - +30.9 ps (run 22)
+     - not yet signed off (see What is not signed off)
+     - +11.8 ps
    * - hold slack, fast corner
      - +1.7 ps
-     - +3.3 ps; +1.7 ps (run 22)
-     - +1.2 ps (run 22)
+     - not yet signed off
+     - +1.7 ps
    * - packing loop slack
      - 150.4 ps on the list pointer, 244.0 ps on the group mask
-     - 197.7 ps; 168.5 ps on the list pointer (run 22)
-     - 154.9 ps on the list pointer, 170.4 ps on the group mask (run 22)
+     - 97.5 ps on the list pointer (first layout), a listed miss
+     - 87.6 ps on the list pointer, 197.4 ps on the group mask, a listed miss
    * - scan chains 0 to 7
      - 935 or 936 flops
-     - 926 to 931 flops; 933 to 938 (run 22)
+     - 935 to 941 flops
      - those of the base: a bound spare flop keeps its place on its chain
    * - ports, pins, outline, clock tree
      - as below
@@ -73,19 +72,17 @@ build folder. Each revision's sign-off passed, the base's after its row in
        base's final database; the 12 new flops are new sinks on existing
        clock leaves
      - the same, and the frozen check also finds no change in the cells
-       and their places (base layers) or on V4 to M9 (runs 19 and 22)
+       and their places (base layers) or on V4 to M9 (run 24)
    * - masks
      - as below
      - every layer may change: cells, fill and wires
      - only M1 to M4 and the vias V1 to V3
    * - sign-off
-     - SIGNOFF PASS (runs 10, 13 and 14); with spares: run 17's mixed build
-       passed, run 20's clean rebuild did not, run 21's did (recorded run),
-       and runs 22 and 23 passed their record against run 21's row;
-       release 1.1 (run 23)
-     - SIGNOFF PASS (runs 13 and 14); with spares: run 22 (recorded run)
-       and release 1.1 (run 23)
-     - SIGNOFF PASS (run 22, recorded run) and release 1.1 (run 23)
+     - SIGNOFF PASS in run 24 once its row was recorded (the clean run failed
+       only record against release 1.1's row)
+     - first layout of run 24 failed electrical and LVS; the second is not
+       yet signed off
+     - SIGNOFF PASS in run 24, in the run that recorded its row
 
 Software written for the base writes 0 to ``PACK_CFG[15:12]`` and sees the
 same behaviour on every revision.
@@ -406,6 +403,15 @@ under the plan.
 
 What is not signed off
 ======================
+
+The head is not signed off. Run 24 built the current RTL: the base's clean
+``make signoff`` failed only ``record`` against release 1.1's row, and with
+its row recorded from the same build the base gives SIGNOFF PASS; the
+metal-only revision gives SIGNOFF PASS with its row recorded; the placement
+revision's first layout failed ``electrical`` and ``lvs``, and its second,
+from the mended ECO script, had not been signed off. Both revisions keep
+less than the own 100 ps on the packing loop (listed). A single clean
+``make signoff`` of the head is still to be run.
 
 Release 1.0 (commit ac58967) is signed off: in run 14, one ``make signoff``
 from a clean checkout built both of its revisions and gave SIGNOFF PASS for

@@ -313,6 +313,44 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 46,121
      - 18,197
      - `23 <23-release-1.1.rst>`_
+   * - 24
+     - 2daaba4
+     - make signoff from a clean checkout: base flow, views and own checks
+       pass; sign-off fails only record (wire length and excepted endpoints
+       moved); row recorded from this build, then SIGNOFF PASS
+     - +31.6
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 45,916
+     - 18,070
+     - `24 <24-three-defects.rst>`_
+   * - 24
+     - 74bd89c
+     - same build: placement revision, first layout from 2daaba4 fails
+       electrical (port buffer) and LVS (well tap); second layout from
+       74bd89c placed, not yet signed off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 46,186
+     - -
+     - `24 <24-three-defects.rst>`_
+   * - 24
+     - 727f8f5
+     - same build: metal-only revision after four binding fixes, SIGNOFF
+       PASS with its row recorded; own loop check a listed miss (87.6 ps)
+     - +11.8
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 45,916
+     - 18,070
+     - `24 <24-three-defects.rst>`_
 
 Cells are placed standard cells without taps, end caps or fill. Area is the
 instance area with the macros (11,351 um2 of it). Hold is the worst of the

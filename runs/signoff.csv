@@ -1,20 +1,20 @@
 name,figure,value
 mu_sched,bench_list_depth,40
 mu_sched,bench_round_cycles_max,43
-mu_sched,cell_area_um2,6846.48
+mu_sched,cell_area_um2,6719.47
 mu_sched,core_area_um2,33898.8
 mu_sched,die_area_um2,35522
-mu_sched,excepted_endpoints,1786
+mu_sched,excepted_endpoints,1814
 mu_sched,exceptions,15
-mu_sched,hold_slack_ns,0.00104
+mu_sched,hold_slack_ns,0.001678
 mu_sched,max_delays_ns,13.611
 mu_sched,period_ns,1.111
-mu_sched,power_mw,75.1563
+mu_sched,power_mw,74.987
 mu_sched,round_cycles_over_depth,3
-mu_sched,setup_slack_ns,0.030906
-mu_sched,synth_cells,42274
-mu_sched,timed_endpoints,41618
-mu_sched,wire_length_um,322372
+mu_sched,setup_slack_ns,0.031577
+mu_sched,synth_cells,41997
+mu_sched,timed_endpoints,41692
+mu_sched,wire_length_um,293082
 mu_sched_eco,bench_list_depth,40
 mu_sched_eco,bench_round_cycles_max,43
 mu_sched_eco,cell_area_um2,6881.09
@@ -34,18 +34,18 @@ mu_sched_eco,timed_endpoints,41679
 mu_sched_eco,wire_length_um,326753
 mu_sched_metal,bench_list_depth,40
 mu_sched_metal,bench_round_cycles_max,43
-mu_sched_metal,cell_area_um2,6846.48
+mu_sched_metal,cell_area_um2,6719.47
 mu_sched_metal,core_area_um2,33898.8
 mu_sched_metal,die_area_um2,35522
-mu_sched_metal,excepted_endpoints,1792
+mu_sched_metal,excepted_endpoints,1820
 mu_sched_metal,exceptions,15
-mu_sched_metal,hold_slack_ns,0.001161
+mu_sched_metal,hold_slack_ns,0.001676
 mu_sched_metal,max_delays_ns,13.611
 mu_sched_metal,metal_cells_changed,0
 mu_sched_metal,period_ns,1.111
-mu_sched_metal,power_mw,75.1658
+mu_sched_metal,power_mw,74.996
 mu_sched_metal,round_cycles_over_depth,3
-mu_sched_metal,setup_slack_ns,0.030938
-mu_sched_metal,synth_cells,50271
-mu_sched_metal,timed_endpoints,41641
-mu_sched_metal,wire_length_um,324080
+mu_sched_metal,setup_slack_ns,0.011842
+mu_sched_metal,synth_cells,42255
+mu_sched_metal,timed_endpoints,41715
+mu_sched_metal,wire_length_um,294962

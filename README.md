@@ -10,157 +10,141 @@ leave through an output queue to the trigger-frame builder. Configuration is
 through an AHB-Lite slave on its own clock. The block is hard, flat, in ASAP7
 at 900 MHz (SS, 0.63 V, 100 C), with 11 SRAM macros.
 
-![routed layout, cells coloured by unit](runs/images/10-final.png)
+![routed layout, cells coloured by unit](runs/images/24-final.png)
 
-Release 1.1 builds three revisions: the base (`mu_sched`), with 826 spare
-cells for metal-only changes; the MCS-spread revision made from the base's
-routed database by an ECO stage that may place cells (`mu_sched_eco`); and
-the MCS-spread revision made from the base's final database by changing
-wires and vias only, on spare cells (`mu_sched_metal`). Release 1.0 built
-the first two, on a base without spares.
+Three revisions are built: the base (`mu_sched`), with 826 spare cells for
+metal-only changes; the MCS-spread revision made from the base's routed
+database by an ECO stage that may place cells (`mu_sched_eco`); and the
+MCS-spread revision made from the base's final database by changing wires and
+vias only, on spare cells (`mu_sched_metal`).
 
-**Release 1.0 (commit ac58967, tag `v1.0`) is signed off.** Run 14 is one
-uninterrupted `make signoff` of it from a clean checkout and an empty build
-folder. It gave SIGNOFF PASS for `mu_sched` (29 checks pass; frozen,
-antenna, rebuilt, levels and faults do not apply) and for `mu_sched_eco` (30
-checks pass; antenna, rebuilt, levels and faults do not apply), with every
-own check passing on both final databases. `signoff run --release` then
-passed on each.
+**State at the head of main.** Commit 2daaba4 mended three defects of
+release 1.1 in the RTL and constraints: the scan's share of the bank slots
+under saturating updates, the share's accounting when the backlogged set
+changes, and the timing of the core reset's handshake gate. Run 24 is a
+`make signoff` of that commit from a clean checkout. The base's flow, views
+and own checks passed, and its sign-off passed every check except `record`:
+the wire length (293,082 um) and the count of excepted endpoints (1,814)
+moved from release 1.1's rows, as the new RTL and constraints make them do.
+The metal-only revision's patch then stopped on the new netlist's gates, and
+commit 7650290 finds its joins by function. Both revisions were completed in
+run 24's build folder from the later commits, and the rows of the base and
+of the metal-only revision in `runs/signoff.csv` were recorded from run 24
+(`signoff run --record`); the placement revision's row is still release
+1.1's.
+The metal-only revision then needed three more fixes of its binding on the
+new base (commits 7650290 to ffb4055) and gave SIGNOFF PASS for
+`mu_sched_metal` in the run that recorded its row, with its own loop check
+a listed miss (commit 727f8f5). The placement
+revision's first layout failed two sign-off checks (`electrical`: new loads
+on the port net `tfb_req_valid`; `lvs`: an n-well cut off its taps where
+swept gates left empty sites), both mended in the ECO script (commit
+74bd89c); its second layout had not finished when these figures were
+taken.
+**Open:** the placement revision's second layout and sign-off (with its
+row recorded); the loop check's 100 ps in both MCS-spread revisions (listed
+in `signoff/pending`); and then the one uninterrupted `make signoff` from a
+clean checkout of the head that the design needs to be signed off again.
+Until then the head is not signed off.
 
-**Release 1.1 (commit 8b35d00, tag `v1.1`) is signed off.** Run 23 is one
-uninterrupted `make signoff` of it from a clean checkout and an empty build
-folder (3 h 39 min). It gave SIGNOFF PASS for `mu_sched` (28 checks pass;
-lock, frozen, antenna, rebuilt, levels and faults do not apply), for
-`mu_sched_eco` (29 checks pass) and for `mu_sched_metal` (29 checks pass;
-lock, antenna, rebuilt, levels and faults do not apply to either), with
-record passing against the rows of runs 21 and 22 in `runs/signoff.csv`
-and every own check passing on the three final databases. `signoff run
---release` then passed on each. Every figure equals those of runs 21 and 22.
+Release 1.1 (commit 8b35d00, tag `v1.1`, run 23) and release 1.0 (commit
+ac58967, tag `v1.0`, run 14) were signed off, each by one `make signoff`
+from a clean checkout. Their figures are in their run records; both carry
+the three defects above.
 
-`signoff/pending` holds no row. The open items are listed under "Closed and
-open".
+`signoff/pending` holds the two loop-check rows and the placement
+revision's two sign-off failures of run 24, each with its figure and cause.
 
-The RTL was frozen at commit c10f216. Two changes came after it, each with
-its reason in the specification ("RTL freeze"): the core handshakes gated by
-the core reset (bench runs at other fabric clocks), and the kept join nets of
-the MCS-spread change. The spares change no RTL. The MCS-spread revision's
-RTL is a patch in `eco/` that make applies to a copy under `build/`, and the
-metal-only revision's new logic is `eco/mcs_spread_lean.sv`.
+The RTL was frozen at commit c10f216. Five changes came after it, each with
+its reason in the specification ("RTL freeze"). The spares change no RTL.
+The MCS-spread revision's RTL is a patch in `eco/` that make applies to a
+copy under `build/`, and the metal-only revision's new logic is
+`eco/mcs_spread_lean.sv`.
 
 ## Targets and results
 
-Figures of release 1.0 come from run 14 (`make signoff` of commit ac58967
-from a clean checkout and an empty build folder); they equal run 13's.
-Figures of release 1.1 come from run 23 (`make signoff` of commit 8b35d00
-from a clean checkout and an empty build folder), read from its sign-off
-reports and own checks; the base's equal runs 21 and 22, and the two
-revisions' equal run 22's. Figures that rest on the SRAMs' abstract,
+Figures come from run 24 (`make signoff` of commit 2daaba4 from a clean
+checkout, both revisions completed in its build folder from later commits),
+read from its sign-off reports and own checks; the base's and the
+metal-only revision's from the runs that recorded their rows. Figures that rest on the SRAMs' abstract,
 typical-only views are estimates.
 
-| Target | Specification | Base, release 1.0 (run 14) | MCS-spread, release 1.0 (run 14) | Base, release 1.1 (run 23) | MCS-spread by placement, release 1.1 (run 23) | MCS-spread, metal only, release 1.1 (run 23) |
-| --- | --- | --- | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns), slow corner | setup +33.8 ps SS, +223.0 TT, +294.4 FF | +33.5 ps SS, +222.8 TT, +282.2 FF | setup +30.9 ps SS, +245.9 TT, +311.7 FF | setup +30.9 ps SS, +228.6 TT, +311.5 FF | setup +30.9 ps SS, +218.3 TT, +307.9 FF |
-| Hold | no violation, 8 ps uncertainty | +3.3 ps FF, +9.4 TT, +13.6 SS, both modes | +3.3 ps FF, +9.5 TT, +14.6 SS, both modes | +1.0 ps FF, +10.1 TT, +19.0 SS, both modes | +1.7 ps FF, +7.5 TT, +14.0 SS, both modes | +1.2 ps FF, +10.3 TT, +19.3 SS, both modes |
-| Hold buffers | (fewest that meet hold) | 1,324 | none added by the ECO | 483 and 129 in the flow's two hold repairs (RSZ-0032; 10 ps margin) | none added by the ECO (9 buffers from the repair of the joined nets) | none added (only spare buffers allowed; none needed for hold) |
-| Shift mode | 100 MHz | setup +4.88 ns | setup +4.88 ns | setup +4.86 ns | setup +4.86 ns | setup +4.86 ns |
-| AHB clock | 400 MHz, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass | met; crossings pass |
-| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 29.7 ps of the mean arrival (limit 55.6) | met; within 30.1 ps of the mean arrival | met; port registers within 44.7 ps of the mean arrival | met; port registers within 44.8 ps of the mean arrival | met; port registers within 44.7 ps of the mean arrival |
-| Round time | status within LIST_DEPTH + 5 cycles | 43 cycles at LIST_DEPTH 40 (D + 3), workload run | 43 cycles (D + 3), workload run | 43 cycles (D + 3) | 43 cycles (D + 3) | 43 cycles (D + 3) |
-| Placed cells | about 50,000 | 44,094 (LIST_DEPTH 40, the top of its range; 42,274 after synthesis), below the plan, neither padded nor cut | 44,362 (50,271 in the reference synthesis of the patched RTL) | 46,121 with 826 spares (1.82% of the other 45,295) | 46,379 (294 added, 36 removed; spares unused) | no cell added, removed, moved or resized (sign-off: 0 changed) |
-| ECO size | at most 400 instances added or moved | - | 304 added (285 from the netlist patch, 19 repair buffers), 0 moved, 0 resized, 36 removed; 1,402 nets rerouted by the ECO (1,633 nets changed by the sign-off's count) | - | 294 added (285 from the netlist patch, 9 repair buffers), 0 moved, 0 resized, 36 removed; 1,372 nets rerouted by the ECO (1,634 changed by the sign-off's count) | 103 spares bound (12 flops, 86 gates and a join inverter of the patch, 4 repeaters), 152 nets changed, 2,261 um of wire on M2 to M4 |
-| Die area | 35,000 to 35,600 um2 | 214.272 x 165.780 um = 35,522 um2 | the same outline | the same outline | the same outline | the same outline |
-| Packing loop | 100 ps setup slack, slow corner | 211.4 ps into the loop state (list pointer, from tfb_req_valid); descriptor data beside it 56.4 ps, reported, not judged (`make check-loop`) | 197.7 ps (list pointer, from tfb_req_valid); group mask 228.6, user count 267.3; descriptor data 55.7, not judged | 194.9 ps (list pointer); group mask 237.4 | 168.5 ps (list pointer); group mask 182.1 | 154.9 ps (list pointer); group mask 170.4 |
-| Vt mix | SLVT at most 28% | 7.75% | 7.78% | 7.71% | 7.73% | 7.71% (the base's cells; the spares are LVT) |
-| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate); the flow reports no drop figure of its own | 1.82% VDD, 1.80% VSS (estimate) | 1.82% VDD, 1.80% VSS (estimate) | 1.82% VDD, 1.80% VSS (estimate) | 1.82% VDD, 1.80% VSS (estimate) |
-| Power | (workload run) | 74.7 mW (estimate) | 74.8 mW (estimate) | 75.2 mW (estimate) | 75.2 mW (estimate) | 75.2 mW (estimate) |
-| Clock slew | 60 ps | 42.9 ps | 42.9 ps | 40.6 ps | 43.7 ps | 40.6 ps (the base's tree, unchanged) |
-| Signal slew | 320 ps | met | met | 266.8 ps SS, 268.2 ps FF | 266.8 ps SS, 268.1 ps FF | 266.8 ps SS, 268.2 ps FF |
-| DRC, LVS | clean | pass; LVS with the SRAMs as black boxes | pass; LVS as for the base | pass | pass | pass |
-| Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 926 or 927 flops on chains 0 to 7, 97 on clk_ahb; shift simulation passes | 926 to 931 flops on chains 0 to 7 (5 apart), 97 on clk_ahb; shift simulation passes | 933 or 934 flops on chains 0 to 7, 101 on clk_ahb; shift simulation passes | 933 to 938 flops on chains 0 to 7, 101 on clk_ahb; shift simulation passes | chains of the base; shift simulation passes |
-| Coverage, mutants | 90% lines and branches; mutant bars | pass | pass, with the test mcs_spread | pass | pass, with the test mcs_spread | as the MCS-spread revision; pass |
+| Target | Specification | Base (run 24) | MCS-spread by placement (run 24) | MCS-spread, metal only (run 24) |
+| --- | --- | --- | --- | --- |
+| Core clock | 900 MHz (1.111 ns), slow corner | setup +31.6 ps SS, +209.3 TT, +298.2 FF | first layout: sign-off not completed | setup +11.8 ps SS, +191.9 TT, +290.3 FF |
+| Core reset to handshake outputs | within the port budgets, `rst_core_n` 150 ps | +70.7 ps SS to `snd_wr_ready` (worst of the five), +140.8 TT, +181.0 FF | - | +70.7 ps SS, +140.8 TT, +180.9 FF |
+| Hold | no violation, 8 ps uncertainty | +1.7 ps FF, +10.6 TT, +20.1 SS, both modes | - | +1.7 ps FF, +10.6 TT, +20.1 SS, both modes |
+| Hold buffers | (fewest that meet hold) | 1,857 and 178 in the flow's two hold repairs (RSZ-0032; 10 ps margin) | none added by the ECO (12 buffers from the repair of the joined nets) | none added (only spare buffers allowed) |
+| Shift mode | 100 MHz | setup +5.09 ns | - | setup +5.09 ns |
+| AHB clock | 400 MHz, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass |
+| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 27.6 ps of the mean arrival (limit 55.6) | first layout: fails, `tfb_req_valid` meets new logic with no buffer | met; port registers within 27.6 ps of the mean arrival |
+| Round time | status within LIST_DEPTH + 5 cycles | 43 cycles at LIST_DEPTH 40 (D + 3), workload run | 43 cycles (D + 3) | 43 cycles (D + 3) |
+| Scan under saturating updates | about 1,024 read cycles | 1,084 cycles from the `CTRL` write to the `SCAN_COUNT` read, 587 without traffic (bench run `scan_contention`) | as the base | as the base |
+| Airtime shared equals airtime charged | sum of debts held | exact after each of six scans with backlogged sets of 300, 1, 300, 0, 300 and 1 stations (bench run `share_balance`) | as the base | as the base |
+| Placed cells | about 50,000 | 45,916 with 826 spares (1.83% of the other 45,090); 41,997 after synthesis; below the plan, neither padded nor cut | 46,186: 302 added, 32 removed; spares unused | no cell added, removed, moved or resized |
+| ECO size | at most 400 instances added or moved | - | 302 added (290 from the netlist patch, 12 repair buffers), 0 moved, 0 resized, 32 removed | 102 spares bound, 155 nets changed, 2,369.5 um of wire on M2 to M4 |
+| Die area | 35,000 to 35,600 um2 | 214.272 x 165.780 um = 35,522 um2 | the same outline | the same outline |
+| Packing loop | 100 ps setup slack, slow corner | 150.4 ps (list pointer, from `tfb_req_valid`); group mask 244.0 | first layout: 97.5 ps (list pointer, from `tfb_req_valid`), a listed miss; group mask 227.0 | 87.6 ps (list pointer, from `tfb_req_valid`), a listed miss; group mask 197.4 |
+| Vt mix | SLVT at most 28% | 9.02% | - | 9.02% (the base's cells; the spares are LVT) |
+| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 2.24% VSS (estimate) | - | 1.82% VDD, 2.24% VSS (estimate) |
+| Power | (workload run) | 75.0 mW (estimate) | - | 75.0 mW (estimate) |
+| Clock slew | 60 ps | 36.6 ps | - | the base's tree, unchanged |
+| Signal slew | 320 ps | 262.7 ps SS, 234.8 ps FF | - | 262.7 ps SS, 234.8 ps FF |
+| DRC, LVS | clean | pass | pass | pass |
+| Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 935 or 936 flops on chains 0 to 7, 101 on clk_ahb; shift simulation passes | 935 to 939 flops on chains 0 to 7 (first layout); shift simulation passes | chains of the base; shift simulation passes |
+| Coverage, mutants | 90% lines and branches; mutant bars | 100% lines, 99.37% branches; mutants 100% | pass, with the test mcs_spread | as the MCS-spread revision |
 
 ## Closed and open
 
-Closed in release 1.0, both revisions signed off from one `make signoff`
-(run 14): full-size RTL of every unit, reference model and self-checking bench
-(with runs at fabric clocks of 1.0, 2.5 and 10 ns and a reset of each domain
-alone), constraints for the `func` and `shift` modes, floorplan, power grid,
-pin plan and M7 bands, scan chains stitched by clock leaf, clock tree,
-routing to GDS, the hand-off views of both revisions (one session a corner),
-the own checks on both final databases, coverage and mutants in CI; the
-MCS-spread revision's patch, model, bench run, function sign-off and ECO on
-the routed base with the frozen check, the instance goal and equivalence.
+Closed in release 1.0 (run 14): full-size RTL of every unit, reference model
+and self-checking bench (with runs at fabric clocks of 1.0, 2.5 and 10 ns and
+a reset of each domain alone), constraints for the `func` and `shift` modes,
+floorplan, power grid, pin plan and M7 bands, scan chains stitched by clock
+leaf, clock tree, routing to GDS, the hand-off views of both revisions (one
+session a corner), the own checks on both final databases, coverage and
+mutants in CI; the MCS-spread revision's patch, model, bench run, function
+sign-off and ECO on the routed base with the frozen check, the instance goal
+and equivalence.
 
-Closed in release 1.1, the three revisions signed off from one `make
-signoff` (run 23):
+Closed in release 1.1 (run 23): spare cells in the base with the own spare
+check and the spare map; the placement revision on the spare base; the
+metal-only revision (lean patch, binding to spares, scratch route, splice,
+rule-report filters with `make test-drc-filter`, `make metal-picture`); the
+own open-pin check (`make check-opens`); review rows SR1 to SR5.
 
-- spare cells in the base (`flow/spares.tcl`, `flow/spare_plan.tcl`), with
-  clusters added wherever a free point lies more than 19.5 um from every
-  cluster (every cell within 20.06 um), the packer's spare flops as port
-  registers at the tree step, the own spare check (`make check-spares`)
-  with three bad inputs, and the spare map as a hand-off view;
-- the placement revision on the spare base: 294 cells added, none moved,
-  spares unused, loop 168.5 ps; DRT-1231 came back on a pin of a base flop
-  and the route's retry session cleared it, as in run 22;
-- the metal-only revision: the lean patch and its synthesis onto the spare
-  types, the binding (spares beside a grid via pad or on a tie net that
-  reaches M5 left out, joins at an inverted copy through a spare inverter
-  where every copy reaches M5, repeaters on long patch nets, the read-back
-  gated by the response register's hold term), the scratch route with every
-  other net and the grid's via pads held, the splice, its rule-report
-  filters with their test on good and bad reports (`make
-  test-drc-filter`), `make metal-picture`, and
-  `signoff/mu_sched_metal.toml`: 103 spares bound, 152 nets changed on M2
-  to M4, no cell changed, no change on V4 to M9, loop 154.9 ps;
-- the own open-pin check (`make check-opens`) on the three final
-  databases, with its bad input;
-- review rows SR1 to SR5 in `doc/design_review.rst`;
-- the cause of the reference synthesis's 50,271 cells (run 18): the flat
-  mapping of the untouched sorters, with the same settings.
+Closed since, in run 24 (review rows PR1 to PR3):
 
-After release 1.1 (not in a full run yet): the stage records refuse a build
-whose inputs changed while the flow ran (commit 1fdfbbe; `make
-test-stage-stamps`, and CI's flow through placement, ran with it).
+- the arbiter gives the scan and the waiting updates the read slots in turn
+  over both banks (bench run `scan_contention`);
+- `share_due` gives each scan's share to exactly the stations its divisor
+  counted, and a scan with nothing backlogged carries its dividend (bench
+  run `share_balance`);
+- `rst_core_n` is asserted within 150 ps after a `clk_core` edge and gates
+  the five handshake outputs on a path that the sign-off's timing check
+  covers (`output_setup` items from `rst_core_n` in run 24's reports);
+- the stage records refuse a build whose inputs changed while the flow ran
+  (`make test-stage-stamps`), now in a full run;
+- the interface's reset edges, refetch windows, fast fabric clocks, the lean
+  patch's port polarity, the fairness wait and what a core reset clears.
 
-Open: no item of the specification's targets is open. The known weaknesses
-below stay listed.
+Open: as above (placement revision's second layout, the two loop-check
+rows, and the clean `make signoff` of the head).
 
 Known weaknesses: the packer's copy of the span is functionally redundant with
 the register field (an equivalent mutant was seen in extra draws); the cell
-count is below the planned 50,000; the metal-only binding
-leaves out spares whose outputs lie beside grid via pads (114 of 719 spare
-gates and flops on the base of runs 21 to 23) or whose inputs hang on a tie net that
-reaches M5 (14), which the spare plan does not avoid; the router's check
-against the scratch route's obstruction copies reports end-of-line items
-that it passes against the real wires, and its check on the spliced design
-reports items within one net on wiring that sign-off's DRC passes, so both
-kinds are listed and left to the splice's check and to sign-off's DRC;
-keeping the wires of a changed net that only gains pins left its new pins
-open, so every changed net is routed again whole, which met a held wire at
-one spare's pin (excluded by name); the ECO adds about 300 instances where
-the plan expected about 60, because the reference netlist's cones of the
-read-back bits, and of the new logic that reads the packer's row registers,
-are copied whole; the cause of DRT-1231 is not known (three different pins
-in runs 11 to 23; the retry session clears it); in run 19, on run 17's base, the placement revision's
-group-mask loop kept only 101.3 ps, after the repair put seven buffers in
-series on a row register (182.1 ps in runs 22 and 23).
-
-## Release 1.1
-
-Release 1.1 is commit 8b35d00 (tag `v1.1`). One `make signoff` of it from a
-clean checkout (run 23) gives SIGNOFF PASS for `mu_sched`, `mu_sched_eco`
-and `mu_sched_metal`, every own check passes on the three final databases,
-and `signoff run --release` passes on each. The commits after it change the
-stage records (1fdfbbe), documents and run records. What the release rests
-on is under "Closed and open".
-
-## Release 1.0
-
-Release 1.0 is commit ac58967 (tag `v1.0`). One `make signoff` of it from a
-clean checkout (run 14) gives SIGNOFF PASS for `mu_sched` and `mu_sched_eco`,
-and `signoff run --release` passes on both. The commits after it change only
-documents and run records. What the release rests on is under "Closed and
-open".
+count is below the planned 50,000; the carry's saturation at 2^32 - 1 in a
+scan with nothing backlogged is the one branch of the RTL that no bench run
+reaches; a host-fields write that changes a weight between the scan that
+counts a station and the next changes the airtime given out by the
+difference times q (specified); the bench's fabric reset at start-up is not
+aligned to a `clk_ahb` edge; the metal-only binding leaves out spares whose outputs lie beside grid
+via pads or whose inputs hang on a tie net that reaches M5, which the spare
+plan does not avoid; the router's checks in the metal-only route report
+items that sign-off's DRC passes, so they are listed and left to sign-off's
+DRC; the ECO adds about 300 instances where the plan expected about 60,
+because the reference netlist's cones are copied whole; the cause of
+DRT-1231 in the placement revision's route is not known (the retry session
+clears it).
 
 ## Use
 
