@@ -80,7 +80,7 @@ build folder. Each revision's sign-off passed, the base's after its row in
    * - sign-off
      - SIGNOFF PASS in run 24 once its row was recorded (the clean run failed
        only record against release 1.1's row)
-     - first layout of run 24 failed electrical and LVS; the second is not
+     - first layout of run 24 failed electrical, DRC and LVS; the second is not
        yet signed off
      - SIGNOFF PASS in run 24, in the run that recorded its row
 
@@ -408,7 +408,7 @@ The head is not signed off. Run 24 built the current RTL: the base's clean
 ``make signoff`` failed only ``record`` against release 1.1's row, and with
 its row recorded from the same build the base gives SIGNOFF PASS; the
 metal-only revision gives SIGNOFF PASS with its row recorded; the placement
-revision's first layout failed ``electrical`` and ``lvs``, and its second,
+revision's first layout failed ``electrical``, ``drc`` and ``lvs``, and its second,
 from the mended ECO script, had not been signed off. Both revisions keep
 less than the own 100 ps on the packing loop (listed). A single clean
 ``make signoff`` of the head is still to be run.

@@ -170,15 +170,18 @@ on the list pointer from ``tfb_req_valid``: the reference netlist reads the
 request valid, and the ECO joined those five loads to the port net itself,
 ahead of its hold buffer and input buffer (fanout 1 to 6, 14.8 fF, slew
 74 ps), which also costs the hold buffer 18 ps. The miss was listed and the
-sign-off run with ``--record``, which failed two checks before it was
-stopped::
+sign-off run with ``--record``, which failed three checks (every other check that
+had ended passed, slack, crossings, frozen and equivalence among them)
+before it was stopped::
 
    FAIL  electrical   12 of 13 items passed, 151 s
            fail port_buffers: 1 ports meet logic with no buffer or pad between: tfb_req_valid
    FAIL  lvs          6 of 7 items passed, 230 s
            fail wells: 1 n-wells reach no tap (fill every row): 76.14,49.95 um
+   FAIL  drc          3 of 5 items passed, 1982 s
+           fail rule/WELL.W.1: 1 of 'Min. horizontal width of WELL : 108nm' at (75.52, 49.88) in mu_sched; stock blocks have none
 
-The well item points at sites of gates that the ECO swept as dead (for
+The well items point at sites of gates that the ECO swept as dead (for
 example ``_68199_``, ``_68205_``, ``_68229_`` and ``_68230_`` near that
 point): the ECO restored the old fill and filled beside new cells, but
 left those sites empty, which split the n-well. Commit 74bd89c joins new

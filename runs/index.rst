@@ -329,7 +329,7 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
    * - 24
      - 74bd89c
      - same build: placement revision, first layout from 2daaba4 fails
-       electrical (port buffer) and LVS (well tap); second layout from
+       electrical (port buffer), DRC and LVS (well); second layout from
        74bd89c placed, not yet signed off
      - -
      - -

@@ -36,9 +36,9 @@ The metal-only revision then needed three more fixes of its binding on the
 new base (commits 7650290 to ffb4055) and gave SIGNOFF PASS for
 `mu_sched_metal` in the run that recorded its row, with its own loop check
 a listed miss (commit 727f8f5). The placement
-revision's first layout failed two sign-off checks (`electrical`: new loads
-on the port net `tfb_req_valid`; `lvs`: an n-well cut off its taps where
-swept gates left empty sites), both mended in the ECO script (commit
+revision's first layout failed three sign-off checks (`electrical`: new
+loads on the port net `tfb_req_valid`; `lvs` and `drc`: an n-well cut off
+its taps, and too narrow, where swept gates left empty sites), both mended in the ECO script (commit
 74bd89c); its second layout had not finished when these figures were
 taken.
 **Open:** the placement revision's second layout and sign-off (with its
@@ -71,7 +71,7 @@ typical-only views are estimates.
 
 | Target | Specification | Base (run 24) | MCS-spread by placement (run 24) | MCS-spread, metal only (run 24) |
 | --- | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns), slow corner | setup +31.6 ps SS, +209.3 TT, +298.2 FF | first layout: sign-off not completed | setup +11.8 ps SS, +191.9 TT, +290.3 FF |
+| Core clock | 900 MHz (1.111 ns), slow corner | setup +31.6 ps SS, +209.3 TT, +298.2 FF | first layout: the sign-off's slack check passes (figures not read) | setup +11.8 ps SS, +191.9 TT, +290.3 FF |
 | Core reset to handshake outputs | within the port budgets, `rst_core_n` 150 ps | +70.7 ps SS to `snd_wr_ready` (worst of the five), +140.8 TT, +181.0 FF | - | +70.7 ps SS, +140.8 TT, +180.9 FF |
 | Hold | no violation, 8 ps uncertainty | +1.7 ps FF, +10.6 TT, +20.1 SS, both modes | - | +1.7 ps FF, +10.6 TT, +20.1 SS, both modes |
 | Hold buffers | (fewest that meet hold) | 1,857 and 178 in the flow's two hold repairs (RSZ-0032; 10 ps margin) | none added by the ECO (12 buffers from the repair of the joined nets) | none added (only spare buffers allowed) |
@@ -90,9 +90,9 @@ typical-only views are estimates.
 | Power | (workload run) | 75.0 mW (estimate) | - | 75.0 mW (estimate) |
 | Clock slew | 60 ps | 36.6 ps | - | the base's tree, unchanged |
 | Signal slew | 320 ps | 262.7 ps SS, 234.8 ps FF | - | 262.7 ps SS, 234.8 ps FF |
-| DRC, LVS | clean | pass | pass | pass |
+| DRC, LVS | clean | pass | first layout: DRC (WELL.W.1, FIN.W.2) and LVS (well tap) fail at sites left empty by swept gates | pass |
 | Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 935 or 936 flops on chains 0 to 7, 101 on clk_ahb; shift simulation passes | 935 to 939 flops on chains 0 to 7 (first layout); shift simulation passes | chains of the base; shift simulation passes |
-| Coverage, mutants | 90% lines and branches; mutant bars | 100% lines, 99.37% branches; mutants 100% | pass, with the test mcs_spread | as the MCS-spread revision |
+| Coverage, mutants | 90% lines and branches; mutant bars | 100% lines, 99.37% branches; mutants 100% | first layout: bench and coverage pass in its sign-off; mutants not run | bench, coverage and mutants pass in its sign-off |
 
 ## Closed and open
 
