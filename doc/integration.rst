@@ -60,7 +60,8 @@ build folder. Each revision's sign-off passed, the base's after its row in
      - +1.7 ps
    * - packing loop slack
      - 150.4 ps on the list pointer, 244.0 ps on the group mask
-     - 97.5 ps on the list pointer (first layout), a listed miss
+     - 125.4 ps on the list pointer, 239.3 ps on the group mask (second
+       layout)
      - 87.6 ps on the list pointer, 197.4 ps on the group mask, a listed miss
    * - scan chains 0 to 7
      - 935 or 936 flops
@@ -80,8 +81,8 @@ build folder. Each revision's sign-off passed, the base's after its row in
    * - sign-off
      - SIGNOFF PASS in run 24 once its row was recorded (the clean run failed
        only record against release 1.1's row)
-     - first layout of run 24 failed electrical, DRC and LVS; the second is not
-       yet signed off
+     - first layout of run 24 failed electrical, DRC and LVS; the second
+       routed clean and passed the own checks, its sign-off not ended
      - SIGNOFF PASS in run 24, in the run that recorded its row
 
 Software written for the base writes 0 to ``PACK_CFG[15:12]`` and sees the
@@ -409,7 +410,8 @@ The head is not signed off. Run 24 built the current RTL: the base's clean
 its row recorded from the same build the base gives SIGNOFF PASS; the
 metal-only revision gives SIGNOFF PASS with its row recorded; the placement
 revision's first layout failed ``electrical``, ``drc`` and ``lvs``, and its second,
-from the mended ECO script, had not been signed off. Both revisions keep
+from the mended ECO script, routed clean and passed every own check (loop
+125.4 ps), but its sign-off had not ended. The metal-only revision keeps
 less than the own 100 ps on the packing loop (listed). A single clean
 ``make signoff`` of the head is still to be run.
 

@@ -186,14 +186,23 @@ example ``_68199_``, ``_68205_``, ``_68229_`` and ``_68230_`` near that
 point): the ECO restored the old fill and filled beside new cells, but
 left those sites empty, which split the n-well. Commit 74bd89c joins new
 loads of an input behind its hold and port buffers, and fills the swept
-gates' free sites. Its placement ran (302 added, 0 moved, 32 removed, 511
-fill cells added beside new cells against 478 before); its route, checks
-and sign-off had not ended when this record was written.
+gates' free sites. Its layout::
+
+   [INFO FLW-0969] 407 fill cells gave way to new cells, 511 fill cells added beside them.
+   [INFO FLW-0975] ECO: 302 instances added, 0 moved, 0 resized, 32 removed, 1338 nets rerouted.
+   [INFO FLW-0976] Route of the revision ended with 0 violations.
+   loop list pointer     14 registers  slack   125.4 ps  at u_packer.decide_valid_q$_SDFF_PN0_/D  from tfb_req_valid (port)
+   OPENS PASS: every driver with a load has its net's parasitics to every pin (1334 drivers with no load have none).
+
+The route needed no retry session this time. Every own check passed (SLVT
+9.06%, chains of 935 to 941 flops and 101, shift simulation), and the loop
+is back above 100 ps, so its pending row was removed. The sign-off of this
+layout, with ``--record``, had not ended when this record was written.
 
 Not run or not closed
 =====================
 
 * One uninterrupted ``make signoff`` of the head from a clean checkout.
-* The placement revision's second layout through sign-off, and its row.
-* The 100 ps of the own loop check in both revisions (listed).
+* The sign-off of the placement revision's second layout, and its row.
+* The 100 ps of the own loop check in the metal-only revision (listed).
 * ``signoff run --release`` on any revision.

@@ -330,7 +330,8 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 74bd89c
      - same build: placement revision, first layout from 2daaba4 fails
        electrical (port buffer), DRC and LVS (well); second layout from
-       74bd89c placed, not yet signed off
+       74bd89c routes clean, own checks pass (loop 125.4 ps), sign-off not
+       ended
      - -
      - -
      - -

@@ -39,10 +39,11 @@ a listed miss (commit 727f8f5). The placement
 revision's first layout failed three sign-off checks (`electrical`: new
 loads on the port net `tfb_req_valid`; `lvs` and `drc`: an n-well cut off
 its taps, and too narrow, where swept gates left empty sites), both mended in the ECO script (commit
-74bd89c); its second layout had not finished when these figures were
-taken.
-**Open:** the placement revision's second layout and sign-off (with its
-row recorded); the loop check's 100 ps in both MCS-spread revisions (listed
+74bd89c). Its second layout, from that commit, routed with no violation,
+passed every own check, and keeps 125.4 ps on the loop; its sign-off had not
+ended at this commit.
+**Open:** the placement revision's sign-off of its second layout (with its
+row recorded); the loop check's 100 ps in the metal-only revision (listed
 in `signoff/pending`); and then the one uninterrupted `make signoff` from a
 clean checkout of the head that the design needs to be signed off again.
 Until then the head is not signed off.
@@ -52,8 +53,9 @@ ac58967, tag `v1.0`, run 14) were signed off, each by one `make signoff`
 from a clean checkout. Their figures are in their run records; both carry
 the three defects above.
 
-`signoff/pending` holds the two loop-check rows and the placement
-revision's two sign-off failures of run 24, each with its figure and cause.
+`signoff/pending` holds the metal-only revision's loop-check row and the
+placement revision's sign-off failures of its first layout in run 24, each
+with its figure and cause.
 
 The RTL was frozen at commit c10f216. Five changes came after it, each with
 its reason in the specification ("RTL freeze"). The spares change no RTL.
@@ -84,14 +86,14 @@ typical-only views are estimates.
 | Placed cells | about 50,000 | 45,916 with 826 spares (1.83% of the other 45,090); 41,997 after synthesis; below the plan, neither padded nor cut | 46,186: 302 added, 32 removed; spares unused | no cell added, removed, moved or resized |
 | ECO size | at most 400 instances added or moved | - | 302 added (290 from the netlist patch, 12 repair buffers), 0 moved, 0 resized, 32 removed | 102 spares bound, 155 nets changed, 2,369.5 um of wire on M2 to M4 |
 | Die area | 35,000 to 35,600 um2 | 214.272 x 165.780 um = 35,522 um2 | the same outline | the same outline |
-| Packing loop | 100 ps setup slack, slow corner | 150.4 ps (list pointer, from `tfb_req_valid`); group mask 244.0 | first layout: 97.5 ps (list pointer, from `tfb_req_valid`), a listed miss; group mask 227.0 | 87.6 ps (list pointer, from `tfb_req_valid`), a listed miss; group mask 197.4 |
-| Vt mix | SLVT at most 28% | 9.02% | - | 9.02% (the base's cells; the spares are LVT) |
+| Packing loop | 100 ps setup slack, slow corner | 150.4 ps (list pointer, from `tfb_req_valid`); group mask 244.0 | second layout: 125.4 ps (list pointer, from `tfb_req_valid`); group mask 239.3 (first layout: 97.5 ps) | 87.6 ps (list pointer, from `tfb_req_valid`), a listed miss; group mask 197.4 |
+| Vt mix | SLVT at most 28% | 9.02% | 9.06% (second layout) | 9.02% (the base's cells; the spares are LVT) |
 | Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 2.24% VSS (estimate) | - | 1.82% VDD, 2.24% VSS (estimate) |
 | Power | (workload run) | 75.0 mW (estimate) | - | 75.0 mW (estimate) |
 | Clock slew | 60 ps | 36.6 ps | - | the base's tree, unchanged |
 | Signal slew | 320 ps | 262.7 ps SS, 234.8 ps FF | - | 262.7 ps SS, 234.8 ps FF |
 | DRC, LVS | clean | pass | first layout: DRC (WELL.W.1, FIN.W.2) and LVS (well tap) fail at sites left empty by swept gates | pass |
-| Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 935 or 936 flops on chains 0 to 7, 101 on clk_ahb; shift simulation passes | 935 to 939 flops on chains 0 to 7 (first layout); shift simulation passes | chains of the base; shift simulation passes |
+| Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 935 or 936 flops on chains 0 to 7, 101 on clk_ahb; shift simulation passes | 935 to 941 flops on chains 0 to 7, 101 on clk_ahb (second layout); shift simulation passes | chains of the base; shift simulation passes |
 | Coverage, mutants | 90% lines and branches; mutant bars | 100% lines, 99.37% branches; mutants 100% | first layout: bench and coverage pass in its sign-off; mutants not run | bench, coverage and mutants pass in its sign-off |
 
 ## Closed and open
@@ -127,8 +129,9 @@ Closed since, in run 24 (review rows PR1 to PR3):
 - the interface's reset edges, refetch windows, fast fabric clocks, the lean
   patch's port polarity, the fairness wait and what a core reset clears.
 
-Open: as above (placement revision's second layout, the two loop-check
-rows, and the clean `make signoff` of the head).
+Open: as above (the placement revision's sign-off of its second layout, the
+metal-only revision's loop-check row, and the clean `make signoff` of the
+head).
 
 Known weaknesses: the packer's copy of the span is functionally redundant with
 the register field (an equivalent mutant was seen in extra draws); the cell
