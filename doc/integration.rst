@@ -411,7 +411,8 @@ its row recorded from the same build the base gives SIGNOFF PASS; the
 metal-only revision gives SIGNOFF PASS with its row recorded; the placement
 revision's first layout failed ``electrical``, ``drc`` and ``lvs``, and its second,
 from the mended ECO script, routed clean and passed every own check (loop
-125.4 ps), but its sign-off had not ended. The metal-only revision keeps
+125.4 ps), and its sign-off had passed every check that had ended
+(electrical and LVS among them) but had not finished. The metal-only revision keeps
 less than the own 100 ps on the packing loop (listed). A single clean
 ``make signoff`` of the head is still to be run.
 

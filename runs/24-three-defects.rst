@@ -197,7 +197,17 @@ gates' free sites. Its layout::
 The route needed no retry session this time. Every own check passed (SLVT
 9.06%, chains of 935 to 941 flops and 101, shift simulation), and the loop
 is back above 100 ps, so its pending row was removed. The sign-off of this
-layout, with ``--record``, had not ended when this record was written.
+layout, with ``--record``, had passed 16 checks when this record was
+written, electrical (port buffers) and LVS (wells) among them, so those
+pending rows were removed as well; DRC, bench, coverage, mutants, gate
+simulation, RTL, power, IR and macros had not ended::
+
+   PASS  frozen       6 of 6 items passed, 147 s
+   PASS  equiv        6 of 6 items passed, 161 s
+   PASS  electrical   13 of 13 items passed, 197 s
+   PASS  slack        42 of 42 items passed, 200 s
+   PASS  lvs          7 of 7 items passed, 222 s
+   PASS  crossings    8 of 8 items passed, 629 s
 
 Not run or not closed
 =====================

@@ -40,8 +40,11 @@ revision's first layout failed three sign-off checks (`electrical`: new
 loads on the port net `tfb_req_valid`; `lvs` and `drc`: an n-well cut off
 its taps, and too narrow, where swept gates left empty sites), both mended in the ECO script (commit
 74bd89c). Its second layout, from that commit, routed with no violation,
-passed every own check, and keeps 125.4 ps on the loop; its sign-off had not
-ended at this commit.
+passed every own check, and keeps 125.4 ps on the loop. Its sign-off (with
+`--record`) had passed placement, size, structure, design, grid, frozen,
+equivalence, parasitics, electrical, slack, corners, LVS, crossings and the
+timing-constraint checks at this commit; DRC, bench, coverage, mutants,
+gate simulation, RTL, power, IR and macros had not ended.
 **Open:** the placement revision's sign-off of its second layout (with its
 row recorded); the loop check's 100 ps in the metal-only revision (listed
 in `signoff/pending`); and then the one uninterrupted `make signoff` from a
@@ -54,8 +57,8 @@ from a clean checkout. Their figures are in their run records; both carry
 the three defects above.
 
 `signoff/pending` holds the metal-only revision's loop-check row and the
-placement revision's sign-off failures of its first layout in run 24, each
-with its figure and cause.
+placement revision's DRC failures of its first layout in run 24, each with
+its figure and cause.
 
 The RTL was frozen at commit c10f216. Five changes came after it, each with
 its reason in the specification ("RTL freeze"). The spares change no RTL.
