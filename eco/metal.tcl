@@ -470,6 +470,33 @@ dict for {port net} $joins {
   dict set joins $port $copy
 }
 
+# joins of many loads
+# A join port with more than four loads in the patch joins through a spare buffer, which is
+# then the one new load on the base net. On run 24's base the round start's twelve loads hung
+# on the base inverter that drives u_packer.start (fanout 2 to 14, 139 ps of slew at the slow
+# corner) and took 63 ps from the list pointer's path from tfb_req_valid, the loop check's worst.
+set join_fanout 4
+foreach port [dict keys $joins] {
+  if {$port eq "mimo_accept" || [string match rdata_base* $port] || ![dict exists $loads $port]} {
+    continue
+  }
+  if {[llength [dict get $loads $port]] <= $join_fanout} {
+    continue
+  }
+  set cluster [expr {$port in {start decide_valid_n mode_n} || [string match mcs_n* $port] ? "packer" : "cfg"}]
+  set cell "join_buf_[string map {[ _ ] {}} $port]"
+  set input "buffered_$port"
+  dict set cells $cell [dict get $spare_masters buf]
+  dict set pins $cell [list A $input Y $port]
+  dict set driver $port $cell
+  dict set loads $input [list [list $cell A]]
+  dict set side $cell $cluster
+  set copy [dict get $joins $port]
+  dict unset joins $port
+  dict set joins $input $copy
+  utl::info FLW 1009 "$port joins at [$copy getName] through the patch's buffer $cell for [llength [dict get $loads $port]] loads."
+}
+
 # nearest free spare of a kind, in the cell's own change cluster first
 # Span copy and group minimum are port registers, so they take only the packer cluster's
 # flops, which the tree step placed as port registers.
