@@ -110,7 +110,9 @@ and changes only wires and vias on M1 to M4:
    the new nets. Spare flops keep their clock leaf and their place on the
    scan chain (``make metal-patch``). A base signal is read from its net
    or a buffered copy that has no wire above M4, or else from such an
-   inverted copy through a spare inverter. A patch net that runs over
+   inverted copy through a spare inverter. A base signal with more than
+   four loads in the patch is read through a spare buffer, so that its net
+   gains one load. A patch net that runs over
    60 um from its driver gets a spare buffer on the way.
 #. The changed nets are routed in a scratch session with every other net
    held, and spliced into the patched database, which then goes through the

@@ -1224,7 +1224,12 @@ the nearest inverted copy (an inverter's output on the net or on a buffered
 copy) whose wires stay on M1 to M4, through an inverter that the patch gains
 and binds to a spare. On run 21's base this takes ``mcs_n[0]``: the QN net of
 ``u_packer.cand_q[6]`` has one wire on M5, and the output of the base's
-inverter on it stays on M1 to M4. Each patch cell is bound to the nearest free spare of its type,
+inverter on it stays on M1 to M4. A signal with more than four loads in
+the patch joins through a buffer that the patch gains and binds to a spare,
+so that the base net gains one load: ``start`` (12 loads) and
+``threshold_load`` (8). On run 24's base the twelve round-start loads on
+the base's inverter that drives ``u_packer.start`` took 63 ps from the
+packing loop's list pointer path. Each patch cell is bound to the nearest free spare of its type,
 in its change cluster first: the field, its read-back and their cones at
 ``cfg``, the rest at ``packer``. The span copy and group minimum take only
 the packer cluster's flops, which the tree step placed as port registers.

@@ -43,9 +43,9 @@ mu_sched_metal,hold_slack_ns,0.001676
 mu_sched_metal,max_delays_ns,13.611
 mu_sched_metal,metal_cells_changed,0
 mu_sched_metal,period_ns,1.111
-mu_sched_metal,power_mw,74.996
+mu_sched_metal,power_mw,74.9958
 mu_sched_metal,round_cycles_over_depth,3
-mu_sched_metal,setup_slack_ns,0.011842
+mu_sched_metal,setup_slack_ns,0.031634
 mu_sched_metal,synth_cells,42255
 mu_sched_metal,timed_endpoints,41715
-mu_sched_metal,wire_length_um,294962
+mu_sched_metal,wire_length_um,294942
