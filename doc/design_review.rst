@@ -450,3 +450,17 @@ each is kept here with its case and fix.
      - the bench's reset runs (every assertion 100 ps after an edge, and a
        check of the 150 ps rule), and the sign-off's timing of the paths from
        ``rst_core_n`` to the five outputs in the run record of the layout
+   * - PR4
+     - The metal-only patch reads the round start at the base's net
+       ``u_packer.start``, which lies on the packing loop's path from
+       ``tfb_req_valid``. Its twelve loads there take the inverter that
+       drives the net from a fanout of 2 to 14, and the loop loses its
+       margin.
+     - medium
+     - A base signal with more than four loads in the patch joins through a
+       spare buffer, which is then the one new load on the base net.
+     - the metal-only revision's own loop check: 87.6 ps on the list pointer
+       with the loads on the base inverter and 129.2 ps through the buffer on
+       run 24's base, and 129.2 ps in run 25; its sign-off's setup slack at
+       the slow corner +11.8 ps and +31.6 ps (run 24's build), +31.6 ps in
+       run 25

@@ -16,11 +16,10 @@ what differs between them and how far each is signed off.
 Revisions
 =========
 
-The figures below come from run 24, which built the three revisions of the
-current RTL: the base with spares from a clean checkout of commit 2daaba4,
-and both MCS-spread revisions on it from commit 7650290 onward, in the same
-build folder. Each revision's sign-off passed, the base's after its row in
-``runs/signoff.csv`` was recorded from this run (see What is not signed off).
+The figures below come from run 25, one ``make signoff`` from a clean
+checkout that built the three revisions of release 1.2 and gave SIGNOFF PASS
+for each, with ``record`` passing against its row in ``runs/signoff.csv``
+(see What is signed off).
 
 .. list-table::
    :header-rows: 1
@@ -47,22 +46,21 @@ build folder. Each revision's sign-off passed, the base's after its row in
        (``spare_cfg_flop_*``, ``spare_packer_flop_*``); the spare map gives
        each one's role
    * - cells
-     - 45,916 with 826 spares (run 24)
+     - 45,916 with 826 spares
      - 302 added, 32 removed, spares left unused
-     - none added, removed, moved or resized; 102 spares bound
+     - none added, removed, moved or resized; 104 spares bound
    * - setup slack, slow corner
      - +31.6 ps
-     - not yet signed off (see What is not signed off)
-     - +11.8 ps
+     - +31.9 ps
+     - +31.6 ps
    * - hold slack, fast corner
      - +1.7 ps
-     - not yet signed off
+     - +1.7 ps
      - +1.7 ps
    * - packing loop slack
      - 150.4 ps on the list pointer, 244.0 ps on the group mask
-     - 125.4 ps on the list pointer, 239.3 ps on the group mask (second
-       layout)
-     - 87.6 ps on the list pointer, 197.4 ps on the group mask, a listed miss
+     - 125.4 ps on the list pointer, 239.3 ps on the group mask
+     - 129.2 ps on the list pointer, 193.6 ps on the group mask
    * - scan chains 0 to 7
      - 935 or 936 flops
      - 935 to 941 flops
@@ -73,17 +71,15 @@ build folder. Each revision's sign-off passed, the base's after its row in
        base's final database; the 12 new flops are new sinks on existing
        clock leaves
      - the same, and the frozen check also finds no change in the cells
-       and their places (base layers) or on V4 to M9 (run 24)
+       and their places (base layers) or on V4 to M9
    * - masks
      - as below
      - every layer may change: cells, fill and wires
      - only M1 to M4 and the vias V1 to V3
    * - sign-off
-     - SIGNOFF PASS in run 24 once its row was recorded (the clean run failed
-       only record against release 1.1's row)
-     - first layout of run 24 failed electrical, DRC and LVS; the second
-       routed clean and passed the own checks, its sign-off not ended
-     - SIGNOFF PASS in run 24, in the run that recorded its row
+     - SIGNOFF PASS in run 25, and ``--release`` passes
+     - SIGNOFF PASS in run 25, and ``--release`` passes
+     - SIGNOFF PASS in run 25, and ``--release`` passes
 
 Software written for the base writes 0 to ``PACK_CFG[15:12]`` and sees the
 same behaviour on every revision.
@@ -126,13 +122,13 @@ not bound, because its output was never routed to in the base and the
 router cannot clear such a pad. A spare with an input on a tie net, or an
 output net, that has wires above M4 is not bound either, since that net is
 routed again, and a spare whose pin the route could not reach cleanly is
-named in ``METAL_EXCLUDE``. On run 24's base that leaves out 141, 8, 4 and 4
+named in ``METAL_EXCLUDE``. On the base of runs 24 and 25 that leaves out 141, 8, 4 and 4
 of the 719 spare gates and flops. A change that rewires a register's D input must
 give it the same next state as the reference netlist in every code of the
 register's inputs, unused state codes included, because the sign-off proves
 equivalence register by register. The MCS-spread rule is the one such change
-prepared so far (``mu_sched_metal``); runs 22 and 23 built it on the base
-with spares, binding 103 spares and changing 152 nets on M2 to M4.
+prepared so far (``mu_sched_metal``); run 25 built it on the base with
+spares, binding 104 spares and changing 157 nets on M2 to M4.
 
 Clocks
 ======
@@ -404,19 +400,15 @@ The cell count was planned at about 50,000. At ``LIST_DEPTH`` 40, the top of
 the accepted range, the base has 44,094 placed cells (run 10), about 12%
 under the plan.
 
-What is not signed off
-======================
+What is signed off
+==================
 
-The head is not signed off. Run 24 built the current RTL: the base's clean
-``make signoff`` failed only ``record`` against release 1.1's row, and with
-its row recorded from the same build the base gives SIGNOFF PASS; the
-metal-only revision gives SIGNOFF PASS with its row recorded; the placement
-revision's first layout failed ``electrical``, ``drc`` and ``lvs``, and its second,
-from the mended ECO script, routed clean and passed every own check (loop
-125.4 ps), and its sign-off had passed every check that had ended
-(electrical and LVS among them) but had not finished. The metal-only revision keeps
-less than the own 100 ps on the packing loop (listed). A single clean
-``make signoff`` of the head is still to be run.
+Release 1.2 (tag ``v1.2``) is signed off: in run 25, one ``make signoff``
+from a clean checkout built the base with spares and both MCS-spread
+revisions on it, gave SIGNOFF PASS for each with record passing against the
+rows recorded from run 24's build, and ``signoff run --release`` passed on
+each. Its build inputs are those of commit 97b9425. Nothing stands in
+``signoff/pending``.
 
 Release 1.0 (commit ac58967) is signed off: in run 14, one ``make signoff``
 from a clean checkout built both of its revisions and gave SIGNOFF PASS for

@@ -352,6 +352,67 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 45,916
      - 18,070
      - `24 <24-three-defects.rst>`_
+   * - 24
+     - 74bd89c
+     - same build: placement revision's second layout, sign-off with
+       --record passes every check but DRC, which fails only on the first
+       layout's two pending rows, since removed
+     - +31.9
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 46,186
+     - 18,106
+     - `25 <25-clean-signoff.rst>`_
+   * - 24
+     - f2f1927
+     - same build: metal-only revision with the buffered round-start join,
+       loop 129.2 ps, SIGNOFF PASS with its row recorded
+     - +31.6
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 45,916
+     - 18,070
+     - `25 <25-clean-signoff.rst>`_
+   * - 25
+     - 97b9425 (release 1.2)
+     - make signoff from a clean checkout: base SIGNOFF PASS with record;
+       --release passes
+     - +31.6
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 45,916
+     - 18,070
+     - `25 <25-clean-signoff.rst>`_
+   * - 25
+     - 97b9425 (release 1.2)
+     - same run: placement revision SIGNOFF PASS with record; --release
+       passes
+     - +31.9
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 46,186
+     - 18,106
+     - `25 <25-clean-signoff.rst>`_
+   * - 25
+     - 97b9425 (release 1.2)
+     - same run: metal-only revision SIGNOFF PASS with record; --release
+       passes
+     - +31.6
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 45,916
+     - 18,070
+     - `25 <25-clean-signoff.rst>`_
 
 Cells are placed standard cells without taps, end caps or fill. Area is the
 instance area with the macros (11,351 um2 of it). Hold is the worst of the
