@@ -348,7 +348,8 @@ a station number to a new client.
    * - 127
      - ``share_due``
      - the last scan counted the station in W, so the next scan adds
-       ``weight`` x q to its debt
+       ``weight`` x q to its debt; a host-fields write that changes the
+       weight settles the share at once and clears the bit (see Scan and lists)
 
 Access categories are numbered 0 BK, 1 BE, 2 VI and 3 VO. A queue count is in
 units of 256 bytes, rounded up and saturating at 511, so a byte count b gives
@@ -559,6 +560,22 @@ min(A + R, 2^32 - 1). When W is 0, the new q is 0 and the new R is the
 dividend. Otherwise the new q is min(dividend div W, 2^24 - 1) and the new R
 is dividend mod W. The next scan uses the new q, which it adds to exactly the
 stations that this scan counted in W. After a core reset q, R and A are 0.
+
+A host-fields write (``STA_CMD`` = 3) that changes the ``weight`` of a station
+whose ``share_due`` is 1 settles the share first, at the weight that W
+counted, and writes ``share_due`` as 0:
+
+* If a scan is running and has not yet read the station, the debt becomes
+  the saturated sum of the debt and the old ``weight`` x the q in ``SHARE``.
+* If no scan is running, the debt becomes the saturated sum of the debt and
+  the old ``weight`` x the new q, which the next scan would have added.
+* If a scan is running and has read the station, the old ``weight`` is taken
+  out of that scan's W before its division, and the debt is unchanged.
+
+Station commands wait from the time a scan has read station 511 until its
+division has ended, which is at most 40 ``clk_core`` cycles. A host-fields
+write that keeps the weight, or a station whose ``share_due`` is 0, leaves
+the debt and ``share_due`` as they are.
 
 A scan's lists replace the front lists at the next list swap, which the
 packer makes between rounds. When a scan ends before the lists of the
@@ -893,7 +910,8 @@ A station command acts on station ``STA_NUM``. A read word loads the
 station's word into ``STA_DATA0`` to ``STA_DATA3``. A write whole word writes
 all 128 bits from ``STA_DATA0`` to ``STA_DATA3``, including the debt and the
 queue counts. A write host fields writes bits 7:0 and 126:104 and keeps bits
-127 and 103:8. The AHB write of ``STA_CMD`` completes only after the command has been
+127 and 103:8, except that a weight change on a station whose ``share_due``
+is 1 settles its share and clears bit 127 (see Scan and lists). The AHB write of ``STA_CMD`` completes only after the command has been
 carried out on the station bank.
 
 Writes of ``PACK_CFG``, ``DURATION_DL`` and ``DURATION_UL`` and every access
@@ -944,7 +962,15 @@ either order and that both results are correct.
        the airtime in both cases.
    * - host host-fields write against a queue update or airtime report for
        the same station
-     - Both take effect, because the fields are disjoint.
+     - Both take effect. The fields are disjoint, and a share that the
+       write settles adds to the debt like any other change of it.
+   * - host host-fields write that changes a weight against the scan on the
+       same station
+     - Order free, and the airtime given out equals the airtime charged in
+       both orders. Applied before the scan reads the station, the write
+       adds the old weight x the scan's q to the debt and the scan counts
+       the new weight. Applied after, the write takes the old weight out of
+       the scan's W and the station gets no share from that division.
    * - host read command against an update for the same station
      - The word returned is the one before or after the update.
    * - host station write against the lists in use

@@ -722,11 +722,28 @@ it starts and adds weight x q to exactly the stations counted in W. q, R and
 A are 0 after reset. ``SCAN_COUNT`` counts a scan when both its copy and its
 division have ended.
 
+A station whose ``share_due`` is 1 is owed weight x q for the weight that W
+counted. A host-fields write that changes such a station's weight settles
+that share first and clears ``share_due``, so no share is ever multiplied by
+a weight that its divisor did not count:
+
+* When the q that the station is owed is known, the write adds the old
+  weight x q to the debt, saturating like a scan's accrual. This is the case
+  when the scan that gives the share has started and not yet read the
+  station (q is the scan's own share), and when the division that computes
+  it has ended and the next scan has not started (q is the new share).
+* Otherwise the scan that counted the station has read it and has not yet
+  read its last station. The write then takes the old weight out of that
+  scan's W, and the station is owed nothing from its division.
+
+Host station commands wait from the time a scan has read its last station
+until its division has ended, so no such write meets a division in progress.
+
 The airtime shared out therefore equals the airtime charged, whatever the
-backlogged set does from one scan to the next. When a division ends, the
-airtime that has been charged and not yet given out is exactly its dividend,
-q x W + R, plus what A has collected since it was taken, apart from
-saturation at a rail and host writes of a debt, a weight or ``share_due``.
+backlogged set and the weights do from one scan to the next. When a division
+ends, the airtime that has been charged and not yet given out is exactly its
+dividend, q x W + R, plus what A has collected since it was taken, apart from
+saturation at a rail and host writes of a debt or of ``share_due``.
 Debts therefore do not drift towards either rail, and a station that is idle
 keeps its debt. A station of weight w receives about w / W of the airtime
 while it is backlogged. The fairness run checks this with D + 8 backlogged
