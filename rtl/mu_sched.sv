@@ -120,6 +120,12 @@ module mu_sched
   logic scan_busy;
   logic [31:0] scan_count;
   logic [KEY_BITS-1:0] share_q;
+  logic [KEY_BITS-1:0] share_next;
+  logic share_ready;
+  logic issue_visited;
+  logic issue_ready;
+  logic return_valid;
+  logic [7:0] return_weight;
   logic sorter_shift;
   entry_t head_entry_dl;
   entry_t head_entry_ul;
@@ -286,6 +292,8 @@ module mu_sched
     .scan_req_valid(scan_req_valid),
     .scan_req_station(scan_req_station),
     .scan_grant(scan_grant),
+    .scan_busy(scan_busy),
+    .share_ready(share_ready),
     .issue_valid(issue_valid),
     .issue_scan(issue_scan),
     .issue_queue(issue_queue),
@@ -293,6 +301,8 @@ module mu_sched
     .issue_host(issue_host),
     .issue_station(issue_station),
     .issue_argument(issue_argument),
+    .issue_visited(issue_visited),
+    .issue_ready(issue_ready),
     .charge_valid(charge_valid),
     .charge_time(charge_time)
   );
@@ -308,7 +318,10 @@ module mu_sched
     .issue_host(issue_host),
     .issue_station(issue_station),
     .issue_argument(issue_argument),
+    .issue_visited(issue_visited),
+    .issue_ready(issue_ready),
     .share_q(share_q),
+    .share_next(share_next),
     .active_set(active_set),
     .sta_cmd_wdata(sta_cmd_wdata),
     .sta_cmd_done(sta_cmd_done),
@@ -316,7 +329,9 @@ module mu_sched
     .scan_result_valid(scan_result_valid),
     .scan_result_station(scan_result_station),
     .scan_result_backlogged(scan_result_backlogged),
-    .scan_result_word(scan_result_word)
+    .scan_result_word(scan_result_word),
+    .return_valid(return_valid),
+    .return_weight(return_weight)
   );
 
   scan_eng u_scan_eng (
@@ -333,6 +348,8 @@ module mu_sched
     .scan_result_station(scan_result_station),
     .scan_result_backlogged(scan_result_backlogged),
     .scan_result_word(scan_result_word),
+    .return_valid(return_valid),
+    .return_weight(return_weight),
     .offer_dl(offer_dl),
     .offer_ul(offer_ul),
     .offer_entry(offer_entry),
@@ -341,7 +358,9 @@ module mu_sched
     .copy_done(copy_done),
     .scan_busy(scan_busy),
     .scan_count(scan_count),
-    .share_q(share_q)
+    .share_q(share_q),
+    .share_next(share_next),
+    .share_ready(share_ready)
   );
 
   sorter #(

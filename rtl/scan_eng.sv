@@ -20,6 +20,8 @@ module scan_eng
   /* verilator lint_off UNUSEDSIGNAL */
   input  station_t scan_result_word,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic return_valid,
+  input  logic [7:0] return_weight,
 
   output logic offer_dl,
   output logic offer_ul,
@@ -30,7 +32,9 @@ module scan_eng
 
   output logic scan_busy,
   output logic [31:0] scan_count,
-  output logic [KEY_BITS-1:0] share_q
+  output logic [KEY_BITS-1:0] share_q,
+  output logic [KEY_BITS-1:0] share_next,
+  output logic share_ready
 );
 
   logic start;
@@ -57,6 +61,7 @@ module scan_eng
   logic [31:0] carry_q;
   logic [KEY_BITS-1:0] share_q_q;
   logic [KEY_BITS-1:0] share_next_q;
+  logic share_ready_q;
 
   logic divide_run_q;
   logic divide_finish_q;
@@ -148,11 +153,14 @@ module scan_eng
   assign charged_sum = {1'b0, charged_q} + {13'd0, charge_time};
   assign dividend_sum = {1'b0, charged_q} + {1'b0, carry_q};
 
+  // A host-fields write that changes a counted weight before the division hands it back.
   always_ff @(posedge clk) begin
     if (rst || start) begin
       weight_sum_q <= 17'd0;
     end else if (scan_result_valid && scan_result_backlogged) begin
       weight_sum_q <= weight_sum_q + {9'd0, scan_result_word.weight};
+    end else if (return_valid) begin
+      weight_sum_q <= weight_sum_q < {9'd0, return_weight} ? 17'd0 : weight_sum_q - {9'd0, return_weight};
     end
   end
 
@@ -178,7 +186,13 @@ module scan_eng
       divide_step_q <= 5'd0;
       carry_q <= 32'd0;
       share_next_q <= '0;
+      share_ready_q <= 1'b1;
     end else begin
+      if (start) begin
+        share_ready_q <= 1'b0;
+      end else if (divide_finish_q) begin
+        share_ready_q <= 1'b1;
+      end
       divide_finish_q <= divide_run_q & (&divide_step_q);
       if (offer_last_q) begin
         divide_run_q <= 1'b1;
@@ -223,5 +237,7 @@ module scan_eng
   assign scan_busy = busy_q;
   assign scan_count = scan_count_q;
   assign share_q = share_q_q;
+  assign share_next = share_next_q;
+  assign share_ready = share_ready_q;
 
 endmodule

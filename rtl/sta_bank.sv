@@ -12,8 +12,11 @@ module sta_bank
   input  logic issue_host,
   input  logic [8:0] issue_station,
   input  logic [26:0] issue_argument,
+  input  logic issue_visited,
+  input  logic issue_ready,
 
   input  logic [KEY_BITS-1:0] share_q,
+  input  logic [KEY_BITS-1:0] share_next,
   input  logic active_set,
   input  logic [127:0] sta_cmd_wdata,
   output logic sta_cmd_done,
@@ -22,7 +25,9 @@ module sta_bank
   output logic scan_result_valid,
   output logic [8:0] scan_result_station,
   output logic scan_result_backlogged,
-  output station_t scan_result_word
+  output station_t scan_result_word,
+  output logic return_valid,
+  output logic [7:0] return_weight
 );
 
   localparam logic signed [DEBT_BITS-1:0] DEBT_MAX = {1'b0, {(DEBT_BITS-1){1'b1}}};
@@ -35,6 +40,8 @@ module sta_bank
   logic access_host_q;
   logic [8:0] access_station_q;
   logic [26:0] access_argument_q;
+  logic access_visited_q;
+  logic access_ready_q;
 
   logic word_valid_q;
   logic word_scan_q;
@@ -43,6 +50,9 @@ module sta_bank
   logic word_host_q;
   logic [8:0] word_station_q;
   logic [26:0] word_argument_q;
+  logic word_visited_q;
+  logic word_ready_q;
+  logic [KEY_BITS-1:0] word_share_q;
   station_t word_q;
 
   logic update_valid_q;
@@ -58,6 +68,8 @@ module sta_bank
   logic [COUNT_BITS-1:0] update_count_q;
   logic update_stale_q;
   logic update_backlogged_q;
+  logic update_settle_q;
+  logic update_return_q;
   logic signed [33:0] update_delta_q;
   station_t update_word_q;
 
@@ -65,6 +77,8 @@ module sta_bank
   logic result_scan_q;
   logic result_host_q;
   logic result_backlogged_q;
+  logic result_return_q;
+  logic [7:0] result_weight_q;
   logic [8:0] result_station_q;
   station_t result_word_q;
 
@@ -89,6 +103,9 @@ module sta_bank
   logic signed [33:0] debt_sum;
   logic signed [DEBT_BITS-1:0] debt_new;
   logic write_back;
+  logic weight_change;
+  logic settle;
+  logic hand_back;
   station_t host_word;
   station_t new_word;
 
@@ -141,6 +158,8 @@ module sta_bank
     access_host_q <= issue_host;
     access_station_q <= issue_station;
     access_argument_q <= issue_argument;
+    access_visited_q <= issue_visited;
+    access_ready_q <= issue_ready;
   end
 
   // read word
@@ -158,18 +177,27 @@ module sta_bank
     word_host_q <= access_host_q;
     word_station_q <= access_station_q;
     word_argument_q <= access_argument_q;
+    word_visited_q <= access_visited_q;
+    word_ready_q <= access_ready_q;
+    word_share_q <= access_visited_q ? share_next : share_q;
     word_q <= access_station_q[0] ? odd_data : even_data;
   end
 
   // accrual, airtime and queue count
-  assign accrual = word_q.weight * share_q;
+  assign accrual = word_q.weight * word_share_q;
   assign backlogged = word_q.enable & ((|word_q.dl_queue) | (|word_q.ul_queue));
   assign units = {1'b0, word_argument_q[23:8]} + {16'd0, |word_argument_q[7:0]};
   assign count = |units[16:COUNT_BITS] ? {COUNT_BITS{1'b1}} : units[COUNT_BITS-1:0];
 
+  // A host-fields weight change settles a due share at the counted weight: with the q it is
+  // owed when known, otherwise by taking the weight out of the running scan's W.
+  assign weight_change = word_host_q & word_argument_q[1:0] == STA_CMD_WRITE_HOST & word_q.share_due & sta_cmd_wdata[7:0] != word_q.weight;
+  assign hand_back = weight_change & word_visited_q & ~word_ready_q;
+  assign settle = weight_change & ~hand_back;
+
   always_comb begin
     delta = 34'sd0;
-    if (word_scan_q && word_q.share_due) begin
+    if ((word_scan_q || settle) && word_q.share_due) begin
       delta = {2'b00, accrual};
     end
     if (word_air_q) begin
@@ -195,6 +223,8 @@ module sta_bank
     update_count_q <= count;
     update_stale_q <= word_q.sound_set != active_set;
     update_backlogged_q <= backlogged;
+    update_settle_q <= weight_change;
+    update_return_q <= hand_back;
     update_delta_q <= delta;
     update_word_q <= word_q;
   end
@@ -246,6 +276,9 @@ module sta_bank
       new_word.enable = host_word.enable;
       new_word.reserved = host_word.reserved;
     end
+    if (update_settle_q) begin
+      new_word.share_due = 1'b0;
+    end
   end
 
   // results
@@ -260,6 +293,8 @@ module sta_bank
     result_scan_q <= update_scan_q;
     result_host_q <= update_host_q;
     result_backlogged_q <= update_backlogged_q;
+    result_return_q <= update_return_q;
+    result_weight_q <= update_word_q.weight;
     result_station_q <= update_station_q;
     result_word_q <= new_word;
   end
@@ -270,5 +305,7 @@ module sta_bank
   assign scan_result_station = result_station_q;
   assign scan_result_backlogged = result_backlogged_q;
   assign scan_result_word = result_word_q;
+  assign return_valid = result_valid_q & result_host_q & result_return_q;
+  assign return_weight = result_weight_q;
 
 endmodule

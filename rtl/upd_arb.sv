@@ -21,6 +21,8 @@ module upd_arb
   input  logic scan_req_valid,
   input  logic [8:0] scan_req_station,
   output logic scan_grant,
+  input  logic scan_busy,
+  input  logic share_ready,
 
   output logic issue_valid,
   output logic issue_scan,
@@ -29,6 +31,8 @@ module upd_arb
   output logic issue_host,
   output logic [8:0] issue_station,
   output logic [26:0] issue_argument,
+  output logic issue_visited,
+  output logic issue_ready,
 
   output logic charge_valid,
   output logic [AIR_TIME_BITS-1:0] charge_time
@@ -61,6 +65,7 @@ module upd_arb
   logic queue_wants;
   logic air_wants;
   logic host_wants;
+  logic host_hold;
   logic [2:0] wants;
   logic [2:0] pick;
   logic any_update;
@@ -106,7 +111,9 @@ module upd_arb
   assign scan_wants = scan_req_valid && scan_req_station[0] == slot_bank && !(access_valid_q && access_station_q == scan_req_station);
   assign queue_wants = queue_valid && queue_station[0] == slot_bank && !(access_valid_q && access_station_q == queue_station);
   assign air_wants = air_valid && air_station[0] == slot_bank && !(access_valid_q && access_station_q == air_station);
-  assign host_wants = sta_cmd_valid && !host_issued_q && sta_cmd_station[0] == slot_bank && !(access_valid_q && access_station_q == sta_cmd_station);
+  // Station commands wait while a division runs, because a weight handed back then would miss its W.
+  assign host_hold = scan_busy & ~scan_req_valid & ~share_ready;
+  assign host_wants = sta_cmd_valid && !host_issued_q && !host_hold && sta_cmd_station[0] == slot_bank && !(access_valid_q && access_station_q == sta_cmd_station);
   assign wants = {host_wants, air_wants, queue_wants};
 
   // round robin among updates
@@ -200,9 +207,12 @@ module upd_arb
     end
   end
 
+  // whether the latest scan has read the station, and whether its share is known
   always_ff @(posedge clk) begin
     issue_station <= next_station;
     issue_argument <= next_argument;
+    issue_visited <= ~scan_req_valid | (sta_cmd_station < scan_req_station);
+    issue_ready <= share_ready;
     access_station_q <= issue_station;
   end
 
