@@ -473,8 +473,8 @@
        "sync": true
      }
    ],
--  "bench": {"top": "mu_sched_tb", "files": ["model/mu_sched_model.sv", "tb/mu_sched_tb_pkg.sv", "tb/mu_sched_tb.sv"], "inc": [], "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=ofdma_full", "+test=mu_mimo", "+test=config_race", "+test=budget,scores", "+test=fairness,share_balance", "+test=scan_lists,scan_contention", "+test=reset_core,reset_ahb", "+test=reset_core,reset_ahb +ahb_period_ns=1.0", "+test=reset_core,reset_ahb +ahb_period_ns=10", "+test=backpressure", "+test=registers"]},
-+  "bench": {"top": "mu_sched_tb", "files": ["model/mu_sched_model.sv", "tb/mu_sched_tb_pkg.sv", "tb/mu_sched_tb.sv"], "inc": [], "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=ofdma_full", "+test=mu_mimo", "+test=config_race", "+test=budget,scores", "+test=fairness,share_balance", "+test=scan_lists,scan_contention", "+test=reset_core,reset_ahb", "+test=reset_core,reset_ahb +ahb_period_ns=1.0", "+test=reset_core,reset_ahb +ahb_period_ns=10", "+test=backpressure", "+test=registers,mcs_spread"]},
+-  "bench": {"top": "mu_sched_tb", "files": ["model/mu_sched_model.sv", "tb/mu_sched_tb_pkg.sv", "tb/mu_sched_tb.sv"], "inc": [], "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=ofdma_full", "+test=mu_mimo", "+test=config_race", "+test=budget,scores", "+test=fairness,share_balance,share_weights", "+test=scan_lists,scan_contention", "+test=reset_core,reset_ahb", "+test=reset_core,reset_ahb +ahb_period_ns=1.0", "+test=reset_core,reset_ahb +ahb_period_ns=10", "+test=backpressure", "+test=registers"]},
++  "bench": {"top": "mu_sched_tb", "files": ["model/mu_sched_model.sv", "tb/mu_sched_tb_pkg.sv", "tb/mu_sched_tb.sv"], "inc": [], "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=ofdma_full", "+test=mu_mimo", "+test=config_race", "+test=budget,scores", "+test=fairness,share_balance,share_weights", "+test=scan_lists,scan_contention", "+test=reset_core,reset_ahb", "+test=reset_core,reset_ahb +ahb_period_ns=1.0", "+test=reset_core,reset_ahb +ahb_period_ns=10", "+test=backpressure", "+test=registers,mcs_spread"]},
    "spec": "doc/spec.rst",
    "model": "model/mu_sched_model.sv",
    "macros": [
