@@ -24,6 +24,21 @@ package mu_sched_model_pkg;
     int offset;
   } expected_t;
 
+  // station updates that arrive during a scan, in order
+  typedef enum int {OP_QUEUE, OP_AIRTIME, OP_WORD, OP_FIELDS} op_kind_t;
+
+  typedef struct {
+    op_kind_t kind;
+    bit [127:0] data;
+  } station_op_t;
+
+  // one order of a station's updates against the scan's read
+  typedef struct {
+    bit [127:0] word;
+    longint weight;
+    bit write_first;
+  } outcome_t;
+
   // station word fields
   function automatic bit [7:0] word_weight(bit [127:0] w);
     return w[7:0];
@@ -272,6 +287,20 @@ package mu_sched_model_pkg;
     bit [127:0] scan_snapshot[STATIONS];
     bit touched[STATIONS];
     bit [127:0] variants[STATIONS][$];
+    station_op_t scan_ops[STATIONS][$];
+    bit weight_changed[STATIONS];
+
+    // A weight change during a scan gives one word and one count in W for each order
+    // against the scan's read. The division then waits until every such station has
+    // been read back and its order found.
+    bit share_known;
+    outcome_t outcomes[STATIONS][$];
+    bit outcome_open[STATIONS];
+    int open_stations;
+    longint unsigned open_dividend;
+    longint open_weight;
+
+    int unsigned saturations;
 
     function new(int list_depth);
       list_pair empty;
@@ -302,6 +331,10 @@ package mu_sched_model_pkg;
       scan_count = 0;
       round_count = 0;
       in_scan = 0;
+      share_known = 1;
+      open_stations = 0;
+      foreach (outcome_open[s]) outcome_open[s] = 0;
+      saturations = 0;
       fronts.delete();
       empty = new();
       fronts.push_back(empty);
@@ -309,51 +342,95 @@ package mu_sched_model_pkg;
     endfunction
 
     // updates from the ports
-    function void note_touch(int s);
+    function void note_touch(int s, op_kind_t kind, bit [127:0] data);
+      station_op_t op;
       if (in_scan) begin
         touched[s] = 1;
         variants[s].push_back(station[s]);
+        op.kind = kind;
+        op.data = data;
+        scan_ops[s].push_back(op);
       end
+    endfunction
+
+    function int saturate(longint value);
+      if (value > 64'sd8388607 || value < -64'sd8388608) saturations++;
+      return sat24(value);
+    endfunction
+
+    function bit [127:0] set_queue(bit [127:0] w, bit [63:0] data);
+      int ac;
+      ac = data[11:10];
+      if (data[9]) w[68 + 9 * ac +: 9] = queue_count(data[39:16]);
+      else w[32 + 9 * ac +: 9] = queue_count(data[39:16]);
+      return w;
+    endfunction
+
+    function bit [127:0] charge(bit [127:0] w, bit [47:0] data);
+      return word_set_debt(w, saturate(longint'(word_debt(w)) - longint'(data[35:16])));
+    endfunction
+
+    // A weight change on a station with share_due settles the share at the weight W counted.
+    // Before the scan's read, or between scans, the debt takes old weight x q. After the read
+    // the old weight leaves the scan's W instead.
+    function bit [127:0] write_fields(bit [127:0] w, bit [127:0] data, bit read_done, bit [23:0] q, inout longint weight);
+      if (data[7:0] != word_weight(w) && word_share_due(w)) begin
+        if (read_done) weight -= word_weight(w);
+        else w = word_set_debt(w, saturate(longint'(word_debt(w)) + longint'(word_weight(w)) * longint'(q)));
+        w[127] = 1'b0;
+      end
+      w[7:0] = data[7:0];
+      w[126:104] = data[126:104];
+      return w;
+    endfunction
+
+    function bit [127:0] apply_op(bit [127:0] w, station_op_t op, bit read_done, bit [23:0] q, inout longint weight);
+      case (op.kind)
+        OP_QUEUE: return set_queue(w, op.data[63:0]);
+        OP_AIRTIME: return charge(w, op.data[47:0]);
+        OP_WORD: return op.data;
+        default: return write_fields(w, op.data, read_done, q, weight);
+      endcase
     endfunction
 
     function void queue_update(bit [63:0] data);
       int s;
-      int ac;
       s = data[8:0];
-      ac = data[11:10];
-      note_touch(s);
-      if (data[9]) station[s][68 + 9 * ac +: 9] = queue_count(data[39:16]);
-      else station[s][32 + 9 * ac +: 9] = queue_count(data[39:16]);
+      note_touch(s, OP_QUEUE, 128'(data));
+      station[s] = set_queue(station[s], data);
     endfunction
 
     function void airtime_report(bit [47:0] data);
       int s;
-      longint airtime;
       longint unsigned total;
       s = data[8:0];
-      airtime = data[35:16];
-      note_touch(s);
-      station[s] = word_set_debt(station[s], sat24(longint'(word_debt(station[s])) - airtime));
-      total = charged + longint'(airtime);
+      note_touch(s, OP_AIRTIME, 128'(data));
+      station[s] = charge(station[s], data);
+      total = charged + longint'(data[35:16]);
       charged = (total > ACC_MAX) ? ACC_MAX : total;
     endfunction
 
     function void host_write_word(int s, bit [127:0] w);
-      note_touch(s);
+      note_touch(s, OP_WORD, w);
       station[s] = w;
     endfunction
 
-    // share_due is kept with the block-owned fields in 103:8
+    // Between scans share_next is the q the next scan would add. During a scan the word is
+    // worked out again at scan_end for both orders.
     function void host_write_fields(int s, bit [127:0] w);
-      note_touch(s);
-      station[s][7:0] = w[7:0];
-      station[s][126:104] = w[126:104];
+      longint weight_taken;
+      if (in_scan && w[7:0] != word_weight(station[s])) weight_changed[s] = 1;
+      if (!in_scan && !share_known && w[7:0] != word_weight(station[s]) && word_share_due(station[s]))
+        $error("model: weight change on station %0d while the last division waits for a read-back", s);
+      note_touch(s, OP_FIELDS, w);
+      weight_taken = 0;
+      station[s] = write_fields(station[s], w, 0, share_next, weight_taken);
     endfunction
 
     // per-station scan step: returns the written-back word
     function bit [127:0] scan_word(bit [127:0] w, bit [23:0] q, output bit backlogged);
       backlogged = word_enable(w) && (word_any_queue(w, 0) || word_any_queue(w, 1));
-      if (word_share_due(w)) w = word_set_debt(w, sat24(longint'(word_debt(w)) + longint'(word_weight(w)) * longint'(q)));
+      if (word_share_due(w)) w = word_set_debt(w, saturate(longint'(word_debt(w)) + longint'(word_weight(w)) * longint'(q)));
       w[127] = backlogged;
       if (w[118] != active_set) w[117] = 0;
       return w;
@@ -394,12 +471,112 @@ package mu_sched_model_pkg;
     endfunction
 
     function void scan_begin();
+      if (!share_known) $error("model: scan starts while the last division waits for a read-back");
       in_scan = 1;
       foreach (station[s]) begin
         scan_snapshot[s] = station[s];
         touched[s] = 0;
         variants[s].delete();
+        scan_ops[s].delete();
+        weight_changed[s] = 0;
       end
+    endfunction
+
+    // Every place of the scan's read among a station's updates. The writes are taken to land
+    // before the scan's last read, because one held until the division ends settles as
+    // between scans; the bench issues them early in the scan.
+    function void station_orders(int s, list_pair result);
+      bit [127:0] w;
+      bit [127:0] written[$];
+      bit backlogged;
+      bit same;
+      bit [7:0] weight_now;
+      int first_weight_write;
+      longint weight;
+      outcome_t o;
+      entry_t e;
+      outcomes[s].delete();
+      first_weight_write = scan_ops[s].size();
+      weight_now = word_weight(scan_snapshot[s]);
+      foreach (scan_ops[s][i]) begin
+        if (scan_ops[s][i].kind == OP_WORD || scan_ops[s][i].kind == OP_FIELDS) begin
+          if (scan_ops[s][i].kind == OP_FIELDS && scan_ops[s][i].data[7:0] != weight_now && first_weight_write == scan_ops[s].size())
+            first_weight_write = i;
+          weight_now = scan_ops[s][i].data[7:0];
+        end
+      end
+      for (int read = 0; read <= scan_ops[s].size(); read++) begin
+        weight = 0;
+        w = scan_snapshot[s];
+        for (int i = 0; i < read; i++) w = apply_op(w, scan_ops[s][i], 0, share_next, weight);
+        w = scan_word(w, share_next, backlogged);
+        if (word_debt(w) > 4194303 || word_debt(w) < -4194304)
+          $error("model: weight change on station %0d during a scan too near the debt rails", s);
+        if (backlogged) weight += word_weight(w);
+        written.push_back(w);
+        for (int i = read; i < scan_ops[s].size(); i++) w = apply_op(w, scan_ops[s][i], 1, share_next, weight);
+        o.word = w;
+        o.weight = weight;
+        o.write_first = first_weight_write < read;
+        same = 0;
+        foreach (outcomes[s][k]) if (outcomes[s][k].word == o.word && outcomes[s][k].weight == o.weight) same = 1;
+        if (!same) outcomes[s].push_back(o);
+      end
+
+      // list offers, resolved when every order gives one entry
+      for (int d = 0; d < 2; d++) begin
+        same = 1;
+        foreach (written[k]) begin
+          if ((word_enable(written[k]) && word_any_queue(written[k], d)) != (word_enable(written[0]) && word_any_queue(written[0], d))) same = 0;
+          if (word_entry(s, written[k]) != word_entry(s, written[0])) same = 0;
+        end
+        foreach (written[k]) begin
+          if (same && k > 0) break;
+          if (word_enable(written[k]) && word_any_queue(written[k], d)) begin
+            e = word_entry(s, written[k]);
+            if (same) insert_sorted(result.entries[d], e, depth);
+            result.pool[d].push_back(e);
+            result.pool_ambiguous[d].push_back(!same);
+            if (!same) result.resolved[d] = 0;
+          end
+        end
+      end
+    endfunction
+
+    function void divide(longint unsigned dividend, longint weight_sum);
+      if (weight_sum < 0) $error("model: W below 0 (%0d)", weight_sum);
+      if (weight_sum <= 0) begin
+        share_next = 0;
+        remainder = dividend;
+      end else begin
+        share_next = ((dividend / weight_sum) > SHARE_MAX) ? 24'(SHARE_MAX) : 24'(dividend / weight_sum);
+        remainder = dividend % weight_sum;
+      end
+      share_known = 1;
+    endfunction
+
+    // A station read back after a scan in which its weight changed shows which order took
+    // place. When no order gives the word read, the first order is kept so that the run goes
+    // on, and the message is returned.
+    function string resolve_station(int s, bit [127:0] observed, output bit write_first);
+      outcome_t found[$];
+      string problem;
+      write_first = 0;
+      problem = "";
+      if (!outcome_open[s]) return "";
+      foreach (outcomes[s][k]) if (outcomes[s][k].word == observed) found.push_back(outcomes[s][k]);
+      if (found.size() == 0) begin
+        problem = $sformatf("station %0d reads %032h, which neither order against the scan gives", s, observed);
+        found.push_back(outcomes[s][0]);
+      end
+      foreach (found[k]) if (found[k].weight != found[0].weight) problem = $sformatf("station %0d word %032h leaves its count in W open", s, observed);
+      station[s] = found[0].word;
+      write_first = found[0].write_first;
+      outcome_open[s] = 0;
+      open_weight += found[0].weight;
+      open_stations--;
+      if (open_stations == 0) divide(open_dividend, open_weight);
+      return problem;
     endfunction
 
     // Each touched station may have been read before or after each of its updates, so
@@ -408,7 +585,7 @@ package mu_sched_model_pkg;
     // in every order; this is checked here.
     function list_pair scan_end();
       list_pair result;
-      longint unsigned weight_sum;
+      longint weight_sum;
       longint unsigned dividend;
       bit backlogged;
       bit backlogged_variant;
@@ -417,7 +594,19 @@ package mu_sched_model_pkg;
       entry_t e;
       result = new();
       weight_sum = 0;
+      open_stations = 0;
       for (int s = 0; s < STATIONS; s++) begin
+        if (weight_changed[s]) begin
+          station_orders(s, result);
+          station[s] = outcomes[s][0].word;
+          if (outcomes[s].size() == 1) begin
+            weight_sum += outcomes[s][0].weight;
+          end else begin
+            outcome_open[s] = 1;
+            open_stations++;
+          end
+          continue;
+        end
         if (!touched[s]) begin
           w = scan_word(station[s], share_next, backlogged);
           e = word_entry(s, w);
@@ -466,12 +655,12 @@ package mu_sched_model_pkg;
       if (dividend > ACC_MAX) dividend = ACC_MAX;
       charged = 0;
       share_last = share_next;
-      if (weight_sum == 0) begin
-        share_next = 0;
-        remainder = dividend;
+      if (open_stations == 0) begin
+        divide(dividend, weight_sum);
       end else begin
-        share_next = ((dividend / weight_sum) > SHARE_MAX) ? 24'(SHARE_MAX) : 24'(dividend / weight_sum);
-        remainder = dividend % weight_sum;
+        share_known = 0;
+        open_dividend = dividend;
+        open_weight = weight_sum;
       end
       scan_count++;
       return result;
