@@ -567,10 +567,14 @@ counted, and writes ``share_due`` as 0:
 
 * If a scan is running and has not yet read the station, the debt becomes
   the saturated sum of the debt and the old ``weight`` x the q in ``SHARE``.
-* If no scan is running, the debt becomes the saturated sum of the debt and
-  the old ``weight`` x the new q, which the next scan would have added.
-* If a scan is running and has read the station, the old ``weight`` is taken
-  out of that scan's W before its division, and the debt is unchanged.
+* If the latest scan's division has ended (no scan is running, or the scan
+  is still copying its lists), the debt becomes the saturated sum of the
+  debt and the old ``weight`` x the new q, which the next scan would have
+  added. ``SHARE`` shows that q once the next scan starts.
+* If a scan is running, has read the station and has not read station 511,
+  the old ``weight`` is taken out of that scan's W, and the debt is
+  unchanged. W does not go below 0, which only a whole-word write of
+  ``share_due`` can bring about.
 
 Station commands wait from the time a scan has read station 511 until its
 division has ended, which is at most 40 ``clk_core`` cycles. A host-fields

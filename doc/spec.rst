@@ -734,7 +734,8 @@ a weight that its divisor did not count:
   it has ended and the next scan has not started (q is the new share).
 * Otherwise the scan that counted the station has read it and has not yet
   read its last station. The write then takes the old weight out of that
-  scan's W, and the station is owed nothing from its division.
+  scan's W, and the station is owed nothing from its division. W stops at
+  0, which only a whole-word write of ``share_due`` can bring about.
 
 Host station commands wait from the time a scan has read its last station
 until its division has ended, so no such write meets a division in progress.
