@@ -1321,7 +1321,7 @@ is closed in the flow, not in the logic. After the freeze, an RTL change needs
 a reason from a report, a review or a failing test, written in its commit and
 in a run record.
 
-Five changes were made after the freeze.
+Six changes were made after the freeze.
 
 * The review of the late change (design review, finding ER1) showed that the
   revision could not join the base through copies of whole register cones
@@ -1340,6 +1340,9 @@ Five changes were made after the freeze.
   counted, and a scan with W of 0 carries its whole dividend, because the
   airtime given out has to equal the airtime charged whatever the backlogged
   set does (see Scan and share).
+* A host-fields write that changes a weight settles the station's due share
+  at the weight that W counted, because a share sized by another weight
+  gave out more or less airtime than was charged (see Scan and share).
 * The handshake gate also takes ``rst_core_n``, asserted on a ``clk_core``
   edge, because the timing check does not follow the synchronizer's clear
   arc (see Resets of one domain).
