@@ -464,3 +464,19 @@ each is kept here with its case and fix.
        run 24's base, and 129.2 ps in run 25; its sign-off's setup slack at
        the slow corner +11.8 ps and +31.6 ps (run 24's build), +31.6 ps in
        run 25
+   * - PR5
+     - Station 0 alone, weight 1, is counted in W and charged 50,000 us, so
+       the next scan's q is 50,000. A host-fields write then sets its weight
+       to 255. The next scan gave 255 x q to its debt, which went from
+       -50,000 to the upper rail. With weight changes on 30 of 300 stations
+       before each of six scans, the sum of debts ended tens of thousands of
+       us away from its start.
+     - high
+     - A host-fields write that changes the weight of a station whose
+       ``share_due`` is 1 settles the share at the counted weight: old
+       weight x q when the q it is owed is known, otherwise the old weight
+       leaves the running scan's W. It clears ``share_due``. Station commands
+       wait while a division runs.
+     - ``share_weights`` (the single-station case, six scans with weight
+       changes between them and during a scan, the sum of all debts back at
+       its start once every share is given out)
