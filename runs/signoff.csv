@@ -1,20 +1,20 @@
 name,figure,value
 mu_sched,bench_list_depth,40
 mu_sched,bench_round_cycles_max,43
-mu_sched,cell_area_um2,6719.47
+mu_sched,cell_area_um2,7185.68
 mu_sched,core_area_um2,33898.8
 mu_sched,die_area_um2,35522
-mu_sched,excepted_endpoints,1814
+mu_sched,excepted_endpoints,1816
 mu_sched,exceptions,15
-mu_sched,hold_slack_ns,0.001678
+mu_sched,hold_slack_ns,0.005672
 mu_sched,max_delays_ns,13.611
 mu_sched,period_ns,1.111
-mu_sched,power_mw,74.987
+mu_sched,power_mw,75.2664
 mu_sched,round_cycles_over_depth,3
-mu_sched,setup_slack_ns,0.031577
-mu_sched,synth_cells,41997
-mu_sched,timed_endpoints,41692
-mu_sched,wire_length_um,293082
+mu_sched,setup_slack_ns,0.02618
+mu_sched,synth_cells,47379
+mu_sched,timed_endpoints,41902
+mu_sched,wire_length_um,332288
 mu_sched_eco,bench_list_depth,40
 mu_sched_eco,bench_round_cycles_max,43
 mu_sched_eco,cell_area_um2,6754.74
