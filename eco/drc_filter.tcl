@@ -35,10 +35,10 @@ proc drc_describe {violation} {
 }
 
 # The scratch route's violations in two lists: {left other}. Left are the end-of-line keep-outs
-# between one listed net and obstructions alone, as "net on layer at (x, y)"; the held shapes
-# stand as obstructions in the scratch route, and the router flags end-of-line keep-outs against
-# them that it passes against the same shapes as wires, so these go on to the splice's check.
-# Other is every other violation, described in full.
+# and corner spacings between one listed net and obstructions alone, as "net on layer at (x, y)";
+# the held shapes stand as obstructions in the scratch route, and the router flags such items
+# against them that it passes against the same shapes as wires, so these go on to the splice's
+# check of the real shapes. Other is every other violation, described in full.
 proc drc_route_split {violations listed} {
   set left {}
   set other {}
@@ -47,7 +47,7 @@ proc drc_route_split {violations listed} {
     set nets [regexp -all -inline {net:\S+} $sources]
     set rest [string trim [regsub -all {net:\S+|obstruction:} $sources ""]]
     set net [string range [lindex $nets 0] 4 end]
-    if {$type eq "Lef58EolKeepOut" && [llength $nets] == 1 && $rest eq "" &&
+    if {$type in {Lef58EolKeepOut {Corner Spacing}} && [llength $nets] == 1 && $rest eq "" &&
         [lsearch -exact $listed $net] >= 0} {
       lappend left "$net on $layer at ($x1, $y1)"
     } else {

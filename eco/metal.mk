@@ -13,10 +13,8 @@ METAL_CORES ?= 4
 # pins of spare_r4c4_xnor2_0, spare_cfg_nand2_0 and spare_cfg_nand2_1, and the route left a
 # short or a spacing violation at each. On run 26's base held M2 wires pass over the output
 # pins of spare_packer_nand2_13, spare_packer_nand2_9 and spare_cfg_buf_3 in the same way.
-# Base nets that no join may take are named in METAL_JOIN_EXCLUDE (see eco/metal.tcl).
 METAL_EXCLUDE ?= spare_packer_oai21_21 spare_r4c4_xnor2_0 spare_cfg_nand2_0 spare_cfg_nand2_1 \
   spare_packer_nand2_13 spare_packer_nand2_9 spare_cfg_buf_3
-METAL_JOIN_EXCLUDE ?= net6670
 METAL_FLOW_MAKE = $(ECO_FLOW_MAKE) NUM_CORES=$(METAL_CORES) FLOW_VARIANT=$(METAL_VARIANT)
 
 .PHONY: metal-lean metal-patch metal-route metal-layout metal-timing metal-views metal-own-checks metal-signoff
@@ -34,8 +32,7 @@ metal-patch: metal-lean
 	test -s $(ECO_BASE)
 	rm -f $(METAL_RESULTS)/5_metal_* $(METAL_RESULTS)/6_* $(METAL_RESULTS)/spare_binding.txt
 	$(METAL_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/metal.tcl RUN_LOG_NAME_STEM=5_metal \
-	  MU_METAL_BASE=$(ECO_BASE) MU_METAL_NETLIST=$(METAL_RESULTS)/lean.v MU_METAL_EXCLUDE="$(METAL_EXCLUDE)" \
-	  MU_METAL_JOIN_EXCLUDE="$(METAL_JOIN_EXCLUDE)"
+	  MU_METAL_BASE=$(ECO_BASE) MU_METAL_NETLIST=$(METAL_RESULTS)/lean.v MU_METAL_EXCLUDE="$(METAL_EXCLUDE)"
 	test -s $(METAL_RESULTS)/5_metal_patched.odb
 	test -s $(METAL_RESULTS)/5_metal_nets.txt
 	cp $(METAL_BASE_RESULTS)/scan_chains.txt $(METAL_RESULTS)/scan_chains.txt

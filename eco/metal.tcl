@@ -83,13 +83,7 @@ proc top_layer {net} {
 # inverter's output on the net or on a buffered copy) whose wires stay on M1 to M4, through a
 # spare inverter that the patch gains. On run 21's base the candidate's MCS bit 0 left its
 # register with one wire on M5, and its inverter's output stayed on M1 to M4.
-# Base nets named in MU_METAL_JOIN_EXCLUDE are not joined, because a changed net is routed
-# again whole and the scratch route could not reach one of its base pins cleanly. On run 26's
-# base the round start's nearest copy, net6670, left a corner spacing at the B pin of the
-# OA211 that it drives, against held neighbours, through 20 iterations.
 # Returns the net and 1 where it is inverted.
-set join_excluded [expr {[info exists ::env(MU_METAL_JOIN_EXCLUDE)] ? $::env(MU_METAL_JOIN_EXCLUDE) : ""}]
-
 proc low_copy {net cluster_point} {
   set copies [list $net]
   for {set index 0} {$index < [llength $copies]} {incr index} {
@@ -114,7 +108,7 @@ proc low_copy {net cluster_point} {
     set best NULL
     set best_distance inf
     foreach copy $candidates {
-      if {[top_layer $copy] > 4 || [$copy getName] in $::join_excluded} {
+      if {[top_layer $copy] > 4} {
         continue
       }
       set distance 0

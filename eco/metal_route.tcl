@@ -265,11 +265,12 @@ set violations [drt::detailed_route_num_drvs]
 # against an obstruction flags wiring that it passes against the same shapes as wires: in run
 # 22, with the round start's join net kept with its base wires as a trial, it flagged that
 # net's base wiring beside a via pad of its neighbour, which the base's route and sign-off's
-# deck both pass. A
-# violation of that one type between a changed net and obstructions alone is listed and left
-# to the splice's rule check (eco/metal_splice.tcl), which reads the real shapes and stops on
-# any violation that the splice adds, and to sign-off's DRC; any other violation, or a line of
-# the report that does not parse, stops the stage here.
+# deck both pass. On run 26's base it kept a corner spacing at a base pin of the round start's
+# join net against held neighbours through 20 iterations, where the base's own route of that
+# net is clean. A violation of those two types between a changed net and obstructions alone is
+# listed and left to the splice's rule check (eco/metal_splice.tcl), which reads the real shapes
+# and stops on any violation that the splice adds, and to sign-off's DRC; any other violation,
+# or a line of the report that does not parse, stops the stage here.
 if {$violations} {
   if {[catch {drc_report_read $drc_report} listed_violations]} {
     utl::error FLW 814 "Route report: $listed_violations"
@@ -282,9 +283,9 @@ if {$violations} {
     foreach violation $other {
       utl::warn FLW 817 "Route violation: $violation"
     }
-    utl::error FLW 808 "Detailed route of the changed nets left $violations violations, [llength $other] of them not an end-of-line keep-out against obstructions alone ($drc_report)."
+    utl::error FLW 808 "Detailed route of the changed nets left $violations violations, [llength $other] of them not an end-of-line keep-out or corner spacing against obstructions alone ($drc_report)."
   }
-  utl::warn FLW 816 "Left to the splice's rule check: [llength $left] end-of-line keep-outs between a changed net and held shapes, flagged against their obstruction copies: [join $left {; }]."
+  utl::warn FLW 816 "Left to the splice's rule check: [llength $left] end-of-line keep-outs or corner spacings between a changed net and held shapes, flagged against their obstruction copies: [join $left {; }]."
 }
 foreach net $changed {
   if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

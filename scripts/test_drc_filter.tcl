@@ -29,6 +29,7 @@ foreach {name left_expected other_expected} {
   drc_route_short 1 1
   drc_route_two_nets 1 1
   drc_route_unlisted 1 1
+  drc_route_corner 1 2
   drc_route_garbled error error
 } {
   set file [file join $cases $name.rpt]
