@@ -77,7 +77,7 @@ own-checks-bad-placed:
 	@$(call expect_failure,check-placed-bad,FAIL supplies)
 	@$(call expect_failure,check-placed-bad,overlaps)
 	@$(call expect_failure,check-join-bad,JOIN NETS FAIL)
-	@$(call expect_failure,check-chains-bad,FAIL scan chains: chains 0 to 7 .* 17 apart)
+	@$(call expect_failure,check-chains-bad,FAIL scan chains: chains 0 to 7 .* 1[78] apart)
 	@$(call expect_failure,eco-src-bad,FAILED)
 	@$(call expect_failure,check-spares-bad,FAIL distance)
 	@$(call expect_failure,check-spares-bad-wiring,FAIL connections)

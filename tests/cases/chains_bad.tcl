@@ -1,5 +1,5 @@
-# a placed database whose chains 0 to 7 are 17 flops apart: the last flops of a longest chain
-# move to the end of a shortest one
+# a placed database whose chains 0 to 7 are 17 or 18 flops apart: the last flops of a longest
+# chain move to the end of a shortest one, and moves change the spread by two
 set block [ord::get_db_block]
 proc next_flop {net} {
   set level [list $net]
@@ -45,9 +45,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set chains [lsort -integer -index 1 $chains]
 lassign [lindex $chains 0] short short_length
 lassign [lindex $chains end] long long_length
-set moved [expr {(17 + $long_length - $short_length) / 2}]
-if {$short_length - $long_length + 2 * $moved != 17} {
-  error "chains of $short_length and $long_length flops give no spread of 17"
+set moved [expr {(18 + $long_length - $short_length) / 2}]
+if {$short_length - $long_length + 2 * $moved ni {17 18}} {
+  error "chains of $short_length and $long_length flops give no spread of 17 or 18"
 }
 
 set long_flops [chain_flops $block $long]
