@@ -17,21 +17,21 @@ mu_sched,timed_endpoints,41902
 mu_sched,wire_length_um,332288
 mu_sched_eco,bench_list_depth,40
 mu_sched_eco,bench_round_cycles_max,43
-mu_sched_eco,cell_area_um2,6754.74
+mu_sched_eco,cell_area_um2,7219.83
 mu_sched_eco,core_area_um2,33898.8
 mu_sched_eco,die_area_um2,35522
-mu_sched_eco,eco_cells_added_moved,302
-mu_sched_eco,excepted_endpoints,1822
+mu_sched_eco,eco_cells_added_moved,292
+mu_sched_eco,excepted_endpoints,1824
 mu_sched_eco,exceptions,15
-mu_sched_eco,hold_slack_ns,0.001684
+mu_sched_eco,hold_slack_ns,0.005309
 mu_sched_eco,max_delays_ns,13.611
 mu_sched_eco,period_ns,1.111
-mu_sched_eco,power_mw,75.0447
+mu_sched_eco,power_mw,75.3261
 mu_sched_eco,round_cycles_over_depth,3
-mu_sched_eco,setup_slack_ns,0.031888
-mu_sched_eco,synth_cells,42255
-mu_sched_eco,timed_endpoints,41752
-mu_sched_eco,wire_length_um,296968
+mu_sched_eco,setup_slack_ns,0.026107
+mu_sched_eco,synth_cells,47196
+mu_sched_eco,timed_endpoints,41962
+mu_sched_eco,wire_length_um,336796
 mu_sched_metal,bench_list_depth,40
 mu_sched_metal,bench_round_cycles_max,43
 mu_sched_metal,cell_area_um2,6719.47
