@@ -34,18 +34,18 @@ mu_sched_eco,timed_endpoints,41962
 mu_sched_eco,wire_length_um,336796
 mu_sched_metal,bench_list_depth,40
 mu_sched_metal,bench_round_cycles_max,43
-mu_sched_metal,cell_area_um2,6719.47
+mu_sched_metal,cell_area_um2,7185.68
 mu_sched_metal,core_area_um2,33898.8
 mu_sched_metal,die_area_um2,35522
-mu_sched_metal,excepted_endpoints,1820
+mu_sched_metal,excepted_endpoints,1822
 mu_sched_metal,exceptions,15
-mu_sched_metal,hold_slack_ns,0.001676
+mu_sched_metal,hold_slack_ns,0.005842
 mu_sched_metal,max_delays_ns,13.611
 mu_sched_metal,metal_cells_changed,0
 mu_sched_metal,period_ns,1.111
-mu_sched_metal,power_mw,74.9958
+mu_sched_metal,power_mw,75.2737
 mu_sched_metal,round_cycles_over_depth,3
-mu_sched_metal,setup_slack_ns,0.031634
-mu_sched_metal,synth_cells,42255
-mu_sched_metal,timed_endpoints,41715
-mu_sched_metal,wire_length_um,294942
+mu_sched_metal,setup_slack_ns,0.025937
+mu_sched_metal,synth_cells,47196
+mu_sched_metal,timed_endpoints,41925
+mu_sched_metal,wire_length_um,333641
