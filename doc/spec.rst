@@ -1279,9 +1279,10 @@ any such driver and on any unannotated driver whose net has a load. Its bad
 input adds a load that no wire reaches. The held wires on M2 to M4 and the
 grid's via pads on M3 and M4 near the changed nets are also obstructions,
 because the router checks no corner spacing against special wiring. Against
-those copies the router flags end-of-line keep-outs that it passes against
-the same shapes as wires; such a report between a changed net and
-obstructions alone is listed and left to the splice, whose rule check reads
+those copies the router flags end-of-line keep-outs and corner spacings
+that it passes against the same shapes as wires; such a report between a
+changed net and obstructions alone is listed and left to the splice, whose
+rule check reads
 the real shapes and stops on any violation between two nets that the splice
 adds. A new violation within one net is listed and left to sign-off's DRC,
 since the router's check reports such items on the base's own wiring (68 in
@@ -1291,7 +1292,8 @@ that differs from the router's, or two records of the same type, layer and
 box stop the stage. ``make test-drc-filter`` runs them on good and bad
 reports in ``tests/cases/`` and fails if a bad one passes. A spare whose pin the route could not reach
 without a violation is named in the make variable ``METAL_EXCLUDE`` and not
-bound: on run 21's base, ``spare_packer_oai21_21`` (run 22). A hold
+bound: on run 21's base, ``spare_packer_oai21_21`` (run 22), and on run
+26's base three spares under held M2 wires. A hold
 miss on a new path may be fixed only with spare buffers or inverter pairs.
 
 Sign-off
