@@ -413,6 +413,56 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 45,916
      - 18,070
      - `25 <25-clean-signoff.rst>`_
+   * - 26
+     - b482213
+     - base flow, views and sign-off with --record: SIGNOFF PASS, row
+       recorded; own bad inputs fail as expected
+     - +26.2
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 50,444
+     - 18,536
+     - `26 <26-weight-change.rst>`_
+   * - 26
+     - 40649b3
+     - same build: metal-only revision after three binding attempts
+       (three spares excluded, corner spacing passed to the splice),
+       SIGNOFF PASS with its row recorded; loop 177.9 ps
+     - +25.9
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 50,444
+     - 18,536
+     - `26 <26-weight-change.rst>`_
+   * - 26
+     - b482213
+     - same build: placement revision, one route session, SIGNOFF PASS
+       with its row recorded; loop 165.3 ps
+     - +26.1
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 50,701
+     - 18,571
+     - `26 <26-weight-change.rst>`_
+   * - 27
+     - ee297d4
+     - make signoff from a clean checkout: base flow, views and own
+       checks pass (the layout of run 26); stopped at the chain check's
+       bad input, which could not be made
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 50,444
+     - -
+     - `27 <27-chain-case.rst>`_
 
 Cells are placed standard cells without taps, end caps or fill. Area is the
 instance area with the macros (11,351 um2 of it). Hold is the worst of the
