@@ -8,16 +8,15 @@ it by a placement ECO, and the MCS-spread revision built from it by changing
 wires and vias only. Each comes with its routed database, GDS and the views
 listed under `Hand-off views`_. The die is 214.272 x 165.780 um, with the
 core inset by 2.16 um on every side, in every revision. The figures below are
-from run 10 (the base of release 1.0, signed off) unless another run is
-named. Runs 12, 13 and 14 rebuilt that base from an empty build folder, runs
-13 and 14 from a clean checkout, and gave the same figures. `Revisions`_ gives
-what differs between them and how far each is signed off.
+from run 28 (release 1.3, signed off) unless another run is named. Run 26
+built the same layout, with the same figures. `Revisions`_ gives what
+differs between the revisions and how far each is signed off.
 
 Revisions
 =========
 
-The figures below come from run 25, one ``make signoff`` from a clean
-checkout that built the three revisions of release 1.2 and gave SIGNOFF PASS
+The figures below come from run 28, one ``make signoff`` from a clean
+checkout that built the three revisions of release 1.3 and gave SIGNOFF PASS
 for each, with ``record`` passing against its row in ``runs/signoff.csv``
 (see What is signed off).
 
@@ -38,7 +37,7 @@ for each, with ``record`` passing against its row in ``runs/signoff.csv``
      - also MCS within the span of the group's lowest accepted MCS
      - as the placement revision
    * - registers
-     - 7,542 by the sign-off's count
+     - 7,584 by the sign-off's count
      - 12 more: four field flops beside ``cfg_regs``, and the packer's copy
        of the span and the 4-bit group minimum, as new cells with the
        reference netlist's names
@@ -46,24 +45,24 @@ for each, with ``record`` passing against its row in ``runs/signoff.csv``
        (``spare_cfg_flop_*``, ``spare_packer_flop_*``); the spare map gives
        each one's role
    * - cells
-     - 45,916 with 826 spares
-     - 302 added, 32 removed, spares left unused
+     - 50,444 with 826 spares
+     - 292 added, 35 removed, spares left unused
      - none added, removed, moved or resized; 104 spares bound
    * - setup slack, slow corner
-     - +31.6 ps
-     - +31.9 ps
-     - +31.6 ps
+     - +26.2 ps
+     - +26.1 ps
+     - +25.9 ps
    * - hold slack, fast corner
-     - +1.7 ps
-     - +1.7 ps
-     - +1.7 ps
+     - +5.7 ps
+     - +5.3 ps
+     - +5.8 ps
    * - packing loop slack
-     - 150.4 ps on the list pointer, 244.0 ps on the group mask
-     - 125.4 ps on the list pointer, 239.3 ps on the group mask
-     - 129.2 ps on the list pointer, 193.6 ps on the group mask
+     - 182.8 ps on the list pointer, 290.8 ps on the group mask
+     - 165.3 ps on the list pointer, 231.9 ps on the group mask
+     - 177.9 ps on the list pointer, 246.1 ps on the group mask
    * - scan chains 0 to 7
-     - 935 or 936 flops
-     - 935 to 941 flops
+     - 941 flops each
+     - 941 to 945 flops
      - those of the base: a bound spare flop keeps its place on its chain
    * - ports, pins, outline, clock tree
      - as below
@@ -77,9 +76,9 @@ for each, with ``record`` passing against its row in ``runs/signoff.csv``
      - every layer may change: cells, fill and wires
      - only M1 to M4 and the vias V1 to V3
    * - sign-off
-     - SIGNOFF PASS in run 25, and ``--release`` passes
-     - SIGNOFF PASS in run 25, and ``--release`` passes
-     - SIGNOFF PASS in run 25, and ``--release`` passes
+     - SIGNOFF PASS in run 28, and ``--release`` passes
+     - SIGNOFF PASS in run 28, and ``--release`` passes
+     - SIGNOFF PASS in run 28, and ``--release`` passes
 
 Software written for the base writes 0 to ``PACK_CFG[15:12]`` and sees the
 same behaviour on every revision.
@@ -87,10 +86,11 @@ same behaviour on every revision.
 Spare cells and metal-only changes
 ==================================
 
-From commit 7d281d1 on, the base carries 796 spare cells (run 15) in 42
-clusters: 39 general clusters on a 30 um grid over the core, and three change
-clusters, beside the packer's accept logic, beside ``cfg_regs`` and by the
-AHB-Lite front end. Every standard cell lies within about 21 um of a cluster.
+The base carries 826 spare cells in 44 clusters: 39 general clusters on a
+30 um grid over the core, two more where a placement point lay far from
+them, and three change clusters, beside the packer's accept logic, beside
+``cfg_regs`` and by the AHB-Lite front end. Every standard cell lies within
+about 20 um of a cluster.
 The clusters' contents and the rules of their wiring are given in the
 specification (Spare cells). The spare map, ``mu_sched.spare_map.txt``, lists
 every spare with its cell, cluster, position, clock leaf, chain and use.
@@ -122,13 +122,13 @@ not bound, because its output was never routed to in the base and the
 router cannot clear such a pad. A spare with an input on a tie net, or an
 output net, that has wires above M4 is not bound either, since that net is
 routed again, and a spare whose pin the route could not reach cleanly is
-named in ``METAL_EXCLUDE``. On the base of runs 24 and 25 that leaves out 141, 8, 4 and 4
+named in ``METAL_EXCLUDE``. On the base of runs 26 and 28 that leaves out 103, 3, 2 and 7
 of the 719 spare gates and flops. A change that rewires a register's D input must
 give it the same next state as the reference netlist in every code of the
 register's inputs, unused state codes included, because the sign-off proves
 equivalence register by register. The MCS-spread rule is the one such change
-prepared so far (``mu_sched_metal``); run 25 built it on the base with
-spares, binding 104 spares and changing 157 nets on M2 to M4.
+prepared so far (``mu_sched_metal``); run 28 built it on the base with
+spares, binding 104 spares and changing 152 nets on M2 to M4.
 
 Clocks
 ======
@@ -152,8 +152,8 @@ Clocks
 The block is timed with 33 ps of setup uncertainty on ``clk_core``, 75 ps on
 ``clk_ahb`` and 8 ps of hold uncertainty on both. Apart from the crossing,
 which is bounded by a maximum delay of one destination period, no path between
-the two clocks is timed. The clock-domain crossing check of the sign-off passes
-(run 10). No port is on a divided clock. The crossing's restart
+the two clocks is timed. The clock-domain crossing check of the sign-off
+passes. No port is on a divided clock. The crossing's restart
 after a core reset relies on ``clk_core`` being the faster clock, as it is at
 the specified frequencies.
 
@@ -295,22 +295,22 @@ to those pins adds to it and is the chip's budget.
 
 The drop is measured by the sign-off power and IR checks, fed from the M9
 pins at the typical corner, and the flow's final report runs no drop analysis
-of its own. In run 10 it is 1.82% (12.7 mV) on ``VDD`` and 1.80% (12.6 mV) on
+of its own. It is 1.82% (12.7 mV) on ``VDD`` and 1.80% (12.6 mV) on
 ``VSS``, at the power below. Each SRAM carries its Liberty power, which
 its clock pin draws on every cycle, and the specification's 3 mW on top, so
 the macros draw twice the 33 mW that the specification assumes. The figure is
 an estimate, because the SRAM power rests on their abstract views. The
-MCS-spread revision's drop is 1.82% on ``VDD`` and 1.80% on ``VSS``, at 74.8 mW (run 13).
+revisions' drop is the same to 0.01%, at 75.3 mW.
 
-.. list-table:: Power behind the IR-drop figure (run 10, typical corner, 0.7 V)
+.. list-table:: Power behind the IR-drop figure (typical corner, 0.7 V)
    :header-rows: 1
 
    * - Part
      - Assumption
      - mW
    * - standard cells
-     - activity of the sustained workload; 3.4 mW of it in the clock tree
-     - 8.7
+     - activity of the sustained workload; 3.7 mW of it in the clock tree
+     - 9.3
    * - SRAMs, Liberty
      - their Liberty power at the same activity, 2.5 to 5.0 mW each
      - 33.0
@@ -319,18 +319,18 @@ MCS-spread revision's drop is 1.82% on ``VDD`` and 1.80% on ``VSS``, at 74.8 mW 
      - 33.0
    * - total
      -
-     - 74.7
+     - 75.3
 
 Scan
 ====
 
 The block has full scan with nine chains. Chains 0 to 7 are on ``clk_core``
 and balanced, and chain 8 is on ``clk_ahb``. The chains are stitched after
-global placement and again by clock leaf after the clock tree. In run 10
-chains 0 to 7 hold 926 or 927 flops and chain 8 holds 97. The MCS-spread
-revision puts its 12 new flops into chains 0 to 7 beside flops on the same
-clock leaf, which gives 926, 927, 926, 928, 928, 928, 931 and 930 flops on chains 0 to 7 and 97 on
-chain 8. In shift, ``scan_mode`` is 1, ``scan_en``
+global placement and again by clock leaf after the clock tree. Chains 0
+to 7 hold 941 flops each and chain 8 holds 101, spare flops included. The
+placement revision puts its 12 new flops into chains 0 to 7 beside flops on
+the same clock leaf, which gives 941, 941, 941, 942, 943, 942, 945 and 945
+flops on chains 0 to 7 and 101 on chain 8. In shift, ``scan_mode`` is 1, ``scan_en``
 selects shift, both clocks run at 100 MHz, and the resets are held inactive
 by the tester. ``scan_mode`` bypasses the reset synchronizers, so the
 reset pins drive the block's resets directly in test. Clock gates pass the
@@ -397,18 +397,23 @@ The following figures rest on estimates.
   workload's activity.
 
 The cell count was planned at about 50,000. At ``LIST_DEPTH`` 40, the top of
-the accepted range, the base has 44,094 placed cells (run 10), about 12%
-under the plan.
+the accepted range, the base has 50,444 placed cells with its 826 spares,
+and 47,379 cells after synthesis.
 
 What is signed off
 ==================
 
-Release 1.2 (tag ``v1.2``) is signed off: in run 25, one ``make signoff``
+Release 1.3 (tag ``v1.3``) is signed off: in run 28, one ``make signoff``
 from a clean checkout built the base with spares and both MCS-spread
 revisions on it, gave SIGNOFF PASS for each with record passing against the
-rows recorded from run 24's build, and ``signoff run --release`` passed on
-each. Its build inputs are those of commit 97b9425. Nothing stands in
-``signoff/pending``.
+rows recorded from run 26's build, and ``signoff run --release`` passed on
+each. Nothing stands in ``signoff/pending``.
+
+Release 1.2 (commit 7c857f4) is signed off: in run 25, one ``make
+signoff`` from a clean checkout built its three revisions and gave SIGNOFF
+PASS for each, and ``signoff run --release`` passed on each. A host-fields
+weight change between a station's count and its share gives out more or
+less airtime than was charged in it (review row PR5).
 
 Release 1.0 (commit ac58967) is signed off: in run 14, one ``make signoff``
 from a clean checkout built both of its revisions and gave SIGNOFF PASS for

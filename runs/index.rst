@@ -463,6 +463,42 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 50,444
      - -
      - `27 <27-chain-case.rst>`_
+   * - 28
+     - c1201f0 (release 1.3)
+     - make signoff from a clean checkout, without a stop: base SIGNOFF
+       PASS with record, own checks pass; --release passes
+     - +26.2
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 50,444
+     - 18,536
+     - `28 <28-clean-signoff.rst>`_
+   * - 28
+     - c1201f0 (release 1.3)
+     - same run: placement revision SIGNOFF PASS with record; --release
+       passes
+     - +26.1
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 50,701
+     - 18,571
+     - `28 <28-clean-signoff.rst>`_
+   * - 28
+     - c1201f0 (release 1.3)
+     - same run: metal-only revision SIGNOFF PASS with record; --release
+       passes
+     - +25.9
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 50,444
+     - 18,536
+     - `28 <28-clean-signoff.rst>`_
 
 Cells are placed standard cells without taps, end caps or fill. Area is the
 instance area with the macros (11,351 um2 of it). Hold is the worst of the

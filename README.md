@@ -10,7 +10,7 @@ leave through an output queue to the trigger-frame builder. Configuration is
 through an AHB-Lite slave on its own clock. The block is hard, flat, in ASAP7
 at 900 MHz (SS, 0.63 V, 100 C), with 11 SRAM macros.
 
-![routed layout of the base, cells coloured by unit (run 25, the same layout as run 24's)](runs/images/24-final.png)
+![routed layout of the base, cells coloured by unit (run 28, the same layout as run 26's)](runs/images/26-final.png)
 
 Three revisions are built: the base (`mu_sched`), with 826 spare cells for
 metal-only changes; the MCS-spread revision made from the base's routed
@@ -18,65 +18,72 @@ database by an ECO stage that may place cells (`mu_sched_eco`); and the
 MCS-spread revision made from the base's final database by changing wires and
 vias only, on spare cells (`mu_sched_metal`).
 
-**State at the head of main.** Run 25 is one `make signoff` from a clean
-checkout, without a stop, and gave SIGNOFF PASS for `mu_sched`,
-`mu_sched_eco` and `mu_sched_metal`, each with `record` passing against its
-row in `runs/signoff.csv`, and every own check passed; `signoff run
---release` then passed on each. The clone was of commit d14fb75, and
-commits f2f1927 to 97b9425 were pulled into it while the base's flow ran,
-each before the first stage that reads it, so every stage read the files of
-commit 97b9425; the commits after it change documents and run records only.
-This is release 1.2 (tag `v1.2`).
+**State at the head of main.** Run 28 is one `make signoff` from a clean
+checkout of commit c1201f0, without a stop, and gave SIGNOFF PASS for
+`mu_sched`, `mu_sched_eco` and `mu_sched_metal`, each with `record` passing
+against its row in `runs/signoff.csv`, and every own check passed.
+`signoff run --release`, each run in its own output folder, passed on each:
+the base's after the base's sign-off, each revision's beside its own
+sign-off. Commits 09813e6 to 4ac9202 (the
+two revisions' rows, recorded in run 26's build, and documents) were pulled
+into the clone after the base's sign-off and before the revisions' stages;
+they change no input of a stage, so every stage read the build files of
+commit c1201f0. The commits after 4ac9202 change documents and run records
+only. This is release 1.3 (tag `v1.3`).
 
-Release 1.2 carries the mends of three defects of release 1.1 (commit
-2daaba4): the scan's share of the bank slots under saturating updates, the
-share's accounting when the backlogged set changes, and the timing of the
-core reset's handshake gate. Release 1.1 (commit 8b35d00, tag `v1.1`,
+Release 1.3 mends the share's cause that release 1.2 left: a host-fields
+write that changes the weight of a station whose `share_due` is 1 now
+settles that share at the weight that W counted (see the specification,
+Scan and share). The base's RTL changed, so the base was laid out again
+(run 26) and both revisions were made again on it. Release 1.2 (commit
+7c857f4, tag `v1.2`, run 25), release 1.1 (commit 8b35d00, tag `v1.1`,
 run 23) and release 1.0 (commit ac58967, tag `v1.0`, run 14) were signed
 off, each by one `make signoff` from a clean checkout; their figures are in
-their run records, and both carry those three defects.
+their run records, and all three carry this defect.
 
 `signoff/pending` is empty: nothing is open in the sign-off or in the own
 checks.
 
-The RTL was frozen at commit c10f216. Five changes came after it, each with
+The RTL was frozen at commit c10f216. Six changes came after it, each with
 its reason in the specification ("RTL freeze"). The spares change no RTL.
 The MCS-spread revision's RTL is a patch in `eco/` that make applies to a
 copy under `build/`, and the metal-only revision's new logic is
 `eco/mcs_spread_lean.sv`. Every script and patch in `eco/` runs in the
-present build; none is kept for an older layout only.
+present build; none is kept for an older layout only. The spares that the
+metal-only binding leaves out by name (`METAL_EXCLUDE`) are those of the
+present base and of earlier ones.
 
 ## Targets and results
 
-Figures come from run 25 (one `make signoff` from a clean checkout; see
+Figures come from run 28 (one `make signoff` from a clean checkout; see
 above), read from its sign-off reports and own checks. Figures that rest on
 the SRAMs' abstract, typical-only views are estimates.
 
-| Target | Specification | Base (run 25) | MCS-spread by placement (run 25) | MCS-spread, metal only (run 25) |
+| Target | Specification | Base (run 28) | MCS-spread by placement (run 28) | MCS-spread, metal only (run 28) |
 | --- | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, record passes; `--release` passes | SIGNOFF PASS, record passes; `--release` passes | SIGNOFF PASS, record passes; `--release` passes |
-| Core clock | 900 MHz (1.111 ns), slow corner | setup +31.6 ps SS, +209.3 TT, +298.2 FF | setup +31.9 ps SS, +208.8 TT, +298.0 FF | setup +31.6 ps SS, +208.4 TT, +299.2 FF |
-| Core reset to handshake outputs | within the port budgets, `rst_core_n` 150 ps | +70.7 ps SS to `snd_wr_ready` (worst of the five), +140.8 TT, +181.0 FF | +67.4 ps SS, +138.6 TT, +179.2 FF | +70.7 ps SS, +140.8 TT, +180.9 FF |
-| Hold | no violation, 8 ps uncertainty | +1.7 ps FF, +10.6 TT, +20.1 SS, both modes | +1.7 ps FF, +10.6 TT, +19.8 SS, both modes | +1.7 ps FF, +10.6 TT, +20.1 SS, both modes |
-| Hold buffers | (fewest that meet hold) | 1,857 and 178 in the flow's two hold repairs (RSZ-0032; 10 ps margin) | none added by the ECO (12 buffers from the repair of the joined nets) | none added (only spare buffers allowed) |
-| Shift mode | 100 MHz | setup +5.09 ns | setup +5.09 ns | setup +5.09 ns |
+| Core clock | 900 MHz (1.111 ns), slow corner | setup +26.2 ps SS, +221.7 TT, +299.8 FF | setup +26.1 ps SS, +212.2 TT, +293.0 FF | setup +25.9 ps SS, +223.0 TT, +299.8 FF |
+| Core reset to handshake outputs | within the port budgets, `rst_core_n` 150 ps | +83.0 ps SS to `snd_wr_ready` (worst of the five), +147.9 TT, +182.4 FF | +63.0 ps SS, +130.4 TT, +166.3 FF | +82.9 ps SS, +147.7 TT, +182.3 FF |
+| Hold | no violation, 8 ps uncertainty | +5.7 ps FF, +16.2 TT, +26.7 SS, both modes | +5.3 ps FF, +14.1 TT, +26.7 SS, both modes | +5.8 ps FF, +16.2 TT, +26.7 SS, both modes |
+| Hold buffers | (fewest that meet hold) | 1,966 and 113 in the flow's two hold repairs (RSZ-0032; 10 ps margin) | none added by the ECO (8 buffers from the repair of the joined nets) | none added (only spare buffers allowed) |
+| Shift mode | 100 MHz | setup +4.76 ns | setup +4.76 ns | setup +4.76 ns |
 | AHB clock | 400 MHz, asynchronous | met; crossings pass | met; crossings pass | met; crossings pass |
-| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 27.6 ps of the mean arrival (limit 55.6) | met; port registers within 27.7 ps | met; port registers within 27.6 ps |
+| Port budgets | qm/mac 500 ps, snd 610 ps, tfb 445 ps, ahb 1.25 ns | met; port registers within 35.2 ps of the mean arrival (limit 55.6) | met; port registers within 35.4 ps | met; port registers within 35.3 ps |
 | Round time | status within LIST_DEPTH + 5 cycles | 43 cycles at LIST_DEPTH 40 (D + 3), workload run | 43 cycles (D + 3) | 43 cycles (D + 3) |
 | Scan under saturating updates | about 1,024 read cycles | 1,084 cycles from the `CTRL` write to the `SCAN_COUNT` read, 587 without traffic (bench run `scan_contention`) | as the base | as the base |
-| Airtime shared equals airtime charged | sum of debts held | exact after each of six scans with backlogged sets of 300, 1, 300, 0, 300 and 1 stations (bench run `share_balance`) | as the base | as the base |
-| Placed cells | about 50,000 | 45,916 with 826 spares (1.83% of the other 45,090); 41,997 after synthesis; below the plan, neither padded nor cut | 46,186: 302 added, 32 removed; spares unused | no cell added, removed, moved or resized |
-| ECO size | at most 400 instances added or moved | - | 302 added (290 from the netlist patch, 12 repair buffers), 0 moved, 0 resized, 32 removed | 104 spares bound, 157 nets changed, 2,349.2 um of wire on M2 to M4 |
+| Airtime shared equals airtime charged | sum of debts held | exact after each of six scans with backlogged sets of 300, 1, 300, 0, 300 and 1 stations (bench run `share_balance`), and back at its start after six scans with weight changes between and during them (bench run `share_weights`) | as the base | as the base |
+| Placed cells | about 50,000 | 50,444 with 826 spares (1.66% of the other 49,618); 47,379 after synthesis | 50,701: 292 added, 35 removed; spares unused | no cell added, removed, moved or resized |
+| ECO size | at most 400 instances added or moved | - | 292 added (284 from the netlist patch, 8 repair buffers), 0 moved, 0 resized, 35 removed | 104 spares bound, 152 nets changed, 1,865.5 um of wire on M2 to M4 |
 | Die area | 35,000 to 35,600 um2 | 214.272 x 165.780 um = 35,522 um2 | the same outline | the same outline |
-| Packing loop | 100 ps setup slack, slow corner | 150.4 ps (list pointer, from `tfb_req_valid`); group mask 244.0 | 125.4 ps (list pointer, from `tfb_req_valid`); group mask 239.3 | 129.2 ps (list pointer, from `tfb_req_valid`); group mask 193.6 |
-| Vt mix | SLVT at most 28% | 9.02% | 9.06% | 9.02% (the base's cells; the spares are LVT) |
-| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 2.24% VSS (estimate) | 1.82% VDD, 2.24% VSS (estimate) | 1.82% VDD, 2.24% VSS (estimate) |
-| Power | (workload run) | 75.0 mW (estimate) | 75.0 mW (estimate) | 75.0 mW (estimate) |
-| Clock slew | 60 ps | 36.6 ps | 36.6 ps (12 new sinks on existing leaves) | the base's tree, unchanged |
-| Signal slew | 320 ps | 262.7 ps SS, 234.8 ps FF | 262.6 ps SS, 240.3 ps FF | 262.7 ps SS, 234.8 ps FF |
+| Packing loop | 100 ps setup slack, slow corner | 182.8 ps (list pointer, from `tfb_req_valid`); group mask 290.8 | 165.3 ps (list pointer, from `tfb_req_valid`); group mask 231.9 | 177.9 ps (list pointer, from `tfb_req_valid`); group mask 246.1 |
+| Vt mix | SLVT at most 28% | 8.28% | 8.29% | 8.28% (the base's cells; the spares are LVT) |
+| Static IR drop | 3% per rail, 3 mW per active SRAM | 1.82% VDD, 1.80% VSS (estimate) | 1.82% VDD, 1.80% VSS (estimate) | 1.82% VDD, 1.80% VSS (estimate) |
+| Power | (workload run) | 75.3 mW (estimate) | 75.3 mW (estimate) | 75.3 mW (estimate) |
+| Clock slew | 60 ps | 41.9 ps | 41.9 ps (12 new sinks on existing leaves) | the base's tree, unchanged |
+| Signal slew | 320 ps | 261.5 ps SS, 275.0 ps FF | 261.4 ps SS, 275.0 ps FF | 261.7 ps SS, 275.2 ps FF |
 | DRC, LVS | clean | pass | pass | pass |
-| Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 935 or 936 flops on chains 0 to 7, 101 on clk_ahb; shift simulation passes | 935 to 941 flops on chains 0 to 7, 101 on clk_ahb; shift simulation passes | chains of the base; shift simulation passes |
-| Coverage, mutants | 90% lines and branches; mutant bars | 100% lines, 99.37% branches; mutants 100% | 100% lines, 99.38% branches; mutants 100% | bench, coverage and mutants pass in its sign-off |
+| Scan | full scan, 9 chains, chains 0 to 7 within 16 flops | 941 flops on each of chains 0 to 7, 101 on clk_ahb; shift simulation passes | 941 to 945 flops on chains 0 to 7, 101 on clk_ahb; shift simulation passes | chains of the base; shift simulation passes |
+| Coverage, mutants | 90% lines and branches; mutant bars | 100% lines, 99.18% branches; mutants 100% | 100% lines, 99.19% branches; mutants 100% | bench, coverage and mutants pass in its sign-off |
 
 ## Closed and open
 
@@ -116,28 +123,45 @@ Closed in release 1.2 (runs 24 and 25; review rows PR1 to PR4):
 - the interface's reset edges, refetch windows, fast fabric clocks, the lean
   patch's port polarity, the fairness wait and what a core reset clears.
 
+Closed in release 1.3 (runs 26 to 28; review row PR5):
+
+- a host-fields write that changes a counted weight settles the station's
+  share at the old weight and clears `share_due`, and station commands wait
+  while a division runs (bench run `share_weights`: the single-station case
+  ends at debt 0, and six scans with weight changes between and during them
+  bring the sum of debts back to its start);
+- the metal-only route passes a corner spacing between one changed net and
+  obstructions alone to the splice's check of the real shapes
+  (`make test-drc-filter`);
+- the chain check's bad input is made on a layout whose chains are of equal
+  length.
+
 Open: nothing in the sign-off or in the own checks; the weaknesses below
 stay as they are.
 
 Known weaknesses: the packer's copy of the span is functionally redundant with
 the register field (an equivalent mutant was seen in extra draws); the cell
-count is below the planned 50,000; the carry's saturation at 2^32 - 1 in a
-scan with nothing backlogged is the one branch of the RTL that no bench run
-reaches; a host-fields write that changes a weight between the scan that
-counts a station and the next changes the airtime given out by the
-difference times q (specified); the bench's fabric reset at start-up is not
+count after synthesis (47,379) moved by 5,382 with an RTL change of about
+60 registers, because the flow's mapping of the flat design changed, and
+where the added cells lie by unit was not measured; two branches of the RTL
+are reached by no bench run, the carry's saturation at 2^32 - 1 in a scan
+with nothing backlogged and W's floor at 0, which only a whole-word write of
+`share_due` can bring about; the bench's fabric reset at start-up is not
 aligned to a `clk_ahb` edge; the metal-only binding leaves out spares whose outputs lie beside grid
 via pads or whose inputs hang on a tie net that reaches M5, which the spare
 plan does not avoid, and spares under a base wire that its route could not
-clear are named one by one in `METAL_EXCLUDE` (four on this base), with no
-general rule; the metal-only join rule buffers a signal by its count of
+clear are named one by one in `METAL_EXCLUDE` (seven: four named on
+earlier bases and kept, three on the present one), with no general rule; the metal-only route passes end-of-line
+keep-outs and corner spacings against obstructions alone to the splice,
+whose check reads the real shapes, so the route itself no longer stops on
+them; the metal-only join rule buffers a signal by its count of
 patch loads, not by the timing of the base path it joins; the router's checks in the metal-only route report
 items that sign-off's DRC passes, so they are listed and left to sign-off's
 DRC; the ECO adds about 300 instances where the plan expected about 60,
 because the reference netlist's cones are copied whole; the cause of
 DRT-1231 in the placement revision's route is not known (the retry session
-clears it; run 25's route needed none); the flow's hold repair inserts
-1,857 and 178 buffers, which were not compared with a smaller repair.
+clears it; the routes of runs 25 and 26 needed none); the flow's hold repair inserts
+1,966 and 113 buffers (run 26), which were not compared with a smaller repair.
 
 ## Use
 
