@@ -974,7 +974,9 @@ either order and that both results are correct.
        both orders. Applied before the scan reads the station, the write
        adds the old weight x the scan's q to the debt and the scan counts
        the new weight. Applied after, the write takes the old weight out of
-       the scan's W and the station gets no share from that division.
+       the scan's W and the station gets no share from that division; once
+       the scan has read station 511, the write waits for the division and
+       adds the old weight x the new q (see Scan and lists).
    * - host read command against an update for the same station
      - The word returned is the one before or after the update.
    * - host station write against the lists in use
