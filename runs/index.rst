@@ -499,6 +499,18 @@ abstract view and are estimates. A dash marks a figure that the stage does not g
      - 50,444
      - 18,536
      - `28 <28-clean-signoff.rst>`_
+   * - 29
+     - b62d48d
+     - no flow: bench case of a window write cut by AHB reset; bench,
+       coverage and mutants of both revisions pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `29 <29-cut-window-write.rst>`_
 
 Cells are placed standard cells without taps, end caps or fill. Area is the
 instance area with the macros (11,351 um2 of it). Hold is the worst of the

@@ -28,8 +28,13 @@ sign-off. Commits 09813e6 to 4ac9202 (the
 two revisions' rows, recorded in run 26's build, and documents) were pulled
 into the clone after the base's sign-off and before the revisions' stages;
 they change no input of a stage, so every stage read the build files of
-commit c1201f0. The commits after 4ac9202 change documents and run records
-only. This is release 1.3 (tag `v1.3`).
+commit c1201f0. The commits after 4ac9202 change documents and run records,
+except b62d48d, which adds a bench case and no input of a flow stage: an AHB
+reset that cuts off a `DURATION_DL` write held behind a full round, after
+which a new write must wait for it (run 29). On that commit `make function`
+and `make eco-function` passed with the coverage and mutant figures of the
+table; the bench's runs on the netlists were not run with the new case.
+Release 1.3 (tag `v1.3`) is commit de2ff37.
 
 Release 1.3 mends the share's cause that release 1.2 left: a host-fields
 write that changes the weight of a station whose `share_due` is 1 now
@@ -136,8 +141,14 @@ Closed in release 1.3 (runs 26 to 28; review row PR5):
 - the chain check's bad input is made on a layout whose chains are of equal
   length.
 
+After release 1.3 (run 29): the bench makes an AHB reset cut off a window
+write that the core holds behind a full round, and a write and a read in the
+first cycle after the release must see it finished (bench run
+`reset_core,reset_ahb` at 2.5 and 1.0 ns).
+
 Open: nothing in the sign-off or in the own checks; the weaknesses below
-stay as they are.
+stay as they are. The new bench case has not yet run on the netlists, which
+the next `make signoff` does in its `gatesim` check.
 
 Known weaknesses: the packer's copy of the span is functionally redundant with
 the register field (an equivalent mutant was seen in extra draws); the cell
@@ -147,7 +158,9 @@ where the added cells lie by unit was not measured; two branches of the RTL
 are reached by no bench run, the carry's saturation at 2^32 - 1 in a scan
 with nothing backlogged and W's floor at 0, which only a whole-word write of
 `share_due` can bring about; the bench's fabric reset at start-up is not
-aligned to a `clk_ahb` edge; the metal-only binding leaves out spares whose outputs lie beside grid
+aligned to a `clk_ahb` edge; the case of a window write cut off by an AHB
+reset is not made in the run at a 10 ns fabric clock, where the slowest
+restart outlasts a round, and that run prints a note saying so; the metal-only binding leaves out spares whose outputs lie beside grid
 via pads or whose inputs hang on a tie net that reaches M5, which the spare
 plan does not avoid, and spares under a base wire that its route could not
 clear are named one by one in `METAL_EXCLUDE` (seven: four named on
